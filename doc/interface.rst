@@ -1,0 +1,337 @@
+Aegir-LRE interfaces
+====================
+
+The replay engine takes one port's redo log as 64-byte beats, cuts it into
+records, and applies each record's delta to an 8 KB page held in one of four
+replay lanes. Pages live in DRAM behind one AXI4 manager port. This note gives
+everything that is seen at the ports and registers of ``lre_top`` and at the
+boundary of each ``lre_lane``, in enough detail to verify from. Where two
+requests can meet on one address or resource, the outcome is stated, or it is
+stated that the order is free.
+
+Log records
+-----------
+
+Byte 0 of a beat is ``log_tdata[7:0]``. Records are packed back to back, each
+starting on an 8-byte boundary, and may straddle beats. A record is a 16-byte
+header followed by ``length`` delta bytes, padded with zeros to the next 8-byte
+boundary.
+
+======== ===================================================
+bits     header field
+======== ===================================================
+63:0     LSN (little-endian)
+95:64    page ID
+108:96   byte offset of the delta in the page
+116:109  length minus one (1 to 256 bytes)
+119:117  type (1 is a delta record)
+127:120  reserved, ignored
+======== ===================================================
+
+- An 8-byte word of zeros where a record would start is padding. The rest of
+  that beat is empty and the next record starts at byte 0 of the next beat.
+  Padding is never counted as malformed. A header may start at byte 56 of a
+  beat and end in the next one.
+- A record is malformed when ``offset + length > 8192``, ``offset < 8``, its
+  type is not 1, or its LSN is not greater than the LSN of the last accepted
+  record. A malformed record is dropped, counted in ``ERR_COUNT``, and never
+  dispatched. A dropped record does not update the last accepted LSN, so the
+  LSNs that leave dispatch are strictly increasing. After a core reset the last
+  accepted LSN is 0.
+- A malformed record's length field is still used to find the next record.
+- The stream has no end marker. A record is taken when all of its bytes have
+  arrived.
+
+Page hash
+---------
+
+Dispatch maps the page ID ``p`` to a lane and a page-table index:
+
+.. code-block:: none
+
+   lane  = p[1:0]
+   index = p[9:2] ^ p[17:10] ^ p[25:18] ^ {2'b00, p[31:26]}
+
+Pages with equal lane and index share one page-table entry (aliases).
+
+DRAM layout
+-----------
+
+Page ``p`` lies at byte address ``PAGE_BASE + p * 8192``. Bytes 0 to 7 of every
+page hold the page LSN, little-endian. A record applies only when its LSN is
+greater than the page LSN; otherwise it is skipped. Applying a record sets the
+page LSN to the record's LSN. Records never write bytes 0 to 7 (``offset >= 8``).
+
+Top ports
+---------
+
+=================== ===== ========= ==================================================
+port                dir   clock     function
+=================== ===== ========= ==================================================
+clk                 in              core clock, 1.0 GHz
+rst_n               in    async     core reset request, active low (draining)
+dram_aresetn        in    async     DRAM interconnect reset, active low (immediate)
+log_tvalid          in    clk       AXI4-Stream slave, one 64-byte beat a cycle
+log_tready          out   clk
+log_tdata[511:0]    in    clk
+xbus_in_valid       in    clk       fabric bus, two register stages to the north edge
+xbus_in_data[511:0] in    clk
+xbus_out_valid      out   clk
+xbus_out_data[511:0] out  clk
+dram_ar*, dram_r*   both  clk       AXI4 manager read channels (below)
+dram_aw*, dram_w*,  both  clk       AXI4 manager write channels (below)
+dram_b*
+wmark_lsn[63:0]     out   clk       oldest dispatched LSN not yet applied
+wmark_valid         out   clk       some record is in flight
+pclk                in              APB clock, 100 MHz, asynchronous to clk
+presetn             in    async     APB reset, active low
+apb_psel            in    pclk      APB3 slave
+apb_penable         in    pclk
+apb_pwrite          in    pclk
+apb_paddr[11:0]     in    pclk
+apb_pwdata[31:0]    in    pclk
+apb_prdata[31:0]    out   pclk
+apb_pready          out   pclk
+apb_pslverr         out   pclk
+tck, tms, tdi       in    tck       IEEE 1149.1 TAP
+tdo                 out   tck       changes on the falling edge of tck
+trst_n              in    async     TAP reset, active low
+scan_en             in              scan shift enable
+test_mode           in              test mode (reset and clock-gate control)
+scan_in[39:0]       in              scan chain inputs (8 per lane, 8 top)
+scan_out[39:0]      out             scan chain outputs
+=================== ===== ========= ==================================================
+
+Crossing bus
+------------
+
+``xbus_out_valid`` and ``xbus_out_data`` equal ``xbus_in_valid`` and
+``xbus_in_data`` two ``clk`` cycles earlier. There is no back-pressure. The bus
+is cleared (valid low) by ``dram_aresetn`` only, so a core reset does not
+disturb the fabric.
+
+DRAM port
+---------
+
+The port is an AXI4 manager with 48-bit addresses, 256-bit data and 4-bit IDs.
+Outputs: ``dram_awvalid``, ``dram_awid[3:0]``, ``dram_awaddr[47:0]``,
+``dram_awlen[7:0]``, ``dram_awsize[2:0]``, ``dram_awburst[1:0]``, ``dram_wvalid``,
+``dram_wdata[255:0]``, ``dram_wstrb[31:0]``, ``dram_wlast``, ``dram_bready``,
+``dram_arvalid``, ``dram_arid[3:0]``, ``dram_araddr[47:0]``, ``dram_arlen[7:0]``,
+``dram_arsize[2:0]``, ``dram_arburst[1:0]``, ``dram_rready``. Inputs:
+``dram_awready``, ``dram_wready``, ``dram_bvalid``, ``dram_bid[3:0]``,
+``dram_bresp[1:0]``, ``dram_arready``, ``dram_rvalid``, ``dram_rid[3:0]``,
+``dram_rdata[255:0]``, ``dram_rresp[1:0]``, ``dram_rlast``.
+
+- Every burst is INCR (``burst = 1``), 32-byte beats (``size = 5``). ID is
+  ``{2'b00, lane}`` for both reads and writes of a lane.
+- A page read is two bursts of 128 beats at the page address and the page
+  address plus 4096, issued back to back on AR. Both carry the lane's ID, so the
+  data returns in address order. ``dram_rready`` is high whenever the core is
+  not in reset and also during a drain.
+- A page write-back is two bursts of 128 beats, issued back to back on AW,
+  whose 256 data beats follow on W without another lane's beats between them.
+  Bytes 0 to 7 of the page are masked (``wstrb[7:0] = 0`` on the first beat).
+  After both write responses have returned, the page LSN is written as a
+  one-beat burst at the page address with ``wstrb = 32'h0000_00FF``. A page
+  whose write-back was cut short therefore never claims an LSN that its data
+  lacks.
+- A lane has at most one page read and one page write-back in flight. A page is
+  never read back before its write-back's last response has returned.
+- Bursts never cross a 4 KB boundary.
+- Read data of different IDs may interleave beat by beat. Write responses may
+  return in any order between IDs.
+- ``bresp`` or ``rresp`` other than OKAY is counted in ``DRAM_ERR_COUNT``; the
+  transfer is otherwise treated as done.
+- Between two lanes the order of requests on AR and AW is free (round robin).
+
+Watermark
+---------
+
+``wmark_lsn`` is the smallest LSN that has left dispatch and has not yet been
+applied or skipped in its lane. ``wmark_valid`` is low only when nothing is in
+flight anywhere; ``wmark_lsn`` then holds its last value. The watermark never
+moves backwards, and it is at most 8 ``clk`` cycles behind a lane marking a
+record done. Malformed records are never in flight.
+
+Reset behaviour
+---------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+==================== =============================================================
+reset                effect
+==================== =============================================================
+``dram_aresetn`` low Power-on reset of the core domain. Within two ``clk`` cycles
+                     (synchronizer) every AXI valid is low, the page port, the
+                     drain control, the crossing bus and the whole core are reset,
+                     and ``log_tready`` is low. No drain takes place. It must be
+                     asserted at power-up, together with the interconnect's own
+                     reset.
+``rst_n`` low        Draining core reset. ``log_tready`` falls within two cycles.
+                     The page port finishes every started burst (remaining write
+                     beats with ``wstrb = 0``), issues nothing new and accepts every
+                     read beat and write response still owed. Only then is the core
+                     logic held in reset, until ``rst_n`` has been high for two
+                     cycles. The drain ends at most 16 cycles after the last owed
+                     response or ready handshake.
+core release         Staging, parser, dispatch and lanes are empty, ``ERR_COUNT`` and
+                     the counters are cleared, registers return to their defaults.
+                     Each lane sweeps its page table invalid (256 cycles) before it
+                     returns window credits, so records can be taken into staging
+                     at once but are applied only after the sweep.
+``presetn`` low      Resets the APB side of the bridge only. An access in progress
+                     is abandoned. The core registers keep their values.
+``trst_n`` low       Resets the TAP (IR to IDCODE). A running MBIST goes on.
+==================== =============================================================
+
+- While the core is in reset or draining, an APB access completes with
+  ``apb_pslverr`` high and has no effect. An access that is in progress when a
+  core reset request arrives completes the same way.
+- After either reset, the core side of the APB bridge takes a new request only
+  once it has seen the request toggle low.
+- Dirty pages held in the lanes are lost by a core reset. The host restarts a
+  replay after a reset from ``FLUSH_LSN`` of the last completed flush, not from
+  the watermark.
+
+APB registers
+-------------
+
+Addresses are byte addresses, word aligned. The register file lies in the
+``clk`` domain. An access to an unlisted address completes with
+``apb_pslverr`` and has no effect. An access takes about 8 ``pclk`` cycles.
+
+======= ================= ==== ========= ===================================================
+offset  name              type reset     function
+======= ================= ==== ========= ===================================================
+0x000   ID                RO   0x4C524531 block identifier
+0x004   CTRL              RW   0x0000    bit 0 FLUSH: write 1 to start a flush (reads 0)
+0x008   STATUS            RO             bit 0 IDLE (nothing in staging, parser, dispatch or
+                                         lanes), bit 1 FLUSH_BUSY, bit 2 FLUSH_DONE (set when
+                                         a flush ends, cleared when the next one starts),
+                                         bit 3 SWEEP (page-table sweep running)
+0x00C   PAGE_BASE_LO      RW   0         bits 31:13 of PAGE_BASE, bits 12:0 read 0
+0x010   PAGE_BASE_HI      RW   0         bits 15:0 are PAGE_BASE[47:32]
+0x014   ERR_COUNT         RW1C 0         malformed records, saturating; a write clears it
+0x018   RECORD_COUNT      RO   0         records dispatched, wraps
+0x01C   APPLIED_COUNT     RO   0         records applied in the lanes, wraps
+0x020   SKIPPED_COUNT     RO   0         records skipped in the lanes, wraps
+0x024   SWAP_COUNT        RO   0         page reads completed, wraps
+0x028   DRAM_ERR_COUNT    RW1C 0         non-OKAY responses, saturating; a write clears it
+0x030   FLUSH_LSN_LO      RO   0         last accepted LSN when the last flush started
+0x034   FLUSH_LSN_HI      RO   0
+0x038   WMARK_LO          RO             wmark_lsn[31:0]
+0x03C   WMARK_HI          RO             wmark_lsn[63:32]
+======= ================= ==== ========= ===================================================
+
+Flush
+~~~~~
+
+Writing CTRL.FLUSH stops ingest (``log_tready`` low), waits until staging,
+parser, dispatch and every lane are idle, records the last accepted LSN in
+FLUSH_LSN, and then has every lane write back each dirty slot. The pages stay
+resident and clean. When the last write-back's responses have returned,
+FLUSH_DONE is set, FLUSH_BUSY falls and ingest resumes. A flush requested
+while one runs is ignored. After FLUSH_DONE, DRAM holds every record accepted
+before the flush.
+
+JTAG TAP and MBIST
+------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+
+=========== ====== ======= ====================================================
+instruction code   DR bits function
+=========== ====== ======= ====================================================
+IDCODE      0001   32      0x1C0DE4E7, selected after TAP reset
+MBIST_CTRL  1000   1       Update-DR with 1 starts a memory test
+MBIST_STAT  1001   58      bit 0 DONE, bit 1 FAIL, bits 57:2 failing macros
+BYPASS      1111   1       all other codes select BYPASS too
+=========== ====== ======= ====================================================
+
+A memory test drains the engine as for ``rst_n``, holds the core logic in
+reset, runs March C- on all 56 SRAMs, keeps the result, releases the core and
+sweeps the page tables. The failing-macro bits are numbered: staging macros 0
+to 3, then 13 for each lane in lane order (record queue 0 to 3, page table,
+page buffer slot 0 macros 0 to 3, slot 1 macros 0 to 3). DONE stays set and the
+result stays valid until the next test starts or ``dram_aresetn`` falls. While
+the test runs, APB accesses end with ``apb_pslverr``.
+
+Lane boundary
+-------------
+
+Each ``lre_lane`` is a hardened partition whose ports all lie on its spine
+edge. Every signal is registered on both sides, and no path passes through the
+lane combinationally. Flow control is by credits.
+
+==================== ==== =========================================================
+port                 dir  function
+==================== ==== =========================================================
+clk                  in   core clock
+rst_n                in   core reset, synchronous, active low, already synchronized
+scan_en, test_mode   in   scan control
+scan_in[7:0]         in   scan chains
+scan_out[7:0]        out
+disp_valid           in   a dispatch word this cycle
+disp_head            in   the word is a record header
+disp_data[255:0]     in   header word or delta chunk
+disp_flush           in   one-cycle pulse: write back every dirty slot
+disp_wcredit         out  one-cycle pulse: a window entry has been freed
+disp_qcredit         out  one-cycle pulse: a record-queue entry has been freed
+pp_req_valid         out  one-cycle pulse: page transfer request
+pp_req_write         out  1 for a write-back, 0 for a read
+pp_req_page[31:0]    out  page ID
+pp_req_lsn[63:0]     out  page LSN, written last by a write-back
+pp_wcredit           in   one-cycle pulse: the lane may send one write beat
+pp_wvalid            out  a write beat
+pp_wdata[255:0]      out
+pp_wdone             in   one-cycle pulse: the write-back is complete
+pp_rvalid            in   a read beat for this lane
+pp_rdata[255:0]      in   shared by all lanes
+pp_rlast             in   the page's last (256th) beat
+wm_valid             out  some window entry is not done
+wm_lsn[63:0]         out  LSN of the oldest window entry not done
+bist_start           in   level: run the memory test while high
+bist_done            out  the test has ended
+bist_fail[12:0]      out  failing macros, valid with bist_done
+sts_idle             out  window and queue empty, no transfer in progress
+sts_clean            out  no dirty slot, no transfer in progress
+sts_applied          out  one-cycle pulse: a record was applied
+sts_skipped          out  one-cycle pulse: a record was skipped
+sts_swapin           out  one-cycle pulse: a page read has completed
+==================== ==== =========================================================
+
+Dispatch words
+~~~~~~~~~~~~~~
+
+A header word carries ``disp_data[63:0]`` LSN, ``[95:64]`` page ID, ``[108:96]``
+offset, ``[116:109]`` length minus one and ``[124:117]`` page-table index. Other
+bits are zero. The header is followed on later cycles by the record's delta
+chunks, with no word of another record between them. A record of offset ``o``
+and length ``n`` has ``C = ((o mod 32) + n + 31) / 32`` chunks (1 to 9). Chunk
+``k`` holds the delta bytes that land in page beat ``o/32 + k``, packed from
+chunk byte 0 in page order: chunk 0 holds delta bytes 0 to ``31 - o mod 32``
+and chunk ``k > 0`` holds delta bytes from ``32k - o mod 32`` on. Unused chunk
+bytes are zero. The lane rotates chunk 0 left by ``o mod 32`` bytes.
+
+Credits
+~~~~~~~
+
+Dispatch sends a record's header only when it holds one window credit and
+``C`` queue credits, and spends them then. After a core reset, dispatch holds
+128 queue credits and no window credits, and each lane returns
+``WINDOW_DEPTH`` window credit pulses once its page-table sweep has ended. A
+window credit returns when an entry retires, and a queue credit for each chunk
+freed. A lane allocates a window entry in the cycle the header arrives.
+
+Page transfers
+~~~~~~~~~~~~~~
+
+A lane sends ``pp_req_valid`` once per transfer and keeps at most one read and
+one write-back outstanding. For a write-back the spine returns ``pp_wcredit``
+pulses; the lane sends beat ``k`` (page bytes ``32k`` to ``32k+31``) for the
+``k``-th credit, 256 in all, and the spine pulses ``pp_wdone`` when the LSN
+beat's response has returned. For a read the spine delivers 256 beats in
+address order on ``pp_rvalid`` and ``pp_rdata``, with ``pp_rlast`` on the last.
+The lane accepts a beat every cycle. A lane sends a read request for a slot
+only after the write-back from that slot is done.

@@ -1,0 +1,13 @@
+// Model of the 256 x 64 SRAM macro.
+module fakeram_256x64 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0] addr_in,
+  input  wire [63:0] wd_in,
+  output wire [63:0] rd_out
+);
+
+  sram_model #(.DEPTH(256), .WIDTH(64), .ABITS(8)) u_array (.clk(clk), .ce(ce_in), .we(we_in), .addr(addr_in), .wdata(wd_in), .rdata(rd_out));
+
+endmodule
