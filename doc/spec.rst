@@ -1,0 +1,650 @@
+Aegir-LRE specification
+=======================
+
+Aegir-LRE replays one 400G port's redo log into database pages. The log
+arrives as 64-byte beats, is cut into records, and each record's delta is
+applied to an 8 KB page held in one of four replay lanes. Pages live in DRAM
+behind one shared 256-bit AXI4 port and are swapped into a lane on demand. The
+watermark output gives the oldest LSN that has left dispatch and is not yet
+applied, so the host knows how far the log has been replayed.
+
+The block is built in ASAP7 for 1.0 GHz at the slow corner. It has two levels
+of hierarchy.
+
+=========== =========== ================================================ ====================
+level       module      instances                                        planned instances
+=========== =========== ================================================ ====================
+top         lre_top     one, landscape outline of about 5:4              18,000 of its own
+partition   lre_lane    u_lane0 (SW, R0), u_lane1 (NW, R0),              26,000 each
+                        u_lane2 (SE, MY), u_lane3 (NE, MY)
+=========== =========== ================================================ ====================
+
+The four lanes and the top add up to the 122,000 placed instances of the
+customer's requirements (*Aegir-LRE partition hand-off sheet*, Function).
+Everything seen at the ports and registers, the log record format, the page
+hash, the reset behaviour and the lane boundary are fixed in *Aegir-LRE
+interfaces* and are not repeated here.
+
+Data flow
+---------
+
+A log beat enters at the south edge of the spine, passes the staging buffer
+and the record parser, and dispatch sends each record to the lane that its
+page ID hashes to. The lane checks the record against its page table, waits
+for the page if it is not resident, and merges the delta into the page buffer.
+Page transfers leave and enter through the page port at the north edge.
+
+Top units
+~~~~~~~~~
+
+============== ============================================================= ===========================
+unit           function                                                      main state
+============== ============================================================= ===========================
+ingest         AXI4-Stream slave, one 512-bit beat a cycle, skid register    2 x 512-bit registers
+               at the south edge
+staging buffer 8 KB FIFO in two pairs of 64x256 macros. Beat n goes to       128 beats
+               pair n mod 2. A pair does one access a cycle, so writes and
+               reads alternate pairs and the write wins a collision
+record parser  record extraction across beat edges on 8-byte boundaries,     two-beat window, 8-way
+               header decode and check, delta cut into page-aligned          aligner, chunk accumulator
+               32-byte chunks
+dispatch       page hash, one FIFO per lane (eight words, first estimate),   lane FIFOs, credits,
+               window and queue credits per lane, in-transit LSN set         in-transit set
+page port      AXI4 manager, two 128-beat bursts per page, one transfer      arbiter, address adder
+               per lane and direction, read data broadcast with its ID
+watermark      minimum of four lane reports and the oldest in-transit LSN,   all-pairs compare, select
+               two registered stages at the west side of the spine
+crossing bus   two register stages of the fabric bus, south to north         2 x 513 flip-flops
+APB slave      register file in the core domain behind a four-phase          configuration, counters
+               request and acknowledge bridge from pclk
+TAP and MBIST  IEEE 1149.1 TAP, staging-buffer MBIST, start and result of    result register
+               the lanes' MBIST
+reset control  reset synchronizers, drain sequencer, flush sequencer         drain and flush state
+============== ============================================================= ===========================
+
+The parser takes one log beat a cycle while records are 64 bytes or longer and
+one record a cycle while they are shorter. Each cycle it can emit one header
+and two chunks, and the last chunk of a record is packed beside the first
+chunk of the next record. Chunk ``k`` of a record holds the delta bytes that
+land in page beat ``offset/32 + k``, not yet rotated.
+
+The LSN check compares a record with the last accepted record, not with the
+last record seen. A malformed record is dropped without updating that LSN, so
+one corrupt header with a very large LSN cannot cause every later record to be
+dropped.
+
+Lane units
+~~~~~~~~~~
+
+================ ==================================================================
+unit             function
+================ ==================================================================
+record queue     128 entries of 256 bits in four 128x64 register files, both
+                 ports on ``clk``. A ring of delta chunks, freed in order
+in-flight window ``WINDOW_DEPTH`` entries (16 planned, 12 to 20 accepted),
+                 allocated in log order in the cycle a header arrives. Each holds
+                 LSN, page ID, index, offset, length, queue pointer, chunk count,
+                 chunks arrived and state (checking, waiting, ready, applying,
+                 done)
+slot registers   valid, page ID, page LSN, dirty and swapping for each of the two
+                 slots. They are the only record of residency, and every window
+                 entry's page ID is compared with both slots every cycle
+page-table check one 256x128 macro per lane holding valid, page ID tag and page
+                 LSN for pages that are not resident
+scheduler        picks the record to apply and the page to swap in
+apply unit       read, rotate, merge and write of one 32-byte page beat every two
+                 cycles, with forwarding of a beat still in the pipeline
+page buffer      eight 256x64 macros, four per slot, each slot 256 beats of 256
+                 bits (8 KB)
+swap engine      write-back of a dirty victim, then the read of the new page
+MBIST            March C- on the lane's 13 macros while ``bist_start`` is high
+================ ==================================================================
+
+The scheduler starts the oldest window entry that meets all of these:
+
+- its page is resident in a slot that is not swapping,
+- no older entry of the same page is still not done,
+- all of its chunks are already in the record queue.
+
+It starts a swap for the oldest waiting entry when the other slot holds no
+page with entries not done and no record of that page is in the check. A clean
+victim is dropped without a write-back. A dirty victim is written back, and
+its page-table entry is written with its page ID and page LSN when it leaves
+the slot. The new page is read only after the write-back's last response has
+returned.
+
+Records of one page apply in log order. Records of different pages in one lane
+can complete out of order, and the window is what lets younger records pass a
+page that waits for a swap. Scattered-page replay therefore scales with
+``WINDOW_DEPTH``, which is set from the first placed instance count so that
+the total, with clock-tree and repair buffers, comes nearest 122,000.
+
+Credits and the hang they prevent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dispatch sends a record's header only when it holds one window credit and the
+record's ``C`` queue credits, and it spends them all at that moment. Together
+with the rule that a record starts only when all of its chunks are in the
+queue, this keeps a partly received record out of the apply unit. Without
+both, a record could hold the apply unit while the queue space that its last
+chunks need is held by younger records that wait behind it, and the lane would
+stop.
+
+Page-table check
+~~~~~~~~~~~~~~~~
+
+The check is fixed at one cycle from the macro's clock edge to a registered
+decision, because the window cannot move a record on until it knows whether
+the record is skipped, ready or waiting for a swap. The record's LSN is
+compared in parallel against the macro's cached LSN and against both slot
+registers, and the result of the resident slot is selected after the compare.
+
+======================================================= ==========
+step at SS, 0.63 V, 100 C                               ps
+======================================================= ==========
+macro clock-to-output                                   218
+wire from the macro's M4 pins to the compare            40
+64-bit magnitude compare (32-bit tag match in parallel) 200
+hit, residency and skip select, two levels              80
+register setup                                          30
+setup uncertainty                                       30
+total                                                   598
+======================================================= ==========
+
+Gate and wire figures are first estimates. The 400 ps left over is the margin
+for clock skew at the page-table macro and for detours around the macros. The
+path has no timing exception. The address side is a separate cycle: the index
+register drives the macro through the test multiplexer in the SRAM wrapper and
+must meet the macro's 50 ps setup.
+
+A skipped record is marked done at once. A tag miss fetches the page, and the
+page LSN is then taken from its bytes 0 to 7. The two cases of residency
+tracked per page-table index (two aliased pages, and a record checked in the
+cycle that its page's swap starts or ends) are why residency lives only in the
+slot registers.
+
+Ordering protocol
+~~~~~~~~~~~~~~~~~
+
+Per-page log order, skipping of old records, slot ownership between apply and
+swap, write-before-read on a swap, aliased pages and the watermark are the
+block's main job. They are model-checked by the message-level and cycle-level
+protocol models (``make model``). What the models cover, what they leave out
+and what they found are written up in *Aegir-LRE protocol models*.
+
+Throughput
+----------
+
+Each lane applies one 32-byte beat every two cycles (read, merge, write), so
+four lanes apply 2 beats a cycle, or 2,000 beats per 1,000 cycles. The
+requirement is met only if the parser and dispatch keep up in the hardest
+steady case, which is 256-byte deltas at unaligned offsets on resident pages.
+
+================================================= ========================
+quantity                                          256-byte unaligned delta
+================================================= ========================
+page beats touched, ``C``                         9
+lane cycles per record (9 beats x 2)              18
+records per cycle needed by four lanes            4 / 18 = 0.222
+chunks per cycle needed                           0.222 x 9 = 2.0
+dispatch words per record (header and chunks)     10
+words per cycle per lane bus                      10 / 18 = 0.56
+record size in the log (16 + 256 bytes)           272 bytes
+log bytes per cycle needed                        0.222 x 272 = 60.4
+log bytes per cycle offered                       64
+================================================= ========================
+
+The parser's two chunks a cycle are exactly what the lanes need. Without
+packing the last chunk of a record beside the first of the next, a 9-chunk
+record would take five cycles and the rate would fall to 1,800 beats per 1,000
+cycles. The log stream is 94% used in this case. Each lane bus carries one
+word a cycle and is 56% used, so the lane FIFOs drain faster than the parser
+fills any one of them, and the four buses drain together. The goal of at least
+1,900 beats per 1,000 cycles leaves 5% for uneven hashing and the start of the
+run.
+
+A page swap moves 8 KB, which is 256 beats of 32 bytes in each direction. A
+page is moved as two INCR bursts of 128 beats, because an 8 KB burst would
+cross a 4 KB boundary at beat 128. With the interconnect never stalling, the
+transfer from first data beat to last takes 256 cycles, which is the goal.
+The port carries one read beat and one write beat a cycle for all four lanes
+together, so at most one page per 256 cycles enters and one leaves. Replay of
+scattered small deltas is bound by this and by ``WINDOW_DEPTH``, not by the
+apply rate.
+
+==================================== ==================== ======================
+figure printed by the testbench      run                  goal
+==================================== ==================== ======================
+``FIGURE apply_beats_per_kcycle N``  ``+test=hotpage``    at least 1,900
+``FIGURE swap_page_cycles N``        ``+test=workload``   at most 256
+==================================== ==================== ======================
+
+Only the hotpage run prints the first figure. It counts from the watermark
+passing the warm-up records to the watermark passing the last record.
+
+Watermark
+---------
+
+The watermark is the minimum of five values: the four lanes' oldest LSN not
+done and the oldest LSN in transit between dispatch and a lane's report. The
+customer's requirements allow eight cycles from a lane's apply
+(*Aegir-LRE partition hand-off sheet*, Targets).
+
+====================================================== ==========
+step                                                   cycles
+====================================================== ==========
+window entry marked done (last beat written or skip)   0
+find-first-not-done over the window, LSN registered    1
+lane output register                                   1
+spine receive register, one more for the south lanes   1 to 2
+all-pairs compare of the five values, registered       1
+select, registered                                     1
+output register at the west edge                       1
+total                                                  6 to 7
+====================================================== ==========
+
+A single-cycle minimum of five 64-bit values would take four levels of
+compare and select, about 1.9 ns at the slow corner. The all-pairs compare
+does the ten compares of one level in parallel and leaves only the select for
+the next cycle.
+
+In-transit set
+~~~~~~~~~~~~~~
+
+Dispatch records a header's LSN when the header enters a lane FIFO, not when
+it leaves. With one FIFO per lane, a record can wait in its FIFO for credits
+while younger records of other lanes leave, so a set filled at the FIFO output
+would let the watermark pass a waiting record. The LSN is kept until
+``TRANSIT_CYCLES`` after the header leaves the FIFO.
+
+============================ ======= ==============================================
+constant (``lre_pkg``)       value   reason
+============================ ======= ==============================================
+``LANE_REPORT_CYCLES``       4       header on the dispatch outputs in cycle d is
+                                     in the lane's report from d + 4
+``SPINE_REPORT_CYCLES``      2       the report is in the spine's receive register
+                                     from d + 5 or d + 6
+``TRANSIT_CYCLES``           7       one cycle of overlap, so that no record is
+                                     ever outside both the set and a report
+============================ ======= ==============================================
+
+LSNs enter the set in increasing order, because the parser emits records in
+log order. The oldest valid entry of the set is therefore its minimum, and no
+compare tree is needed over the set. A header needs at least two words of a
+FIFO and two cycles of a lane bus, so with eight-word FIFOs each lane has at
+most four headers waiting and four in the seven-cycle tail. The set holds 32
+LSNs at most.
+
+The watermark never moves backwards between resets. ``wmark_valid`` is low only
+when nothing is in flight anywhere.
+
+Memories
+--------
+
+The design has 56 SRAM macros, all behind the ``lre_sram`` and
+``lre_regfile_128x64`` wrappers.
+
+================= =================== ======= ===== ============ ============ ==========
+use               macro               words   bits  size (um)    area (um2)   per level
+================= =================== ======= ===== ============ ============ ==========
+staging buffer    fakeram7_64x256     64      256   33.25 x 46.8 1,556        4 in top
+record queue      fakeregfile_128x64  128     64    8.36 x 33.6  281          4 per lane
+page table        fakeram_256x128     256     128   16.72 x 84.0 1,404        1 per lane
+page buffer       fakeram_256x64      256     64    16.72 x 42.0 702          8 per lane
+================= =================== ======= ===== ============ ============ ==========
+
+Every macro has its signal pins on its west edge, on M4. A page-table word
+uses 97 of its 128 bits (valid, 32-bit tag, 64-bit LSN). The numbering of the
+macros in the memory-test result is given in *Aegir-LRE interfaces*, JTAG TAP
+and MBIST.
+
+Clocks and modes
+----------------
+
+=========== ====== ========== ========== ===============================
+clock       port   func       shift      relation
+=========== ====== ========== ========== ===============================
+core_clk    clk    1.000 ns   10.0 ns
+apb_clk     pclk   10.0 ns    10.0 ns    asynchronous to core_clk
+jtag_clk    tck    20.0 ns    20.0 ns    asynchronous to both
+=========== ====== ========== ========== ===============================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock. Timing is
+closed in both modes at SS (0.63 V, 100 C, maximum RC) and FF (0.77 V, 0 C,
+minimum RC) with 5% OCV. The lane has ``core_clk`` only.
+
+========================= ======== =============================
+ports                     mode     budget (of the clock period)
+========================= ======== =============================
+``log_*`` in and out      func     400 ps
+``xbus_in_*`` in          func     450 ps
+``xbus_out_*`` out        func     450 ps
+``dram_*`` in and out     func     550 ps
+``wmark_*`` out           func     500 ps
+``apb_*`` in and out      func     5 ns
+========================= ======== =============================
+
+One core clock tree starts at ``clk`` on the south edge at the spine centre
+line and runs up a trunk in the spine. Each lane's clock pin is at the middle
+of its spine edge and the lane builds its own tree. The top drives the lane
+pins early by the lane's insertion delay, so that lane and spine registers
+meet at about the same arrival. Skew and insertion delay are measured on the
+flat design by our own timing script.
+
+Crossings
+~~~~~~~~~
+
+====================================== =================================================
+crossing                               scheme
+====================================== =================================================
+``rst_n``, ``dram_aresetn`` to clk     two-flop reset synchronizer
+``presetn`` to pclk                    two-flop reset synchronizer
+APB request to clk, acknowledge back   four-phase handshake, two-flop synchronizers,
+                                       address and data held until the acknowledge
+MBIST start, tck to clk                two-flop synchronizer
+MBIST result, clk to tck               DONE synchronized, result held stable while read
+====================================== =================================================
+
+The three clocks are declared asynchronous groups. The held data of each
+handshake is constrained with a maximum delay of 1.0 ns, so that it settles
+well before the synchronized control that samples it. There is no multicycle
+path and no false path inside ``core_clk``. In particular the apply unit's
+read and write are separate single-cycle steps, not one two-cycle path.
+
+Resets
+------
+
+The reset seen at the ports, and what each reset does to the ports and
+registers, are given in *Aegir-LRE interfaces*, Reset behaviour. Here we give
+the internal sequence. Every flip-flop has a synchronous reset or none,
+because ASAP7 has no scan flip-flop with an asynchronous reset. The TAP is the
+only logic on an asynchronous reset (``trst_n``) and is kept off the scan
+chains. The clock-gate wrapper ORs the synchronous reset into the enable, so a
+gated register still sees its reset.
+
+================== ======================================================================
+source             internal sequence
+================== ======================================================================
+``dram_aresetn``   After the synchronizer the whole ``clk`` domain is reset at once:
+                   page port, drain control, crossing bus, memory-test controller and
+                   result, and the core. No drain takes place. This is the power-on
+                   reset, and the only reset of the crossing bus and the memory-test
+                   result.
+``rst_n``          The synchronized request stops ingest at once. The drain sequencer
+                   lets the page port finish every started burst (remaining write beats
+                   with all strobes low), issue nothing new and take every read beat and
+                   write response still owed. Then the core reset is asserted and held
+                   until ``rst_n`` has been high for two cycles.
+memory test        Started from the TAP, it drains exactly as ``rst_n`` does, holds the
+                   core in reset, raises ``bist_start`` to the staging buffer and the
+                   lanes, and stores the 56 result bits when every ``bist_done`` is
+                   high. It then lowers ``bist_start`` and releases the core.
+``presetn``        APB side of the bridge only.
+``trst_n``         TAP only. A running memory test goes on.
+================== ======================================================================
+
+The core reset reaches each lane on its ``rst_n`` pin from a flip-flop in the
+spine. The page port's AXI state, the drain sequencer, the top's memory-test
+controller and the crossing bus are outside the core reset, because they must
+keep running through a drain or a memory test, and the fabric must not be
+disturbed. A lane's memory-test controller is cleared by ``bist_start`` low,
+not by the core reset that it runs under.
+
+After the core reset is released, each lane sweeps its page table invalid (256
+cycles, ``STATUS.SWEEP`` high) and only then returns its ``WINDOW_DEPTH``
+window credits. Records can enter staging at once but reach the lanes after
+the sweep. Without the sweep, a table entry cached before the reset could hold
+a page LSN newer than the page in DRAM, and a record would be wrongly skipped.
+
+Replay after a reset
+~~~~~~~~~~~~~~~~~~~~
+
+Dirty pages held in the lanes are lost by every core reset, including the one
+under a memory test. The watermark may already have passed the records in
+them, so the watermark is not a safe restart point. The host replays from
+``FLUSH_LSN`` of the last completed flush. Replaying a record that already
+reached DRAM is harmless, because the record is skipped against the page LSN.
+
+Flush
+~~~~~
+
+A write of ``CTRL.FLUSH`` runs the following sequence:
+
+#. ingest stops (``log_tready`` low),
+#. the sequencer waits until staging, parser, dispatch and every lane are
+   idle,
+#. the last accepted LSN is stored in ``FLUSH_LSN``,
+#. every lane gets a ``disp_flush`` pulse and writes back each dirty slot,
+   keeping the page resident and clean,
+#. when every lane reports ``sts_clean``, ``FLUSH_DONE`` is set,
+   ``FLUSH_BUSY`` falls and ingest resumes.
+
+With all eight slots dirty the port carries 2,048 write beats, so a flush
+takes at least 2,048 cycles plus the interconnect's response time. A page
+whose write-back is cut short by a reset never claims an LSN its data lacks,
+because the page LSN is written last as its own one-beat burst.
+
+Test
+----
+
+The design is full scan. Each lane has 8 chains on ``core_clk``. The top has 8
+chains of its own, 7 on ``core_clk`` and 1 on ``apb_clk``, so the top ports
+carry 40 chains. Lane ``k`` uses ``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]``,
+and the top's chains use bits 39 to 32. Chains are stitched by placement and
+kept apart by clock domain. No chain ends on the first stage of a
+synchronizer.
+
+- Shift runs at 100 MHz on ``clk`` and ``pclk`` with ``scan_en`` high.
+- Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``lre_clock_gate``, with
+  the test enable on ``scan_en``, so every gated register shifts.
+- With ``test_mode`` high the reset synchronizers are bypassed and the reset
+  pins drive the resets directly, so that reset is controllable in test.
+- The TAP is not scanned. It is tested through its own pins.
+
+The memory test is March C-, ten accesses per word, so a 256-word macro takes
+2,560 cycles. It covers all 56 SRAMs. The staging buffer is tested by the
+top's controller and each lane's 13 macros by the lane's own. Access to the
+macros is through the test port of the SRAM wrappers.
+
+Floorplan
+---------
+
+All sizes here are first estimates from the macro abstracts and the planned
+instance counts. They are replaced by the figures of the first placed runs,
+which are kept in ``runs/``.
+
+Lane
+~~~~
+
+========================================== ================================================
+item                                       size
+========================================== ================================================
+macros                                     4 x 281 + 1,404 + 8 x 702 = 8,146 um2
+standard cells and taps                    26,000 x 0.14 um2 = 3,640 um2
+cells and macros                           11,786 um2
+outline at 54% utilization                 11,786 / 0.54 = 21,826 um2
+drawn outline                              140 x 156 um = 21,840 um2 (54.0%)
+spine-edge pins                            981 on M4 and M6
+========================================== ================================================
+
+The lane is near-square and taller than wide, so that its spine edge is long
+enough for its pins and the stack of two lanes fills the die height. The 981
+pins are counted from the lane boundary in *Aegir-LRE interfaces*. On a 156 um
+edge, every second track of M4 (48 nm pitch) and M6 (64 nm pitch) gives 1,625
+and 1,218 pin sites, so the pins use about a third of them. The rest of that
+edge is left for the power straps and for wires that pass to the record queue.
+
+The lane is drawn for R0 with the spine to the east.
+
+- The record-queue macros lie along the spine edge where ``disp_`` enters.
+- Page-buffer slot 0 is a row of two macro pairs along the north edge and slot
+  1 a matching row along the south edge. A pair is 16.72 + 10 + 16.72 = 43.4 um
+  wide, so a row is about 87 um wide and 42 um tall.
+- The band between the rows is 156 - 2 x 42 = 72 um tall and holds the apply
+  and swap logic. The page table is 84 um tall, more than that band, so it is
+  placed east of the rows' ends near the lane centre, with the window and check
+  logic at its pin edge.
+- The page-port path runs along the middle band to the spine edge.
+
+Macros are placed as MY and R0 pairs whose pin edges face a shared channel of
+about 10 um, because every macro has its pins on its west edge. Channels get
+placement blockages. The lane routes on M1 to M6.
+
+Top
+~~~
+
+========================================== ================================================
+item                                       size
+========================================== ================================================
+staging macros                             4 x 1,556 = 6,224 um2, one column 33.25 x 187 um
+spine width                                115 um
+channel between stacked lanes              10 um (the limit is 12 um)
+die height                                 2 + 156 + 10 + 156 + 2 = 326 um
+die width                                  2 + 140 + 4 + 115 + 4 + 140 + 2 = 407 um
+aspect ratio                               407 / 326 = 1.25
+bumps                                      8 x 6 at 50 um pitch, 24 VDD and 24 VSS
+========================================== ================================================
+
+The die height follows from two lanes and their channel with a 2 um margin at
+each edge. The width follows from the 5:4 aspect, and what is left between the
+lane pairs after a 4 um gap on either side is the spine.
+
+The spine width is set by its vertical wires, not by its cells. Just below
+dispatch, about 2,400 wires run north and south.
+
+=========================================== =========
+vertical wires below dispatch               count
+=========================================== =========
+crossing bus                                513
+read data                                   256
+write data (south pair multiplexed)         256
+parser to dispatch                          640
+dispatch to the south lanes                 520
+control                                     200
+total                                       2,385
+=========================================== =========
+
+Beside the 33.25 um staging column, 81.75 um of spine gives 2,271 tracks on
+M3, 1,703 on M5 and 1,277 on M7, 5,251 in all. We count about 3,600 as usable
+once power straps and pin access are taken out, so the wires use two thirds of
+them. This is the tightest resource of the design and is judged by the
+overflow of the top's first global route. Over the column itself only M5 and
+M7 are free, because the macros block M1 to M4.
+
+The spine's cells fill little of it. The top's 18,000 cells (2,520 um2) and
+the staging macros (6,224 um2) cover 23% of its 115 x 326 um.
+
+- The staging column starts at the south edge with its pins toward the spine
+  centre. At 187 um it runs past mid height (163 um).
+- Ingest lies beside the column's south end and the parser beside it. Dispatch
+  lies at the column's north end, close to mid height and to the four lanes.
+- Page port and DRAM registers lie at the north edge. Crossing-bus stage 1 is
+  near the south edge and stage 2 near the north edge.
+- APB, TAP and watermark lie at the west side of the spine near mid height.
+
+The south and north edges each carry about 1,210 pins (1,029 south, 1,211
+north) on the vertical layers M5 and M7. At every second track these layers
+give 18.2 pin sites per um, so the north pins need 66 um of edge and fit the
+spine width. The top routes on M1 to M7. M8 and M9 carry power only.
+
+The west ports (APB, JTAG, scan, test and watermark, 235 pins) cannot cross
+the west lanes, which block M1 to M6, and M7 over the lanes runs north and
+south only. They enter through the 10 um channel between the two west lanes on
+the horizontal layers M4 and M6. At every second track this channel gives only
+182 sites, and even 12 um would give 218, so these pins are placed on every
+track (364 sites) or the channel gains M2 pins. This is checked by the top's
+pin placement.
+
+Power
+-----
+
+========= ============================================= ===========================
+level     grid                                          connection
+========= ============================================= ===========================
+lane      M1 rails, M5 and M6 straps, supply pins on M6 fed from the top's M7
+top       M7, M8 and M9 straps over the whole die,      one feed point per bump on
+          M1 rails and via stacks in the spine rows     the M9 strap below it
+========= ============================================= ===========================
+
+In the lane the M5 and M6 straps share their layers with the ``disp_`` and
+``pp_`` buses that leave the spine edge. We keep the straps to about a fifth of
+the tracks of each layer, so that the pins and their wires fit.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The customer's requirements limit static IR drop to 3% per rail at 1.25 times
+peak power, on the routed database. Static drop is proportional to current,
+and at a fixed supply voltage current is proportional to power, so the limit is
+3% / 1.25 = 2.4% at peak power. The drops of the two levels add along the path
+from bump to cell, so the 2.4% is shared out.
+
+============ =============== ================= ===================
+level        share at peak   at 0.63 V, peak   at 1.25 times peak
+============ =============== ================= ===================
+lane         0.5%            3.2 mV            3.9 mV
+top          1.9%            12.0 mV           15.0 mV
+total        2.4%            15.1 mV           18.9 mV (3.0%)
+============ =============== ================= ===================
+
+The top takes the larger share because it carries the whole die's current from
+48 bumps through the M9 to M7 straps and the via stacks into every lane. Inside
+a lane the current enters through M6 pins spread over its whole area, so the
+path to a cell is one strap pitch and a rail. Each lane lies under about 9
+bump sites (140 x 156 um at a 50 um pitch), so about four of each rail are
+directly above it.
+
+Peak load is the testbench's ``+test=workload`` run, in which all four lanes
+apply and swap small scattered deltas. Sign-off measures the drop at that
+run's power against the shares above. Our IR maps are drawn at 1.25 times that
+power.
+
+SRAM power
+~~~~~~~~~~
+
+The SRAM models carry no power, so the estimates of the customer's
+requirements (*Aegir-LRE partition hand-off sheet*, Power) are added per
+macro, with every macro taken as active.
+
+==================== ======= ============ ============
+macro                count   mW each      mW
+==================== ======= ============ ============
+fakeram7_64x256      4       2.5          10.0
+fakeregfile_128x64   16      1.2          19.2
+fakeram_256x128      4       2.0          8.0
+fakeram_256x64       32      1.2          38.4
+total                56                   75.6
+==================== ======= ============ ============
+
+A lane's macros take 16.4 mW and the top's 10.0 mW. The power of the logic is
+measured by sign-off on the routed netlists with the workload's activity. It
+has not been measured yet.
+
+Targets
+-------
+
+=============================== ======================================== ==============================================
+target                          limit                                    measured by
+=============================== ======================================== ==============================================
+setup and hold                  met in func and shift, SS and FF         sign-off timing at each level, with extracted
+                                                                         parasitics and 5% OCV, and our flat timing of
+                                                                         the top with four lanes
+SLVT cells                      at most 28% of instances, fill, taps     our script on the final netlists
+                                and decap left out
+static IR drop                  3% per rail at 1.25 times peak,          sign-off IR at each level on the workload run's
+                                0.5% lane and 1.9% top at peak           power, and our IR maps
+page-table check                one cycle                                lane assertion that the decision is registered
+                                                                         one cycle after the read, and timing closed
+                                                                         with no exception on the path
+watermark latency               at most 8 cycles after an apply          assertions in the lane and the top, in every
+                                                                         bench run
+memory test and TAP             56 SRAMs, passing on the final netlist   ``+test=mbist`` in gate-level simulation
+lane utilization                54% at RTL freeze                        our placement check
+apply rate                      at least 1,900 beats per 1,000 cycles    ``FIGURE apply_beats_per_kcycle``,
+                                                                         ``+test=hotpage``
+page transfer                   at most 256 cycles                       ``FIGURE swap_page_cycles``, ``+test=workload``
+placed instances                about 122,000                            placed count, trimmed by ``WINDOW_DEPTH``
+=============================== ======================================== ==============================================
+
+Results against these targets are kept with the runs in ``runs/``. None is
+claimed here.
