@@ -69,9 +69,11 @@ chunk of the next record. Chunk ``k`` of a record holds the delta bytes that
 land in page beat ``offset/32 + k``, not yet rotated.
 
 The LSN check compares a record with the last accepted record, not with the
-last record seen. A malformed record is dropped without updating that LSN, so
-one corrupt header with a very large LSN cannot cause every later record to be
-dropped.
+last record seen. A malformed record is dropped without updating that LSN. In
+the log 100, 5, 6 the record 5 is dropped and 6 is dropped too, so the LSNs
+that leave dispatch always increase, which the in-transit set and the lanes
+rely on. Likewise one malformed header with a very large LSN cannot cause every
+later record to be dropped.
 
 Lane units
 ~~~~~~~~~~

@@ -1,0 +1,181 @@
+Aegir-LRE design review
+=======================
+
+The plan was reviewed before design work by working concrete cases through it
+against the customer's requirements. Rows R1 to R14 come from that review and
+rows R15 to R19 from a second review of the plan. Every fix is part of the
+specification. The last column names the test or run that covers the case.
+Whether it passes is recorded with the run in ``runs/``, not here.
+
+Bench runs are named by their plusarg (``+test=workload`` and so on). The
+protocol models are the message-level and cycle-level models run by
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 256-byte deltas at unaligned offsets on resident pages. With in-order
+       issue and one word a cycle per lane, a record leaves dispatch every ten
+       cycles while a lane needs 18 to apply it, which gives 900 beats per
+       1,000 cycles instead of 2,000.
+     - serious
+     - The parser emits a header and two chunks a cycle and packs the last
+       chunk of a record beside the first of the next. Dispatch has a FIFO per
+       lane so that the four lane buses drain together.
+     - ``+test=hotpage``, ``FIGURE apply_beats_per_kcycle`` at least 1,900
+   * - R2
+     - A page swap as one INCR burst of 256 beats of 32 bytes crosses a 4 KB
+       boundary at beat 128, which AXI4 does not allow.
+     - serious
+     - Two bursts of 128 beats per page, with both addresses issued back to
+       back and the page's write beats granted together.
+     - bench assertion on every AR and AW in every run, and
+       ``FIGURE swap_page_cycles`` in ``+test=workload``
+   * - R3
+     - A lane's window is full and its oldest entry waits for a swap. Later
+       headers wait in the record queue after leaving the in-transit delay
+       line, so the watermark jumps to another lane's larger LSN and then falls
+       back.
+     - serious
+     - The window entry is allocated in the cycle the header arrives, and
+       dispatch holds window credits, so every record is in transit or in a
+       window.
+     - message-level protocol model, ``+test=window``, and the bench's
+       watermark assertion in every run
+   * - R4
+     - Residency kept per page-table index. Two aliased pages in one lane end
+       up with two copies of one page, or a record checked in the cycle its
+       page's swap starts or ends is applied to a slot being written back.
+     - serious
+     - Two slot registers are the only record of residency and are compared
+       with every window entry each cycle. The table caches the LSNs of pages
+       that are not resident. A swap waits while a record of the victim page
+       is in the check.
+     - cycle-level protocol model (both cases), ``+test=alias``
+   * - R5
+     - A core reset while the interconnect has taken part of a burst. After the
+       release, the next burst's beats land at the old address, stale read
+       beats fill a new page, and a page can carry its new LSN over old data.
+     - serious
+     - ``rst_n`` is a drain request. The page port finishes started bursts
+       with strobes low and takes every owed response before the core is held
+       in reset. The page LSN is written last as a one-beat burst after both
+       write responses.
+     - ``+test=core_reset`` (reset in mid write-back and with read data owed,
+       pages checked after replaying again, access in the first cycle after
+       the reset)
+   * - R6
+     - A core reset leaves a page-table entry at LSN 900 while DRAM holds the
+       page at LSN 400. After the reset a record at LSN 500 is wrongly
+       skipped.
+     - serious
+     - The table is swept invalid for 256 cycles after every core reset and
+       memory test, while window credits are held at zero.
+     - ``+test=core_reset`` (reset between two replays of the same pages)
+   * - R7
+     - The minimum of four lane LSNs and eight in-transit LSNs takes four
+       levels of 64-bit compare and select, about 1.9 ns at the slow corner.
+     - serious
+     - The in-transit minimum is the oldest valid entry of the set. Five values
+       are compared all-pairs in one stage and selected in the next, which
+       gives 6 to 7 of the 8 cycles allowed.
+     - watermark latency assertions in every bench run, and timing of the
+       placed top at SS
+   * - R8
+     - The staging column is 187 um tall against a south half of 155 um and
+       blocks M1 to M4. Below dispatch 2,120 to 2,640 wires need about 2,490
+       usable tracks.
+     - serious
+     - Lanes drawn 140 x 156 um, a 115 um spine and a 407 x 326 um die. The
+       south lanes' write data is multiplexed before it runs north. Dispatch
+       sits at the north end of the column with the parser below it.
+     - the top's first global route, overflow report and congestion picture
+       in ``runs/``
+   * - R9
+     - Padding at byte 56 straddles the beat it should close, and an all-zero
+       header fails the LSN and offset checks.
+     - minor
+     - LSN 0 is reserved. An 8-byte zero word where a record would start pads
+       to the end of the beat and is never malformed.
+     - ``+test=parser``
+   * - R10
+     - A core reset clears the acknowledge of an APB access before ``pclk``
+       sees it. The access is repeated on reset state and ends OKAY.
+     - minor
+     - After either reset the core side takes a request only after seeing it
+       low. An access that meets a core reset ends with ``apb_pslverr``.
+     - ``+test=apb_reset`` (core reset and APB reset in mid-access)
+   * - R11
+     - Registers behind a closed clock gate get no edge during a synchronous
+       reset.
+     - minor
+     - The clock-gate wrapper ORs the reset into the enable.
+     - the four-state reset simulation
+   * - R12
+     - A memory test started in mid-traffic overwrites live queues and slots.
+     - minor
+     - The start drains and resets the core as in R5.
+     - ``+test=mbist``, started during traffic
+   * - R13
+     - ``WINDOW_DEPTH`` is set at synthesis, but the target counts placed
+       instances, and tree and repair buffers add a few percent.
+     - minor
+     - ``WINDOW_DEPTH`` is set from the first placed count.
+     - the first lane placement, recorded in ``runs/``
+   * - R14
+     - Every macro has its pins on its west edge, so macros placed side by
+       side face a neighbour's back.
+     - minor
+     - Macros are placed as MY and R0 pairs around a shared channel of about
+       10 um.
+     - the floorplan check in CI (macro orientation and keep-outs)
+   * - R15
+     - A hot page stays dirty in its lane and never reaches DRAM. The
+       watermark passes its records, the host may release that part of its
+       log, and a reset then loses the page.
+     - serious
+     - An APB flush command writes back every dirty slot and stores
+       ``FLUSH_LSN``. A replay after any reset starts from ``FLUSH_LSN`` of the
+       last completed flush, not from the watermark.
+     - ``+test=flush``
+   * - R16
+     - A partly received record occupies the apply unit. The queue space its
+       last chunks need is held by younger records behind it, and the lane
+       stops.
+     - serious
+     - Dispatch reserves the record's queue credits and one window credit
+       before it sends the header. The scheduler starts a record only when
+       all its chunks are in the record queue.
+     - ``+test=window`` and the cycle-level protocol model
+   * - R17
+     - At power-up the DRAM side of the page port has no reset. A draining
+       ``rst_n`` waits for responses counted in random state, and the AXI
+       valids are undefined until then.
+     - serious
+     - A power-on reset input ``dram_aresetn``, shared with the interconnect's
+       reset, resets the whole core domain at once without a drain.
+     - ``+test=power_on``, and gate-level runs from random starts
+   * - R18
+     - A record waits in its lane FIFO for credits while younger records of
+       other lanes leave dispatch. It is in neither the in-transit set nor a
+       window, so the watermark passes it.
+     - serious
+     - The in-transit set records an LSN when the header enters a lane FIFO
+       and keeps it until ``TRANSIT_CYCLES`` (7) after the header leaves.
+     - the bench's watermark assertion in every run, and the message-level
+       protocol model
+   * - R19
+     - The LSN check compares with the previous record even when it was
+       dropped. In the log 100, 5, 6 the record 5 is dropped but 6 is
+       accepted, so LSNs leave dispatch out of order.
+     - serious
+     - The check compares with the last accepted record. A dropped record does
+       not update it.
+     - ``+test=parser``
