@@ -110,9 +110,9 @@ The scheduler starts the oldest window entry that meets all of these:
 
 It starts a swap for the oldest waiting entry when the other slot holds no
 page with entries not done and no record of that page is in the check. A clean
-victim is dropped without a write-back. A dirty victim is written back, and
-its page-table entry is written with its page ID and page LSN when it leaves
-the slot. The new page is read only after the write-back's last response has
+victim is dropped without a write-back, and a dirty one is written back.
+Either way the victim's page-table entry is written with its page ID and page
+LSN when it leaves the slot. The new page is read only after the write-back's last response has
 returned.
 
 Records of one page apply in log order. Records of different pages in one lane
@@ -124,8 +124,10 @@ the total, with clock-tree and repair buffers, comes nearest 122,000.
 Credits and the hang they prevent
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Dispatch sends a record's header only when it holds one window credit and the
-record's ``C`` queue credits, and it spends them all at that moment. Together
+Dispatch sends a record's header only when it holds one window credit and a
+queue credit for each of the record's ``C`` chunks (``C`` is defined in
+*Aegir-LRE interfaces*, Dispatch words), and it spends them all at that
+moment. Together
 with the rule that a record starts only when all of its chunks are in the
 queue, this keeps a partly received record out of the apply unit. Without
 both, a record could hold the apply unit while the queue space that its last
@@ -135,11 +137,11 @@ stop.
 Page-table check
 ~~~~~~~~~~~~~~~~
 
-The check is fixed at one cycle from the macro's clock edge to a registered
-decision, because the window cannot move a record on until it knows whether
-the record is skipped, ready or waiting for a swap. The record's LSN is
-compared in parallel against the macro's cached LSN and against both slot
-registers, and the result of the resident slot is selected after the compare.
+The customer's requirements fix the check at one cycle from the macro's clock
+edge to a registered decision (*Aegir-LRE partition hand-off sheet*,
+Targets). The record's LSN is compared in parallel against the macro's cached
+LSN and against both slot registers, and the result of the resident slot is
+selected after the compare.
 
 ======================================================= ==========
 step at SS, 0.63 V, 100 C                               ps
@@ -160,10 +162,9 @@ register drives the macro through the test multiplexer in the SRAM wrapper and
 must meet the macro's 50 ps setup.
 
 A skipped record is marked done at once. A tag miss fetches the page, and the
-page LSN is then taken from its bytes 0 to 7. The two cases of residency
-tracked per page-table index (two aliased pages, and a record checked in the
-cycle that its page's swap starts or ends) are why residency lives only in the
-slot registers.
+page LSN is then taken from its bytes 0 to 7. Residency is kept only in the
+slot registers. Kept per page-table index, it would fail for two aliased pages
+and for a record checked in the cycle that its page's swap starts or ends.
 
 Ordering protocol
 ~~~~~~~~~~~~~~~~~
@@ -245,8 +246,8 @@ output register at the west edge                       1
 total                                                  6 to 7
 ====================================================== ==========
 
-A single-cycle minimum of five 64-bit values would take four levels of
-compare and select, about 1.9 ns at the slow corner. The all-pairs compare
+A tree over the four lane LSNs and every in-transit LSN would take four
+levels of 64-bit compare and select, about 1.9 ns at the slow corner. The all-pairs compare
 does the ten compares of one level in parallel and leaves only the select for
 the next cycle.
 
@@ -316,7 +317,7 @@ closed in both modes at SS (0.63 V, 100 C, maximum RC) and FF (0.77 V, 0 C,
 minimum RC) with 5% OCV. The lane has ``core_clk`` only.
 
 ========================= ======== =============================
-ports                     mode     budget (of the clock period)
+ports                     mode     external delay
 ========================= ======== =============================
 ``log_*`` in and out      func     400 ps
 ``xbus_in_*`` in          func     450 ps
@@ -554,8 +555,8 @@ the west lanes, which block M1 to M6, and M7 over the lanes runs north and
 south only. They enter through the 10 um channel between the two west lanes on
 the horizontal layers M4 and M6. At every second track this channel gives only
 182 sites, and even 12 um would give 218, so these pins are placed on every
-track (364 sites) or the channel gains M2 pins. This is checked by the top's
-pin placement.
+track of M4 and M6, which gives 364 sites. The first top placement will show
+whether they fit.
 
 Power
 -----
@@ -565,7 +566,7 @@ level     grid                                          connection
 ========= ============================================= ===========================
 lane      M1 rails, M5 and M6 straps, supply pins on M6 fed from the top's M7
 top       M7, M8 and M9 straps over the whole die,      one feed point per bump on
-          M1 rails and via stacks in the spine rows     the M9 strap below it
+          M1 rails and via stacks in the spine rows     the M9 strap under it
 ========= ============================================= ===========================
 
 In the lane the M5 and M6 straps share their layers with the ``disp_`` and
