@@ -211,8 +211,8 @@ which is the peak load.
 Hand-off views
 --------------
 
-The following views are built for both levels from a checkout by the
-Makefile. None of them is kept in the repository.
+The hand-off holds these views for both levels. They are built from a
+checkout, and none of them is kept in the repository.
 
 ================ ======================================================================
 view             content
