@@ -1,0 +1,36 @@
+include = "signoff/lre_lane.limits.toml"
+design = "designs/lre_lane.json"
+
+[files]
+synth = "build/flow/lre_lane/results/asap7/lre_lane/base/1_2_yosys.v"
+odb = "build/flow/lre_lane/results/asap7/lre_lane/base/6_final.odb"
+gds = "build/flow/lre_lane/results/asap7/lre_lane/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/lre_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/lre_lane/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/sram_model.v", "sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/sram_model.v", "sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# TEST
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
