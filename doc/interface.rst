@@ -47,7 +47,7 @@ Page hash
 
 Dispatch maps the page ID ``p`` to a lane and a page-table index:
 
-.. code-block:: none
+::
 
    lane  = p[1:0]
    index = p[9:2] ^ p[17:10] ^ p[25:18] ^ {2'b00, p[31:26]}
@@ -65,42 +65,42 @@ page LSN to the record's LSN. Records never write bytes 0 to 7 (``offset >= 8``)
 Top ports
 ---------
 
-=================== ===== ========= ==================================================
-port                dir   clock     function
-=================== ===== ========= ==================================================
-clk                 in              core clock, 1.0 GHz
-rst_n               in    async     core reset request, active low (draining)
-dram_aresetn        in    async     DRAM interconnect reset, active low (immediate)
-log_tvalid          in    clk       AXI4-Stream slave, one 64-byte beat a cycle
-log_tready          out   clk
-log_tdata[511:0]    in    clk
-xbus_in_valid       in    clk       fabric bus, two register stages to the north edge
-xbus_in_data[511:0] in    clk
-xbus_out_valid      out   clk
-xbus_out_data[511:0] out  clk
-dram_ar*, dram_r*   both  clk       AXI4 manager read channels (below)
-dram_aw*, dram_w*,  both  clk       AXI4 manager write channels (below)
+==================== ===== ========= ==================================================
+port                 dir   clock     function
+==================== ===== ========= ==================================================
+clk                  in              core clock, 1.0 GHz
+rst_n                in    async     core reset request, active low (draining)
+dram_aresetn         in    async     DRAM interconnect reset, active low (immediate)
+log_tvalid           in    clk       AXI4-Stream slave, one 64-byte beat a cycle
+log_tready           out   clk
+log_tdata[511:0]     in    clk
+xbus_in_valid        in    clk       fabric bus, two register stages to the north edge
+xbus_in_data[511:0]  in    clk
+xbus_out_valid       out   clk
+xbus_out_data[511:0] out   clk
+dram_ar*, dram_r*    both  clk       AXI4 manager read channels (below)
+dram_aw*, dram_w*,   both  clk       AXI4 manager write channels (below)
 dram_b*
-wmark_lsn[63:0]     out   clk       oldest dispatched LSN not yet applied
-wmark_valid         out   clk       some record is in flight
-pclk                in              APB clock, 100 MHz, asynchronous to clk
-presetn             in    async     APB reset, active low
-apb_psel            in    pclk      APB3 slave
-apb_penable         in    pclk
-apb_pwrite          in    pclk
-apb_paddr[11:0]     in    pclk
-apb_pwdata[31:0]    in    pclk
-apb_prdata[31:0]    out   pclk
-apb_pready          out   pclk
-apb_pslverr         out   pclk
-tck, tms, tdi       in    tck       IEEE 1149.1 TAP
-tdo                 out   tck       changes on the falling edge of tck
-trst_n              in    async     TAP reset, active low
-scan_en             in              scan shift enable
-test_mode           in              test mode (reset and clock-gate control)
-scan_in[39:0]       in              scan chain inputs (8 per lane, 8 top)
-scan_out[39:0]      out             scan chain outputs
-=================== ===== ========= ==================================================
+wmark_lsn[63:0]      out   clk       oldest dispatched LSN not yet applied
+wmark_valid          out   clk       some record is in flight
+pclk                 in              APB clock, 100 MHz, asynchronous to clk
+presetn              in    async     APB reset, active low
+apb_psel             in    pclk      APB3 slave
+apb_penable          in    pclk
+apb_pwrite           in    pclk
+apb_paddr[11:0]      in    pclk
+apb_pwdata[31:0]     in    pclk
+apb_prdata[31:0]     out   pclk
+apb_pready           out   pclk
+apb_pslverr          out   pclk
+tck, tms, tdi        in    tck       IEEE 1149.1 TAP
+tdo                  out   tck       changes on the falling edge of tck
+trst_n               in    async     TAP reset, active low
+scan_en              in              scan shift enable
+test_mode            in              test mode (reset and clock-gate control)
+scan_in[39:0]        in              scan chain inputs (8 per lane, 8 top)
+scan_out[39:0]       out             scan chain outputs
+==================== ===== ========= ==================================================
 
 Crossing bus
 ------------
@@ -127,8 +127,8 @@ Outputs: ``dram_awvalid``, ``dram_awid[3:0]``, ``dram_awaddr[47:0]``,
   ``{2'b00, lane}`` for both reads and writes of a lane.
 - A page read is two bursts of 128 beats at the page address and the page
   address plus 4096, issued back to back on AR. Both carry the lane's ID, so the
-  data returns in address order. ``dram_rready`` is high whenever the core is
-  not in reset and also during a drain.
+  data returns in address order. ``dram_rready`` and ``dram_bready`` are high
+  whenever ``dram_aresetn`` is released, during a drain too.
 - A page write-back is two bursts of 128 beats, issued back to back on AW,
   whose 256 data beats follow on W without another lane's beats between them.
   Bytes 0 to 7 of the page are masked (``wstrb[7:0] = 0`` on the first beat).
@@ -144,6 +144,7 @@ Outputs: ``dram_awvalid``, ``dram_awid[3:0]``, ``dram_awaddr[47:0]``,
 - ``bresp`` or ``rresp`` other than OKAY is counted in ``DRAM_ERR_COUNT``; the
   transfer is otherwise treated as done.
 - Between two lanes the order of requests on AR and AW is free (round robin).
+- The address is computed modulo 2^48.
 
 Watermark
 ---------
@@ -151,8 +152,11 @@ Watermark
 ``wmark_lsn`` is the smallest LSN that has left dispatch and has not yet been
 applied or skipped in its lane. ``wmark_valid`` is low only when nothing is in
 flight anywhere; ``wmark_lsn`` then holds its last value. The watermark never
-moves backwards, and it is at most 8 ``clk`` cycles behind a lane marking a
-record done. Malformed records are never in flight.
+moves backwards between two core resets, and it is at most 8 ``clk`` cycles
+behind a lane marking a record done (an internal event, checked by assertions
+in the RTL). Malformed records are never in flight. After a core reset
+``wmark_valid`` is low and ``wmark_lsn`` is 0. A replay restarted from an
+earlier LSN then starts the watermark again from its first record.
 
 Reset behaviour
 ---------------
@@ -167,14 +171,17 @@ reset                effect
                      drain control, the crossing bus and the whole core are reset,
                      and ``log_tready`` is low. No drain takes place. It must be
                      asserted at power-up, together with the interconnect's own
-                     reset.
+                     reset, for at least 4 ``clk`` cycles. AXI4 asks for the
+                     valids to be low during reset. Here they fall up to two
+                     cycles after ``dram_aresetn``, because it is synchronized.
 ``rst_n`` low        Draining core reset. ``log_tready`` falls within two cycles.
                      The page port finishes every started burst (remaining write
                      beats with ``wstrb = 0``), issues nothing new and accepts every
                      read beat and write response still owed. Only then is the core
                      logic held in reset, until ``rst_n`` has been high for two
                      cycles. The drain ends at most 16 cycles after the last owed
-                     response or ready handshake.
+                     response or ready handshake. ``rst_n`` must be low for at
+                     least 4 ``clk`` cycles.
 core release         Staging, parser, dispatch and lanes are empty, ``ERR_COUNT`` and
                      the counters are cleared, registers return to their defaults.
                      Each lane sweeps its page table invalid (256 cycles) before it
@@ -190,6 +197,10 @@ core release         Staging, parser, dispatch and lanes are empty, ``ERR_COUNT`
   core reset request arrives completes the same way.
 - After either reset, the core side of the APB bridge takes a new request only
   once it has seen the request toggle low.
+- PAGE_BASE and FLUSH_LSN keep their values through a core reset and a memory
+  test. Only ``dram_aresetn`` clears them.
+- A core reset or a memory test abandons a running flush. FLUSH_BUSY falls and
+  FLUSH_DONE stays low.
 - Dirty pages held in the lanes are lost by a core reset. The host restarts a
   replay after a reset from ``FLUSH_LSN`` of the last completed flush, not from
   the watermark.
@@ -201,28 +212,28 @@ Addresses are byte addresses, word aligned. The register file lies in the
 ``clk`` domain. An access to an unlisted address completes with
 ``apb_pslverr`` and has no effect. An access takes about 8 ``pclk`` cycles.
 
-======= ================= ==== ========= ===================================================
-offset  name              type reset     function
-======= ================= ==== ========= ===================================================
+======= ================= ==== ========== ===================================================
+offset  name              type reset      function
+======= ================= ==== ========== ===================================================
 0x000   ID                RO   0x4C524531 block identifier
-0x004   CTRL              RW   0x0000    bit 0 FLUSH: write 1 to start a flush (reads 0)
-0x008   STATUS            RO             bit 0 IDLE (nothing in staging, parser, dispatch or
-                                         lanes), bit 1 FLUSH_BUSY, bit 2 FLUSH_DONE (set when
-                                         a flush ends, cleared when the next one starts),
-                                         bit 3 SWEEP (page-table sweep running)
-0x00C   PAGE_BASE_LO      RW   0         bits 31:13 of PAGE_BASE, bits 12:0 read 0
-0x010   PAGE_BASE_HI      RW   0         bits 15:0 are PAGE_BASE[47:32]
-0x014   ERR_COUNT         RW1C 0         malformed records, saturating; a write clears it
-0x018   RECORD_COUNT      RO   0         records dispatched, wraps
-0x01C   APPLIED_COUNT     RO   0         records applied in the lanes, wraps
-0x020   SKIPPED_COUNT     RO   0         records skipped in the lanes, wraps
-0x024   SWAP_COUNT        RO   0         page reads completed, wraps
-0x028   DRAM_ERR_COUNT    RW1C 0         non-OKAY responses, saturating; a write clears it
-0x030   FLUSH_LSN_LO      RO   0         last accepted LSN when the last flush started
+0x004   CTRL              RW   0          bit 0 FLUSH: write 1 to start a flush (reads 0)
+0x008   STATUS            RO              bit 0 IDLE (nothing in staging, parser, dispatch or
+                                          lanes), bit 1 FLUSH_BUSY, bit 2 FLUSH_DONE (set when
+                                          a flush ends, cleared when the next one starts),
+                                          bit 3 SWEEP (page-table sweep running)
+0x00C   PAGE_BASE_LO      RW   0          bits 31:13 of PAGE_BASE, bits 12:0 read 0
+0x010   PAGE_BASE_HI      RW   0          bits 15:0 are PAGE_BASE[47:32]
+0x014   ERR_COUNT         RW1C 0          malformed records, saturating, a write clears it
+0x018   RECORD_COUNT      RO   0          records dispatched, wraps
+0x01C   APPLIED_COUNT     RO   0          records applied in the lanes, wraps
+0x020   SKIPPED_COUNT     RO   0          records skipped in the lanes, wraps
+0x024   SWAP_COUNT        RO   0          page reads completed, wraps
+0x028   DRAM_ERR_COUNT    RW1C 0          non-OKAY responses, saturating, a write clears it
+0x030   FLUSH_LSN_LO      RO   0          last accepted LSN when the last flush started
 0x034   FLUSH_LSN_HI      RO   0
-0x038   WMARK_LO          RO             wmark_lsn[31:0]
-0x03C   WMARK_HI          RO             wmark_lsn[63:32]
-======= ================= ==== ========= ===================================================
+0x038   WMARK_LO          RO              wmark_lsn[31:0]
+0x03C   WMARK_HI          RO              wmark_lsn[63:32]
+======= ================= ==== ========== ===================================================
 
 Flush
 ~~~~~
@@ -233,7 +244,8 @@ FLUSH_LSN, and then has every lane write back each dirty slot. The pages stay
 resident and clean. When the last write-back's responses have returned,
 FLUSH_DONE is set, FLUSH_BUSY falls and ingest resumes. A flush requested
 while one runs is ignored. After FLUSH_DONE, DRAM holds every record accepted
-before the flush.
+before the flush. A flush during the page-table sweep ends at once, because
+no slot is dirty then.
 
 JTAG TAP and MBIST
 ------------------
@@ -255,7 +267,16 @@ sweeps the page tables. The failing-macro bits are numbered: staging macros 0
 to 3, then 13 for each lane in lane order (record queue 0 to 3, page table,
 page buffer slot 0 macros 0 to 3, slot 1 macros 0 to 3). DONE stays set and the
 result stays valid until the next test starts or ``dram_aresetn`` falls. While
-the test runs, APB accesses end with ``apb_pslverr``.
+the test runs, APB accesses end with ``apb_pslverr``, and a second start is
+ignored.
+
+Scan
+----
+
+``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]`` are the chains of lane ``k``.
+Bits 32 to 38 are the top's chains on ``clk`` and bit 39 its chain on
+``pclk``. In shift mode ``clk`` and ``pclk`` both run at 100 MHz, with
+``test_mode`` and ``scan_en`` high. The TAP is not on a chain.
 
 Lane boundary
 -------------
@@ -335,3 +356,12 @@ beat's response has returned. For a read the spine delivers 256 beats in
 address order on ``pp_rvalid`` and ``pp_rdata``, with ``pp_rlast`` on the last.
 The lane accepts a beat every cycle. A lane sends a read request for a slot
 only after the write-back from that slot is done.
+
+Lane timing and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+A header on ``disp_*`` in cycle ``d`` is included in ``wm_*`` from cycle
+``d + 4`` at the latest (``LANE_REPORT_CYCLES``), and an entry marked done is
+reflected in ``wm_*`` within 2 cycles. During a memory test the lane's
+``rst_n`` stays low. The memory-test controller is cleared by ``bist_start``
+being low, not by ``rst_n``.
