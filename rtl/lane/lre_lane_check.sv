@@ -1,0 +1,248 @@
+// Page-table check: decides skip, ready or wait for each new record against the table and the slots.
+module lre_lane_check
+  import lre_pkg::*;
+#(
+  parameter int DEPTH = WINDOW_DEPTH,
+  localparam int IBITS = $clog2(DEPTH)
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+
+  input  logic [IBITS-1:0] head,
+  input  logic [DEPTH-1:0] entry_check,
+  input  logic [63:0]      entry_lsn [DEPTH],
+  input  logic [31:0]      entry_page [DEPTH],
+  input  logic [7:0]       entry_index [DEPTH],
+
+  input  logic [1:0]       slot_resident,
+  input  logic [31:0]      slot_page [2],
+  input  logic [63:0]      slot_lsn [2],
+
+  input  logic             table_write,
+  input  logic [7:0]       table_write_index,
+  input  logic [31:0]      table_write_page,
+  input  logic [63:0]      table_write_lsn,
+
+  output logic [DEPTH-1:0] check_take,
+  output logic             decision_valid,
+  output logic [IBITS-1:0] decision_entry,
+  output logic             decision_skip,
+  output logic             decision_ready,
+  output logic             sweep_active,
+  output logic             sweep_end,
+
+  input  logic             bist_en,
+  input  logic             bist_ce,
+  input  logic             bist_we,
+  input  logic [7:0]       bist_address,
+  input  logic [127:0]     bist_wdata,
+  output logic [127:0]     table_rdata
+);
+
+  logic             select_allowed;
+  logic [63:0]      select_lsn;
+  logic [31:0]      select_page;
+  logic [7:0]       select_index;
+  logic [IBITS-1:0] select_entry;
+
+  logic             lookup_valid;
+  logic             lookup_clk;
+  logic [IBITS-1:0] lookup_entry;
+  logic [63:0]      lookup_lsn;
+  logic [31:0]      lookup_page;
+  logic [7:0]       lookup_index;
+
+  logic             compare_valid;
+  logic             compare_clk;
+  logic [IBITS-1:0] compare_entry;
+  logic [63:0]      compare_lsn;
+  logic [31:0]      compare_page;
+  logic             compare_resident;
+  logic             compare_slot_newer;
+
+  logic [1:0]       slot_hit;
+  logic [1:0]       slot_newer;
+  logic             tag_hit;
+  logic             table_newer;
+
+  logic [7:0]       sweep_address;
+  logic             write_pending;
+  logic             write_clk;
+  logic [7:0]       write_index;
+  logic [31:0]      write_page;
+  logic [63:0]      write_lsn;
+
+  logic             table_ce;
+  logic             table_we;
+  logic [7:0]       table_address;
+  logic [127:0]     table_wdata;
+
+  // SELECT
+  // Checks stop while an eviction write waits, so that the write gets the port in the next cycle.
+  assign select_allowed = !sweep_active && !write_pending;
+
+  lre_ring_first #(.N(DEPTH)) u_select (
+    .request (entry_check & {DEPTH{select_allowed}}),
+    .head    (head),
+    .grant   (check_take)
+  );
+
+  always_comb begin
+    select_lsn = '0;
+    select_page = '0;
+    select_index = '0;
+    select_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      select_lsn = select_lsn | (entry_lsn[i] & {64{check_take[i]}});
+      select_page = select_page | (entry_page[i] & {32{check_take[i]}});
+      select_index = select_index | (entry_index[i] & {8{check_take[i]}});
+      select_entry = select_entry | (IBITS'(i) & {IBITS{check_take[i]}});
+    end
+  end
+
+  // LOOKUP STAGE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= |check_take;
+    end
+  end
+
+  lre_clock_gate u_lookup_gate (
+    .clk       (clk),
+    .enable    (|check_take),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_entry <= select_entry;
+    lookup_lsn <= select_lsn;
+    lookup_page <= select_page;
+    lookup_index <= select_index;
+  end
+
+  // Residency comes from the slot registers only
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    assign slot_hit[s] = slot_resident[s] && lookup_page == slot_page[s];
+    assign slot_newer[s] = lookup_lsn > slot_lsn[s];
+  end
+
+  // COMPARE STAGE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= lookup_valid;
+    end
+  end
+
+  lre_clock_gate u_compare_gate (
+    .clk       (clk),
+    .enable    (lookup_valid),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_entry <= lookup_entry;
+    compare_lsn <= lookup_lsn;
+    compare_page <= lookup_page;
+    compare_resident <= |slot_hit;
+    compare_slot_newer <= |(slot_hit & slot_newer);
+  end
+
+  // DECISION
+  // Macro output to decision register in one cycle, with no logic beyond the compares and the select.
+  assign tag_hit = table_rdata[96] && table_rdata[95:64] == compare_page;
+  assign table_newer = compare_lsn > table_rdata[63:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decision_valid <= 1'b0;
+    end else begin
+      decision_valid <= compare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decision_entry <= compare_entry;
+    decision_skip <= compare_resident ? !compare_slot_newer : (tag_hit && !table_newer);
+    decision_ready <= compare_resident && compare_slot_newer;
+  end
+
+  // SWEEP
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_active <= 1'b1;
+      sweep_address <= '0;
+      sweep_end <= 1'b0;
+    end else begin
+      sweep_end <= sweep_active && sweep_address == 8'hFF;
+      if (sweep_active) begin
+        sweep_address <= sweep_address + 8'd1;
+      end
+      if (sweep_address == 8'hFF) begin
+        sweep_active <= 1'b0;
+      end
+    end
+  end
+
+  // EVICTION WRITE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pending <= 1'b0;
+    end else if (table_write) begin
+      write_pending <= 1'b1;
+    end else if (!sweep_active && !lookup_valid) begin
+      write_pending <= 1'b0;
+    end
+  end
+
+  lre_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (table_write),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_index <= table_write_index;
+    write_page <= table_write_page;
+    write_lsn <= table_write_lsn;
+  end
+
+  // TABLE PORT
+  // The sweep clears the valid bit only, which is enough to make every entry miss.
+  assign table_ce = sweep_active || lookup_valid || write_pending;
+  assign table_we = sweep_active || !lookup_valid;
+  assign table_address = sweep_active ? sweep_address : (lookup_valid ? lookup_index : write_index);
+  assign table_wdata = {31'd0, !sweep_active, write_page, write_lsn};
+
+  lre_sram #(.DEPTH(256), .WIDTH(128)) u_table (
+    .clk        (clk),
+    .ce         (table_ce),
+    .we         (table_we),
+    .addr       (table_address),
+    .wdata      (table_wdata),
+    .rdata      (table_rdata),
+    .bist_en    (bist_en),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_address),
+    .bist_wdata (bist_wdata)
+  );
+
+  // ASSERTIONS
+  // The decision register is loaded exactly one cycle after the macro read for the same record.
+  assert property (@(posedge clk) disable iff (reset)
+    decision_valid == $past(table_ce && !table_we && lookup_valid, 2));
+  assert property (@(posedge clk) disable iff (reset)
+    !compare_valid || $past(table_ce && !table_we && table_address == lookup_index));
+
+endmodule
