@@ -5,8 +5,8 @@ module lre_lane
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         test_mode,      // the lane has no reset synchronizer to bypass
   input  logic [7:0]   scan_in,        // chains are stitched by the flow
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]   scan_out,
@@ -48,7 +48,6 @@ module lre_lane
   localparam int IBITS = $clog2(DEPTH);
 
   logic             reset;
-  logic             reset_q;
 
   // Port registers
   logic             in_valid;
@@ -159,13 +158,12 @@ module lre_lane
   logic [127:0]     table_rdata;
 
   // RESET
-  // The reset pin is retimed once so that it reaches the lane's flip-flops from a flip-flop. In
-  // test mode the pin drives the reset directly.
+  // The reset pin is retimed once, so the pin sees one flip-flop and the reset tree starts inside
+  // the lane. A scan flip-flop, it is controllable in test without a bypass.
   always_ff @(posedge clk) begin
-    reset_q <= !rst_n;
+    reset <= !rst_n;
   end
 
-  assign reset = test_mode ? !rst_n : reset_q;
   assign scan_out = '0;
 
   // PORT REGISTERS
