@@ -1,0 +1,161 @@
+# SCAN CHAINS
+# LRE_SCAN_DOMAINS lists each clock with its number of chains, in the order of
+# the scan ports. Flops of one clock are cut into bands by height, and each
+# band is walked as a serpentine that starts and ends at the spine side, so
+# chains stay short and never mix clocks.
+set block [ord::get_db_block]
+set die [ord::get_die_area]
+set spine_side $::env(LRE_SCAN_SPINE)
+set sync_first_stage $::env(LRE_SYNC_FIRST_STAGE)
+
+proc flop_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine order inside one band: an even number of tracks, so the walk
+# returns to the side where it began.
+proc band_order {flops tracks from_east} {
+  set by_y {}
+  foreach inst $flops {
+    lassign [flop_center $inst] x y
+    lappend by_y [list $inst $x $y]
+  }
+  set by_y [lsort -integer -decreasing -index 2 $by_y]
+  set per_track [expr {int(ceil([llength $by_y] / double($tracks)))}]
+  set order {}
+  for {set track 0} {$track < $tracks} {incr track} {
+    set slice [lrange $by_y [expr {$track * $per_track}] [expr {($track + 1) * $per_track - 1}]]
+    set westward [expr {($track % 2 == 0) == $from_east}]
+    set slice [lsort -integer [expr {$westward ? "-decreasing" : "-increasing"}] -index 1 $slice]
+    foreach item $slice {
+      lappend order [lindex $item 0]
+    }
+  }
+  return $order
+}
+
+# The net that the chain's first flop reads: the port buffer's output where
+# one was inserted, else the port's own net.
+proc scan_input_net {block port} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            return [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# The scan output leaves the RTL tied low. The tie is cut off and the port
+# (or its output buffer) is driven from the chain's last flop.
+proc drive_scan_output {block port source_net} {
+  set net [[$block findBTerm $port] getNet]
+  set drivers {}
+  if {$net ne "NULL"} {
+    set drivers [$net getITerms]
+  }
+  foreach iterm $drivers {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          $input disconnect
+          $input connect $source_net
+        }
+      }
+      return
+    }
+    $iterm disconnect
+  }
+  set bterm [$block findBTerm $port]
+  $bterm disconnect
+  $bterm connect $source_net
+}
+
+set chain 0
+set stitched 0
+foreach {clock count} $::env(LRE_SCAN_DOMAINS) {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  if {![llength $flops]} {
+    error "scan stitch: no scan flops on $clock"
+  }
+
+  set by_y {}
+  foreach inst $flops {
+    lassign [flop_center $inst] x y
+    lappend by_y [list $inst $y]
+  }
+  set by_y [lsort -integer -decreasing -index 1 $by_y]
+  set per_chain [expr {int(ceil([llength $by_y] / double($count)))}]
+
+  for {set band 0} {$band < $count} {incr band} {
+    set members {}
+    foreach item [lrange $by_y [expr {$band * $per_chain}] [expr {($band + 1) * $per_chain - 1}]] {
+      lappend members [lindex $item 0]
+    }
+    set order [band_order $members 4 [expr {$spine_side eq "east"}]]
+
+    # A chain must not end on a synchronizer's first stage.
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [string match $sync_first_stage [[lindex $order end] getName]]} {
+      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+      incr last -1
+    }
+
+    set previous [scan_input_net $block "scan_in\[$chain\]"]
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_q_[incr stitched]"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    drive_scan_output $block "scan_out\[$chain\]" $previous
+    utl::info FLW 902 "scan stitch: chain $chain on $clock has [llength $order] flops"
+    incr chain
+  }
+}
+
+# Ties and buffers left without a load are removed.
+set removed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TIE* $master] && ![string match BUF* $master]} continue
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+utl::info FLW 903 "scan stitch: $chain chains, $removed dangling ties and buffers removed"

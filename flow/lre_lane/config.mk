@@ -1,0 +1,55 @@
+export LRE_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export LRE_FLOW = $(LRE_ROOT)/flow
+
+# DESIGN
+export DESIGN_NAME = lre_lane
+export DESIGN_NICKNAME = lre_lane
+export PLATFORM = asap7
+export LRE_LANE_RTL ?= $(sort $(wildcard $(LRE_ROOT)/rtl/lane/*.sv))
+export VERILOG_FILES = $(LRE_ROOT)/rtl/pkg/lre_pkg.sv \
+                       $(sort $(wildcard $(LRE_ROOT)/rtl/common/*.sv)) \
+                       $(LRE_LANE_RTL)
+export SDC_FILE = $(LRE_FLOW)/lre_lane/func.sdc
+export LRE_SCAN_FREE = 1
+
+# MACROS
+export LRE_MACROS = fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(LRE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(LRE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# 2592 sites by 578 rows, so that mirrored copies stay on the top's grid
+export DIE_AREA = 0 0 139.968 156.06
+export CORE_AREA = 1.08 1.08 138.888 154.98
+export FOOTPRINT_TCL = $(LRE_FLOW)/lre_lane/pins.tcl
+export POST_FLOORPLAN_TCL = $(LRE_FLOW)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LRE_FLOW)/lre_lane/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(LRE_FLOW)/lre_lane/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW)/common/scan_stitch.tcl
+export LRE_SCAN_DOMAINS = core_clk 8
+export LRE_SCAN_SPINE = east
+export LRE_SYNC_FIRST_STAGE = *stage1*
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,39 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# SCAN CONTROL
+# Shift mode holds test_mode and scan_en high. Capture cycles run the
+# functional paths, which the functional mode times at the full clock rate.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# OCV
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# PORT BUDGETS
+# The functional budgets are kept in shift mode.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+set inputs [get_ports {rst_n disp_valid disp_head disp_data[*] disp_flush pp_wcredit pp_wdone pp_rvalid pp_rdata[*] pp_rlast bist_start}]
+set_input_delay {*}$core -max 550 $inputs
+set_input_delay {*}$core -min 0 $inputs
+
+set outputs [get_ports {disp_wcredit disp_qcredit pp_req_* pp_wvalid pp_wdata[*] wm_valid wm_lsn[*] bist_done bist_fail[*] sts_*}]
+set_output_delay {*}$core -max 550 $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# SCAN PORTS
+# A chain hop from the top's scan pins takes 3 ns of the 10 ns shift period.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 3000 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
