@@ -72,7 +72,9 @@ module lre_top (
   // TEST
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [39:0]  scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [39:0]  scan_in,         // bits 39:32 are stitched by the flow
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [39:0]  scan_out
 );
 
