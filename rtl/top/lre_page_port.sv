@@ -55,8 +55,9 @@ module lre_page_port (
   input  logic              dram_rlast
 );
 
-  // Covers the credit round trip through a lane, so W beats can leave every cycle.
-  localparam int BUFFER_DEPTH = 12;
+  // Covers the credit round trip of a south lane (its latency from pp_wcredit to pp_wvalid plus four), with two cycles
+  // to spare, so W beats can leave every cycle.
+  localparam int BUFFER_DEPTH = 10;
   localparam int CBITS = $clog2(BUFFER_DEPTH + 1);
 
   localparam logic [1:0] JOB_FIRST = 2'd0;
@@ -182,13 +183,19 @@ module lre_page_port (
   assign dram_arburst = 2'd1;
 
   // READ DATA
+  // The north lanes take the input register directly. The south lanes get one more register in the south half, so that
+  // no path runs the length of the spine in one cycle. Each lane's pp_rvalid and pp_rlast are aligned with its own copy.
   logic         rready_q;
+  logic         r_take;
   logic [1:0]   r_lane_q;
   logic         r_error_q;
+  logic         r_second_q;   // the beat belongs to the page's second burst
   logic [255:0] r_data_q;
   logic         r_input_clk;
-  logic         r_broadcast_clk;
-  logic [3:0]   read_half;    // the page's second burst is returning
+  logic         r_south_clk;
+  logic [3:0]   read_half;    // the lane's second burst is returning
+
+  assign r_take = dram_rvalid && rready_q;
 
   always_ff @(posedge clk) begin
     if (por)
@@ -198,15 +205,31 @@ module lre_page_port (
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       r_valid_q <= 1'b0;
-    else
-      r_valid_q <= dram_rvalid && rready_q;
+      read_half <= '0;
+      lane_rvalid <= '0;
+      lane_rlast <= '0;
+    end else begin
+      r_valid_q <= r_take;
+      for (int k = 0; k < 4; k++)
+        if (r_take && dram_rid[1:0] == 2'(k) && dram_rlast)
+          read_half[k] <= !read_half[k];
+      for (int k = 1; k < 4; k += 2) begin
+        lane_rvalid[k] <= r_take && dram_rid[1:0] == 2'(k);
+        lane_rlast[k] <= r_take && dram_rid[1:0] == 2'(k) && dram_rlast && read_half[k];
+      end
+      for (int k = 0; k < 4; k += 2) begin
+        lane_rvalid[k] <= r_valid_q && r_lane_q == 2'(k);
+        lane_rlast[k] <= r_valid_q && r_lane_q == 2'(k) && r_last_q && r_second_q;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     r_lane_q <= dram_rid[1:0];
     r_last_q <= dram_rlast;
+    r_second_q <= read_half[dram_rid[1:0]];
     r_error_q <= (dram_rresp != 2'b00);
   end
 
@@ -222,34 +245,19 @@ module lre_page_port (
     r_data_q <= dram_rdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      lane_rvalid <= '0;
-      lane_rlast <= '0;
-      read_half <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        lane_rvalid[k] <= r_valid_q && r_lane_q == 2'(k);
-        lane_rlast[k] <= r_valid_q && r_lane_q == 2'(k) && r_last_q && read_half[k];
-        if (r_valid_q && r_lane_q == 2'(k) && r_last_q)
-          read_half[k] <= !read_half[k];
-      end
-    end
-  end
-
-  // Two copies of the broadcast register, one in each half of the spine, to keep the long north-south run to one cycle.
-  lre_clock_gate u_r_broadcast_gate (
+  lre_clock_gate u_r_south_gate (
     .clk      (clk),
-    .enable   (r_valid_q),
+    .enable   (r_valid_q && !r_lane_q[0]),
     .reset    (1'b0),
     .scan_en  (scan_en),
-    .gated_clk(r_broadcast_clk)
+    .gated_clk(r_south_clk)
   );
 
-  always_ff @(posedge r_broadcast_clk) begin
-    rdata_north <= r_data_q;
+  always_ff @(posedge r_south_clk) begin
     rdata_south <= r_data_q;
   end
+
+  assign rdata_north = r_data_q;
 
   assign dram_rready = rready_q;
 
@@ -424,24 +432,21 @@ module lre_page_port (
   end
 
   // WRITE BEATS
-  // The south lanes' beats are merged in the south half before they run north.
+  // The south lanes' beats are merged and registered in the south half before they run north. The north lanes' beats
+  // enter the buffer straight from their receive registers, one cycle earlier.
   logic         south_valid;
   logic [255:0] south_data;
+  logic         south_clk;
   logic         north_valid;
   logic [255:0] north_data;
-  logic         south_clk;
-  logic         north_clk;
   logic         buffer_not_empty;
   logic [255:0] buffer_head;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       south_valid <= 1'b0;
-      north_valid <= 1'b0;
-    end else begin
+    else
       south_valid <= lane_wvalid[0] || lane_wvalid[2];
-      north_valid <= lane_wvalid[1] || lane_wvalid[3];
-    end
   end
 
   lre_clock_gate u_south_gate (
@@ -452,22 +457,12 @@ module lre_page_port (
     .gated_clk(south_clk)
   );
 
-  lre_clock_gate u_north_gate (
-    .clk      (clk),
-    .enable   (lane_wvalid[1] || lane_wvalid[3]),
-    .reset    (1'b0),
-    .scan_en  (scan_en),
-    .gated_clk(north_clk)
-  );
-
   always_ff @(posedge south_clk) begin
     south_data <= lane_wvalid[0] ? lane_wdata[0] : lane_wdata[2];
   end
 
-  always_ff @(posedge north_clk) begin
-    north_data <= lane_wvalid[1] ? lane_wdata[1] : lane_wdata[3];
-  end
-
+  assign north_valid = lane_wvalid[1] || lane_wvalid[3];
+  assign north_data = lane_wvalid[1] ? lane_wdata[1] : lane_wdata[3];
   assign buffer_push = south_valid || north_valid;
 
   lre_write_buffer #(
