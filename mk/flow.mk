@@ -29,14 +29,17 @@ ifneq ($(LANE_RTL),$(sort $(wildcard rtl/lane/*.sv)))
 LRE_FLOW_ARGS += LRE_LANE_RTL="$(abspath $(LANE_RTL))"
 endif
 
+# Synthesis reads only the settings above the floorplan section of config.mk.
+synth_settings = $(shell sed '/^\# FLOORPLAN/,$$d' flow/$(1)/config.mk | sha256sum)
+
 lane-synth:
-	LRE_STAGE_SETTINGS="$(LANE_SETTINGS)" $(STAGE) $(LANE_STAMPS)/synth.sha - $(LANE_RESULTS)/1_synth.odb \
-	  flow/lre_lane/config.mk flow/lre_lane/func.sdc $(LANE_SOURCES) -- \
+	LRE_STAGE_SETTINGS="$(LANE_SETTINGS) $(call synth_settings,lre_lane)" $(STAGE) $(LANE_STAMPS)/synth.sha - $(LANE_RESULTS)/1_synth.odb \
+	  flow/lre_lane/func.sdc $(LANE_SOURCES) -- \
 	  $(call orfs,lre_lane,do-yosys-canonicalize do-yosys do-1_synth)
 
 lane-floorplan: lane-synth
 	LRE_STAGE_SETTINGS="$(LANE_SETTINGS)" $(STAGE) $(LANE_STAMPS)/floorplan.sha $(LANE_STAMPS)/synth.sha $(LANE_RESULTS)/2_floorplan.odb \
-	  flow/lre_lane/config.mk flow/lre_lane/pins.tcl flow/lre_lane/macros.tcl flow/lre_lane/pdn.tcl flow/common/scan_swap.tcl -- \
+	  flow/lre_lane/config.mk flow/lre_lane/pins.tcl flow/lre_lane/macros.tcl flow/lre_lane/keepouts.tcl flow/lre_lane/pdn.tcl flow/common/scan_swap.tcl -- \
 	  $(call orfs,lre_lane,do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 
 lane-global-place: lane-floorplan

@@ -1,6 +1,6 @@
 # SCAN CHAINS
 # LRE_SCAN_DOMAINS lists each clock with its number of chains, in the order of
-# the scan ports. Flops of one clock are cut into bands by height, and each
+# the scan ports from bit LRE_SCAN_FIRST on. Flops of one clock are cut into bands by height, and each
 # band is walked as a serpentine that starts and ends at the spine side, so
 # chains stay short and never mix clocks.
 set block [ord::get_db_block]
@@ -89,6 +89,7 @@ proc drive_scan_output {block port source_net} {
 }
 
 set chain 0
+set first_port [expr {[info exists ::env(LRE_SCAN_FIRST)] ? $::env(LRE_SCAN_FIRST) : 0}]
 set stitched 0
 foreach {clock count} $::env(LRE_SCAN_DOMAINS) {
   set flops {}
@@ -124,7 +125,8 @@ foreach {clock count} $::env(LRE_SCAN_DOMAINS) {
       incr last -1
     }
 
-    set previous [scan_input_net $block "scan_in\[$chain\]"]
+    set port [expr {$first_port + $chain}]
+    set previous [scan_input_net $block "scan_in\[$port\]"]
     foreach inst $order {
       set si [$inst findITerm SI]
       $si disconnect
@@ -135,8 +137,8 @@ foreach {clock count} $::env(LRE_SCAN_DOMAINS) {
         [$inst findITerm QN] connect $previous
       }
     }
-    drive_scan_output $block "scan_out\[$chain\]" $previous
-    utl::info FLW 902 "scan stitch: chain $chain on $clock has [llength $order] flops"
+    drive_scan_output $block "scan_out\[$port\]" $previous
+    utl::info FLW 902 "scan stitch: chain $port on $clock has [llength $order] flops"
     incr chain
   }
 }

@@ -39,9 +39,13 @@ export FOOTPRINT_TCL = $(LRE_FLOW)/lre_lane/pins.tcl
 export POST_FLOORPLAN_TCL = $(LRE_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LRE_FLOW)/lre_lane/macros.tcl
 export MACRO_PLACE_HALO = 2 2
+export POST_MACRO_PLACE_TCL = $(LRE_FLOW)/lre_lane/keepouts.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(LRE_FLOW)/lre_lane/pdn.tcl
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
