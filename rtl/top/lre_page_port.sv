@@ -164,8 +164,12 @@ module lre_page_port (
     end
   end
 
+  // The address fields are reset too, so that no AXI output is unknown after reset.
   always_ff @(posedge clk) begin
-    if (ar_take) begin
+    if (reset) begin
+      arid_q <= '0;
+      araddr_q <= '0;
+    end else if (ar_take) begin
       if (ar_second) begin
         araddr_q[12] <= 1'b1;
       end else begin
@@ -319,7 +323,11 @@ module lre_page_port (
   end
 
   always_ff @(posedge clk) begin
-    if (aw_take) begin
+    if (reset) begin
+      awid_q <= '0;
+      awlen_long <= 1'b0;
+      awaddr_q <= '0;
+    end else if (aw_take) begin
       awid_q <= job_lane;
       awlen_long <= (job_kind != JOB_LSN);
       if (aw_second)

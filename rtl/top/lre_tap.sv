@@ -61,24 +61,25 @@ module lre_tap (
   );
 
   // STATE MACHINE
+  // The casts let Icarus accept a conditional between two enum values.
   always_comb begin
     case (state)
-      TEST_LOGIC_RESET: next_state = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-      RUN_TEST_IDLE:    next_state = tms ? SELECT_DR : RUN_TEST_IDLE;
-      SELECT_DR:        next_state = tms ? SELECT_IR : CAPTURE_DR;
-      CAPTURE_DR:       next_state = tms ? EXIT1_DR : SHIFT_DR;
-      SHIFT_DR:         next_state = tms ? EXIT1_DR : SHIFT_DR;
-      EXIT1_DR:         next_state = tms ? UPDATE_DR : PAUSE_DR;
-      PAUSE_DR:         next_state = tms ? EXIT2_DR : PAUSE_DR;
-      EXIT2_DR:         next_state = tms ? UPDATE_DR : SHIFT_DR;
-      UPDATE_DR:        next_state = tms ? SELECT_DR : RUN_TEST_IDLE;
-      SELECT_IR:        next_state = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
-      CAPTURE_IR:       next_state = tms ? EXIT1_IR : SHIFT_IR;
-      SHIFT_IR:         next_state = tms ? EXIT1_IR : SHIFT_IR;
-      EXIT1_IR:         next_state = tms ? UPDATE_IR : PAUSE_IR;
-      PAUSE_IR:         next_state = tms ? EXIT2_IR : PAUSE_IR;
-      EXIT2_IR:         next_state = tms ? UPDATE_IR : SHIFT_IR;
-      UPDATE_IR:        next_state = tms ? SELECT_DR : RUN_TEST_IDLE;
+      TEST_LOGIC_RESET: next_state = state_t'(tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE);
+      RUN_TEST_IDLE:    next_state = state_t'(tms ? SELECT_DR : RUN_TEST_IDLE);
+      SELECT_DR:        next_state = state_t'(tms ? SELECT_IR : CAPTURE_DR);
+      CAPTURE_DR:       next_state = state_t'(tms ? EXIT1_DR : SHIFT_DR);
+      SHIFT_DR:         next_state = state_t'(tms ? EXIT1_DR : SHIFT_DR);
+      EXIT1_DR:         next_state = state_t'(tms ? UPDATE_DR : PAUSE_DR);
+      PAUSE_DR:         next_state = state_t'(tms ? EXIT2_DR : PAUSE_DR);
+      EXIT2_DR:         next_state = state_t'(tms ? UPDATE_DR : SHIFT_DR);
+      UPDATE_DR:        next_state = state_t'(tms ? SELECT_DR : RUN_TEST_IDLE);
+      SELECT_IR:        next_state = state_t'(tms ? TEST_LOGIC_RESET : CAPTURE_IR);
+      CAPTURE_IR:       next_state = state_t'(tms ? EXIT1_IR : SHIFT_IR);
+      SHIFT_IR:         next_state = state_t'(tms ? EXIT1_IR : SHIFT_IR);
+      EXIT1_IR:         next_state = state_t'(tms ? UPDATE_IR : PAUSE_IR);
+      PAUSE_IR:         next_state = state_t'(tms ? EXIT2_IR : PAUSE_IR);
+      EXIT2_IR:         next_state = state_t'(tms ? UPDATE_IR : SHIFT_IR);
+      UPDATE_IR:        next_state = state_t'(tms ? SELECT_DR : RUN_TEST_IDLE);
       default:          next_state = TEST_LOGIC_RESET;
     endcase
   end

@@ -20,9 +20,9 @@ module lre_watermark (
 
   // COMPARE STAGE
   // not_after[i][j] for i < j: value i is smaller than or equal to value j, so i wins a tie.
-  logic [N-1:0]       compare_valid;
-  logic [N-1:0][63:0] compare_lsn;
-  logic [N-1:0][N-1:0] not_after;
+  logic [N-1:0] compare_valid;
+  logic [63:0]  compare_lsn [N];
+  logic         not_after [N][N];
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -31,11 +31,20 @@ module lre_watermark (
       compare_valid <= in_valid;
   end
 
-  always_ff @(posedge clk) begin
-    compare_lsn <= in_lsn;
-    for (int i = 0; i < N; i++)
-      for (int j = 0; j < N; j++)
-        not_after[i][j] <= (i < j) && in_lsn[i] <= in_lsn[j];
+  for (genvar i = 0; i < N; i++) begin : g_compare
+    always_ff @(posedge clk) begin
+      compare_lsn[i] <= in_lsn[i];
+    end
+
+    for (genvar j = 0; j < N; j++) begin : g_pair
+      if (i < j) begin : g_less
+        always_ff @(posedge clk) begin
+          not_after[i][j] <= (in_lsn[i] <= in_lsn[j]);
+        end
+      end else begin : g_none
+        assign not_after[i][j] = 1'b0;
+      end
+    end
   end
 
   // SELECT STAGE
@@ -44,18 +53,26 @@ module lre_watermark (
   logic         select_valid;
   logic [63:0]  select_lsn;
 
+  for (genvar i = 0; i < N; i++) begin : g_winner
+    logic [N-1:0] beaten;
+
+    for (genvar j = 0; j < N; j++) begin : g_rival
+      if (j < i) begin : g_earlier
+        assign beaten[j] = compare_valid[j] && not_after[j][i];
+      end else if (j > i) begin : g_later
+        assign beaten[j] = compare_valid[j] && !not_after[i][j];
+      end else begin : g_self
+        assign beaten[j] = 1'b0;
+      end
+    end
+
+    assign winner[i] = compare_valid[i] && !(|beaten);
+  end
+
   always_comb begin
     smallest = '0;
-    for (int i = 0; i < N; i++) begin
-      winner[i] = compare_valid[i];
-      for (int j = 0; j < N; j++) begin
-        if (j < i && compare_valid[j] && not_after[j][i])
-          winner[i] = 1'b0;
-        if (j > i && compare_valid[j] && !not_after[i][j])
-          winner[i] = 1'b0;
-      end
+    for (int i = 0; i < N; i++)
       smallest = smallest | (winner[i] ? compare_lsn[i] : 64'd0);
-    end
   end
 
   always_ff @(posedge clk) begin
