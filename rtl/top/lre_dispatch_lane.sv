@@ -71,8 +71,12 @@ module lre_dispatch_lane
       head_read <= '0;
       head_count <= '0;
     end else begin
-      head_write <= head_write + HEAD_BITS'(head_push);
-      head_read <= head_read + HEAD_BITS'(head_pop);
+      if (head_push) begin
+        head_write <= head_write == HEAD_BITS'(HEAD_DEPTH - 1) ? '0 : head_write + HEAD_BITS'(1);
+      end
+      if (head_pop) begin
+        head_read <= head_read == HEAD_BITS'(HEAD_DEPTH - 1) ? '0 : head_read + HEAD_BITS'(1);
+      end
       head_count <= head_count + (HEAD_BITS+1)'(head_push) - (HEAD_BITS+1)'(head_pop);
     end
   end
@@ -113,8 +117,12 @@ module lre_dispatch_lane
         bank_read[bank] <= '0;
         bank_count[bank] <= '0;
       end else begin
-        bank_write[bank] <= bank_write[bank] + BANK_BITS'(chunk_push[bank]);
-        bank_read[bank] <= bank_read[bank] + BANK_BITS'(chunk_pop[bank]);
+        if (chunk_push[bank]) begin
+          bank_write[bank] <= bank_write[bank] == BANK_BITS'(BANK_DEPTH - 1) ? '0 : bank_write[bank] + BANK_BITS'(1);
+        end
+        if (chunk_pop[bank]) begin
+          bank_read[bank] <= bank_read[bank] == BANK_BITS'(BANK_DEPTH - 1) ? '0 : bank_read[bank] + BANK_BITS'(1);
+        end
         bank_count[bank] <= bank_count[bank] + (BANK_BITS+1)'(chunk_push[bank]) - (BANK_BITS+1)'(chunk_pop[bank]);
       end
     end

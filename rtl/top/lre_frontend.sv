@@ -27,6 +27,7 @@ module lre_frontend
 
   // INGEST AND STAGING
   logic              beat_read;
+  logic              beat_written;
   logic              beat_taken;
   logic              beat_valid;
   logic [511:0]      beat_data;
@@ -43,6 +44,7 @@ module lre_frontend
     .log_tdata  (log_tdata),
     .ingest_stop(ingest_stop),
     .beat_read  (beat_read),
+    .beat_written(beat_written),
     .beat_taken (beat_taken),
     .beat_valid (beat_valid),
     .beat_data  (beat_data)
@@ -55,6 +57,7 @@ module lre_frontend
     .beat_data (beat_data),
     .out_ready (out_ready),
     .beat_read (beat_read),
+    .beat_written(beat_written),
     .read_valid(read_valid),
     .read_data (read_data),
     .bist_start(bist_start),

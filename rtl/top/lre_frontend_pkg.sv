@@ -1,8 +1,8 @@
 // Sizes and record types shared by the front-end units.
 package lre_frontend_pkg;
 
-  localparam int BANK_DEPTH = 4;        // chunk entries per lane and bank
-  localparam int HEAD_DEPTH = 4;        // header entries per lane
+  localparam int BANK_DEPTH = 6;        // chunk entries per lane and bank
+  localparam int HEAD_DEPTH = 2;        // header entries per lane
   localparam int TRANSIT_DEPTH = 16;    // in-transit LSN entries
   localparam int TRANSIT_BITS = $clog2(TRANSIT_DEPTH);
   localparam int BEATS = 128;           // staging capacity

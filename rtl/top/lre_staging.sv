@@ -6,6 +6,7 @@ module lre_staging (
   input  logic [511:0]      beat_data,
   input  logic [1:0]        out_ready,    // pair p may be read this cycle
   output logic              beat_read,
+  output logic              beat_written,
   output logic [1:0]        read_valid,   // read data of pair p is on read_data this cycle
   output logic [1:0][511:0] read_data,
   input  logic              bist_start,
@@ -27,14 +28,17 @@ module lre_staging (
   logic [3:0][255:0] macro_rdata;
 
   // POINTERS
-  // A pair does one access a cycle. The write always goes ahead and a read of the same pair waits.
+  // A pair does one access a cycle, and a read goes ahead of a write to the same pair. The parser
+  // takes a beat every cycle, so a read lost to a write would not be made up, while the write
+  // waits in the ingest registers at no cost once staging holds data.
   assign stored = write_ptr - read_ptr;
-  assign beat_read = (stored != 8'd0) & out_ready[read_ptr[0]] & ~(beat_valid & (write_ptr[0] == read_ptr[0]));
+  assign beat_read = (stored != 8'd0) & out_ready[read_ptr[0]];
+  assign beat_written = beat_valid & ~(beat_read & (write_ptr[0] == read_ptr[0]));
 
   always_comb begin
     write_pair = '0;
     read_pair = '0;
-    write_pair[write_ptr[0]] = beat_valid;
+    write_pair[write_ptr[0]] = beat_written;
     read_pair[read_ptr[0]] = beat_read;
   end
 
@@ -44,7 +48,7 @@ module lre_staging (
       read_ptr <= '0;
       read_valid <= '0;
     end else begin
-      write_ptr <= write_ptr + {7'd0, beat_valid};
+      write_ptr <= write_ptr + {7'd0, beat_written};
       read_ptr <= read_ptr + {7'd0, beat_read};
       read_valid <= read_pair;
     end
