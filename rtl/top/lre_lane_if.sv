@@ -1,4 +1,4 @@
-// Spine receive register for the outputs of one replay lane.
+// Spine receive registers for the outputs of one replay lane, write beats aside.
 module lre_lane_if (
   input  logic         clk,
   input  logic         reset,          // core reset
@@ -11,8 +11,6 @@ module lre_lane_if (
   input  logic         pp_req_write,
   input  logic [31:0]  pp_req_page,
   input  logic [63:0]  pp_req_lsn,
-  input  logic         pp_wvalid,
-  input  logic [255:0] pp_wdata,
   input  logic         wm_valid,
   input  logic [63:0]  wm_lsn,
   input  logic         bist_done,
@@ -29,8 +27,6 @@ module lre_lane_if (
   output logic         req_write_q,
   output logic [31:0]  req_page_q,
   output logic [63:0]  req_lsn_q,
-  output logic         wvalid_q,
-  output logic [255:0] wdata_q,
   output logic         wm_valid_q,
   output logic [63:0]  wm_lsn_q,
   output logic         bist_done_q,
@@ -43,7 +39,6 @@ module lre_lane_if (
 );
 
   logic request_clk;
-  logic write_clk;
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -52,7 +47,6 @@ module lre_lane_if (
       qcredit_q <= 1'b0;
       req_valid_q <= 1'b0;
       req_write_q <= 1'b0;
-      wvalid_q <= 1'b0;
       wm_valid_q <= 1'b0;
       idle_q <= 1'b0;
       clean_q <= 1'b0;
@@ -64,7 +58,6 @@ module lre_lane_if (
       qcredit_q <= disp_qcredit;
       req_valid_q <= pp_req_valid;
       req_write_q <= pp_req_write;
-      wvalid_q <= pp_wvalid;
       wm_valid_q <= wm_valid;
       idle_q <= sts_idle;
       clean_q <= sts_clean;
@@ -101,19 +94,6 @@ module lre_lane_if (
   always_ff @(posedge request_clk) begin
     req_page_q <= pp_req_page;
     req_lsn_q <= pp_req_lsn;
-  end
-
-  // WRITE BEAT
-  lre_clock_gate u_write_gate (
-    .clk      (clk),
-    .enable   (pp_wvalid),
-    .reset    (1'b0),
-    .scan_en  (scan_en),
-    .gated_clk(write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    wdata_q <= pp_wdata;
   end
 
 endmodule

@@ -13,7 +13,7 @@ module lre_page_port (
   input  logic [3:0]        req_write,
   input  logic [3:0][31:0]  req_page,
   input  logic [3:0][63:0]  req_lsn,
-  input  logic [3:0]        lane_wvalid,
+  input  logic [3:0]        lane_wvalid,    // lane pins: the receive registers are in here, one per pair
   input  logic [3:0][255:0] lane_wdata,
   output logic [3:0]        lane_wcredit,
   output logic [3:0]        lane_wdone,
@@ -55,8 +55,8 @@ module lre_page_port (
   input  logic              dram_rlast
 );
 
-  // Covers the credit round trip of a south lane (its latency from pp_wcredit to pp_wvalid plus four), with two cycles
-  // to spare, so W beats can leave every cycle.
+  // Covers the credit round trip (a lane's latency from pp_wcredit to pp_wvalid plus four) with two cycles to spare,
+  // so W beats can leave every cycle.
   localparam int BUFFER_DEPTH = 10;
   localparam int CBITS = $clog2(BUFFER_DEPTH + 1);
 
@@ -440,21 +440,25 @@ module lre_page_port (
   end
 
   // WRITE BEATS
-  // The south lanes' beats are merged and registered in the south half before they run north. The north lanes' beats
-  // enter the buffer straight from their receive registers, one cycle earlier.
+  // Only the lane holding the credits sends beats, so each pair of lanes shares one receive register: the south pair's
+  // in the south half, so that the run north to the buffer starts from a register.
   logic         south_valid;
   logic [255:0] south_data;
   logic         south_clk;
   logic         north_valid;
   logic [255:0] north_data;
+  logic         north_clk;
   logic         buffer_not_empty;
   logic [255:0] buffer_head;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       south_valid <= 1'b0;
-    else
+      north_valid <= 1'b0;
+    end else begin
       south_valid <= lane_wvalid[0] || lane_wvalid[2];
+      north_valid <= lane_wvalid[1] || lane_wvalid[3];
+    end
   end
 
   lre_clock_gate u_south_gate (
@@ -465,12 +469,22 @@ module lre_page_port (
     .gated_clk(south_clk)
   );
 
+  lre_clock_gate u_north_gate (
+    .clk      (clk),
+    .enable   (lane_wvalid[1] || lane_wvalid[3]),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .gated_clk(north_clk)
+  );
+
   always_ff @(posedge south_clk) begin
     south_data <= lane_wvalid[0] ? lane_wdata[0] : lane_wdata[2];
   end
 
-  assign north_valid = lane_wvalid[1] || lane_wvalid[3];
-  assign north_data = lane_wvalid[1] ? lane_wdata[1] : lane_wdata[3];
+  always_ff @(posedge north_clk) begin
+    north_data <= lane_wvalid[1] ? lane_wdata[1] : lane_wdata[3];
+  end
+
   assign buffer_push = south_valid || north_valid;
 
   lre_write_buffer #(

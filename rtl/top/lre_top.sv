@@ -188,8 +188,6 @@ module lre_top (
   logic [3:0]        rx_req_write;
   logic [3:0][31:0]  rx_req_page;
   logic [3:0][63:0]  rx_req_lsn;
-  logic [3:0]        rx_wvalid;
-  logic [3:0][255:0] rx_wdata;
   logic [3:0]        rx_wm_valid;
   logic [3:0][63:0]  rx_wm_lsn;
   logic [3:0]        rx_bist_done;
@@ -361,8 +359,6 @@ module lre_top (
       .pp_req_write(lane_req_write[k]),
       .pp_req_page (lane_req_page[k]),
       .pp_req_lsn  (lane_req_lsn[k]),
-      .pp_wvalid   (lane_wvalid[k]),
-      .pp_wdata    (lane_wdata[k]),
       .wm_valid    (lane_wm_valid[k]),
       .wm_lsn      (lane_wm_lsn[k]),
       .bist_done   (lane_bist_done[k]),
@@ -378,8 +374,6 @@ module lre_top (
       .req_write_q (rx_req_write[k]),
       .req_page_q  (rx_req_page[k]),
       .req_lsn_q   (rx_req_lsn[k]),
-      .wvalid_q    (rx_wvalid[k]),
-      .wdata_q     (rx_wdata[k]),
       .wm_valid_q  (rx_wm_valid[k]),
       .wm_lsn_q    (rx_wm_lsn[k]),
       .bist_done_q (rx_bist_done[k]),
@@ -408,8 +402,8 @@ module lre_top (
     .req_write   (rx_req_write),
     .req_page    (rx_req_page),
     .req_lsn     (rx_req_lsn),
-    .lane_wvalid (rx_wvalid),
-    .lane_wdata  (rx_wdata),
+    .lane_wvalid (lane_wvalid),
+    .lane_wdata  (lane_wdata),
     .lane_wcredit(pp_wcredit),
     .lane_wdone  (pp_wdone),
     .lane_rvalid (pp_rvalid),
