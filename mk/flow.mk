@@ -53,3 +53,92 @@ lane-place: lane-global-place
 	  $(call orfs,lre_lane,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place
+
+# LANE REPORTS AND VIEWS
+LANE_REPORTS = $(FLOW_BUILD)/lre_lane/reports/asap7/lre_lane/base
+orfs_run = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3))
+
+lane-report: lane-place
+	LRE_REPORT_STAGE=3_place LRE_REPORT_SDC=$(CURDIR)/flow/lre_lane/func.sdc \
+	LRE_REPORT_FILE=$(LANE_REPORTS)/lre_place_timing.rpt \
+	LRE_REPORT_TABLE='*u_table*' LRE_REPORT_WATERMARK='u_watermark/*' \
+	LRE_IMAGE_STEM=$(LANE_REPORTS)/lre_lane_place LRE_FLOW=$(CURDIR)/flow \
+	  $(call orfs_run,lre_lane,flow/common/report_place.tcl,lre_report_place)
+
+lane-views: lane-place
+	LRE_STAGE_SETTINGS="$(LANE_SETTINGS)" $(STAGE) $(LANE_STAMPS)/views.sha $(LANE_STAMPS)/place.sha $(FLOW_BUILD)/lre_lane/views/lre_lane_fast.lib \
+	  flow/common/abstract.tcl flow/lre_lane/func.sdc -- $(MAKE) --no-print-directory lane-views-run
+
+lane-views-run:
+	for corner in slow fast; do \
+	  LRE_VIEW_CORNER=$$corner LRE_VIEW_STAGE=3_place LRE_VIEW_SDC=$(CURDIR)/flow/lre_lane/func.sdc \
+	  LRE_VIEW_DIR=$(FLOW_BUILD)/lre_lane/views \
+	    $(call orfs_run,lre_lane,flow/common/abstract.tcl,lre_views_$$corner) || exit 1; \
+	done
+
+# CHECKS
+# The CI's flow check: the lane through global placement, then its logs,
+# constraints, supply nets, macros, floorplan and scan targets.
+ci-flow: lane-global-place
+	scripts/check_flow.sh lre_lane 3_3_place_gp $(CURDIR)/flow/lre_lane/func.sdc $(CURDIR)/flow/lre_lane/shift.sdc
+	LRE_CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb LRE_CHECK_TARGETS=flow/lre_lane/targets.tcl LRE_CHECK_CONFIG=flow/lre_lane/config.mk \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+lane-check-floorplan: lane-place
+	LRE_CHECK_ODB=$(LANE_RESULTS)/3_place.odb LRE_CHECK_TARGETS=flow/lre_lane/targets.tcl LRE_CHECK_CONFIG=flow/lre_lane/config.mk \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The floorplan check must fail on tests/cases/lane_floorplan_bad.tcl, which
+# moves a pin, turns a macro and cuts a chain in a copy of the placed lane.
+lane-check-floorplan-bad: lane-place
+	mkdir -p $(FLOW_BUILD)/lre_lane/checks
+	LRE_CASE_IN=$(LANE_RESULTS)/3_place.odb LRE_CASE_OUT=$(FLOW_BUILD)/lre_lane/checks/bad_floorplan.odb \
+	  openroad -no_splash -exit tests/cases/lane_floorplan_bad.tcl
+	if LRE_CHECK_ODB=$(FLOW_BUILD)/lre_lane/checks/bad_floorplan.odb LRE_CHECK_TARGETS=flow/lre_lane/targets.tcl \
+	   LRE_CHECK_CONFIG=flow/lre_lane/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl \
+	   > $(FLOW_BUILD)/lre_lane/checks/bad_floorplan.log; then \
+	  echo "floorplan check passed a bad floorplan"; exit 1; fi
+	grep -E '^FAIL' $(FLOW_BUILD)/lre_lane/checks/bad_floorplan.log
+	for item in 'on their sides' 'macro orientations' 'chains stitched'; do \
+	  grep -q "^FAIL.*$$item" $(FLOW_BUILD)/lre_lane/checks/bad_floorplan.log || { echo "no failure for '$$item'"; exit 1; }; done
+	echo "floorplan check failed on the bad case, as it must"
+
+.PHONY: lane-report lane-views lane-views-run ci-flow lane-check-floorplan lane-check-floorplan-bad
+
+# TOP
+TOP_SOURCES = rtl/pkg/lre_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SETTINGS = $(NUM_CORES) $(FLOW_DONT_USE) $(OPENROAD_VERSION)
+TOP_RESULTS = $(call results,lre_top)
+TOP_REPORTS = $(FLOW_BUILD)/lre_top/reports/asap7/lre_top/base
+TOP_STAMPS = $(call stamps,lre_top)
+
+top-synth: lane-views
+	LRE_STAGE_SETTINGS="$(TOP_SETTINGS) $(call synth_settings,lre_top)" $(STAGE) $(TOP_STAMPS)/synth.sha $(LANE_STAMPS)/views.sha $(TOP_RESULTS)/1_synth.odb \
+	  flow/lre_top/func.sdc $(TOP_SOURCES) -- \
+	  $(call orfs,lre_top,do-yosys-canonicalize do-yosys do-1_synth)
+
+top-floorplan: top-synth
+	LRE_STAGE_SETTINGS="$(TOP_SETTINGS)" $(STAGE) $(TOP_STAMPS)/floorplan.sha $(TOP_STAMPS)/synth.sha $(TOP_RESULTS)/2_floorplan.odb \
+	  flow/lre_top/config.mk flow/lre_top/pins.tcl flow/lre_top/macros.tcl flow/lre_top/pdn.tcl flow/lre_top/bumps.tcl flow/common/scan_swap.tcl -- \
+	  $(call orfs,lre_top,do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+top-place: top-floorplan
+	LRE_STAGE_SETTINGS="$(TOP_SETTINGS)" $(STAGE) $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/floorplan.sha $(TOP_RESULTS)/3_place.odb \
+	  flow/lre_top/config.mk flow/common/scan_stitch.tcl -- \
+	  $(call orfs,lre_top,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# One global route of the placed top, for its congestion map.
+top-groute: top-place
+	LRE_STAGE_SETTINGS="$(TOP_SETTINGS)" $(STAGE) $(TOP_STAMPS)/groute.sha $(TOP_STAMPS)/place.sha $(TOP_RESULTS)/5_1_grt_place.odb \
+	  flow/common/global_route.tcl flow/common/images.tcl -- \
+	  env LRE_IMAGE_STEM=$(TOP_REPORTS)/lre_top LRE_IMAGE_CONGESTION=1 LRE_FLOW=$(CURDIR)/flow \
+	  $(call orfs_run,lre_top,flow/common/global_route.tcl,lre_global_route)
+
+top-report: top-place
+	LRE_REPORT_STAGE=3_place LRE_REPORT_SDC=$(CURDIR)/flow/lre_top/func.sdc \
+	LRE_REPORT_FILE=$(TOP_REPORTS)/lre_place_timing.rpt \
+	LRE_REPORT_TABLE='none' LRE_REPORT_WATERMARK='u_watermark/*' \
+	LRE_IMAGE_STEM=$(TOP_REPORTS)/lre_top_place LRE_FLOW=$(CURDIR)/flow \
+	  $(call orfs_run,lre_top,flow/common/report_place.tcl,lre_report_place)
+
+.PHONY: top-synth top-floorplan top-place top-groute top-report

@@ -21,9 +21,9 @@ proc line {text} {
 proc path_summary {path_end} {
   set cells {}
   foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} continue
-    set cell [get_full_name [get_property $pin instance]]
+    set instance [[get_property $point pin] instance]
+    if {$instance eq "NULL" || $instance eq ""} continue
+    set cell [get_full_name $instance]
     if {[lsearch -exact $cells $cell] < 0} {
       lappend cells $cell
     }
@@ -46,16 +46,14 @@ proc worst_paths {title count args} {
   }
 }
 
-# Pins of the cells whose names match a pattern, found by name in the
-# flattened database.
+# Pins of the cells whose names match a pattern.
 proc cell_pins {pattern direction} {
   set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-      if {($direction eq "out" && [$iterm isOutputSignal]) || ($direction eq "in" && [$iterm isInputSignal])} {
-        lappend pins [sta::db_to_sta_pin $iterm]
+  foreach cell [get_cells *] {
+    if {![string match $pattern [get_full_name $cell]]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] eq $direction} {
+        lappend pins $pin
       }
     }
   }
@@ -75,17 +73,19 @@ foreach inst [$block getInsts] {
 set scan_flops [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
 line "stage $::env(LRE_REPORT_STAGE), corner slow, SDC $::env(LRE_REPORT_SDC)"
 line [format "cells %d (standard cells, taps included), standard-cell area %.0f um2, scan flops %d" $cells $std_area $scan_flops]
-line [format "setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max]]
+set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1] 0]
+line [format "setup WNS %.1f ps, TNS %.1f ps at slow" [get_property $worst slack] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 foreach corner {slow fast} {
-  line [format "hold worst slack at %s %.1f ps" $corner [sta::worst_slack_corner [sta::find_corner $corner] min]]
+  set worst [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0]
+  line [format "hold worst slack at %s %.1f ps" $corner [get_property $worst slack]]
 }
 
 worst_paths "WORST PATHS" 20
-set table_pins [cell_pins $::env(LRE_REPORT_TABLE) out]
+set table_pins [cell_pins $::env(LRE_REPORT_TABLE) output]
 if {[llength $table_pins]} {
   worst_paths "PAGE-TABLE CHECK (from the page-table macro)" 5 -from $table_pins
 }
-set watermark_pins [cell_pins $::env(LRE_REPORT_WATERMARK) in]
+set watermark_pins [cell_pins $::env(LRE_REPORT_WATERMARK) input]
 if {[llength $watermark_pins]} {
   worst_paths "WATERMARK (into $::env(LRE_REPORT_WATERMARK))" 5 -through $watermark_pins
 }
@@ -94,3 +94,5 @@ puts $report "\nDETAIL OF THE WORST PATH"
 close $report
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $::env(LRE_REPORT_FILE)
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(LRE_REPORT_FILE)
+
+gui::show "source $::env(LRE_FLOW)/common/images.tcl" false

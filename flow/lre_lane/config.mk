@@ -40,8 +40,8 @@ export POST_FLOORPLAN_TCL = $(LRE_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LRE_FLOW)/lre_lane/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export POST_MACRO_PLACE_TCL = $(LRE_FLOW)/lre_lane/keepouts.tcl
-export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 1
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(LRE_FLOW)/lre_lane/pdn.tcl
 
 # REPORTS

@@ -1,0 +1,67 @@
+export LRE_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export LRE_FLOW = $(LRE_ROOT)/flow
+
+# DESIGN
+export DESIGN_NAME = lre_top
+export DESIGN_NICKNAME = lre_top
+export PLATFORM = asap7
+export VERILOG_FILES = $(LRE_ROOT)/rtl/pkg/lre_pkg.sv \
+                       $(sort $(wildcard $(LRE_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(LRE_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(LRE_FLOW)/lre_top/func.sdc
+export LRE_SCAN_FREE = 1
+
+# LANE VIEWS
+# The lane is a hardened block, read by its abstract and by one Liberty view a
+# corner (LRE_LANE_VIEWS, written from the placed lane for now).
+export LRE_LANE_VIEWS ?= $(LRE_ROOT)/build/flow/lre_lane/views
+export LRE_LANE_LEF = $(LRE_LANE_VIEWS)/lre_lane.lef
+
+# MACROS
+export LRE_MACROS = fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(LRE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(LRE_LANE_LEF)
+export ADDITIONAL_LIBS = $(foreach macro,$(LRE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(LRE_LANE_VIEWS)/lre_lane_slow.lib
+export GDS_ALLOW_EMPTY = fake.*|lre_lane
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(foreach macro,$(LRE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+                        $(LRE_LANE_VIEWS)/lre_lane_fast.lib
+
+# FLOORPLAN
+# 7536 sites by 1208 rows, about 5:4
+export DIE_AREA = 0 0 406.944 326.16
+export CORE_AREA = 1.08 1.08 405.864 325.08
+export FOOTPRINT_TCL = $(LRE_FLOW)/lre_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(LRE_FLOW)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LRE_FLOW)/lre_top/macros.tcl
+export RTLMP_ARGS = -target_util 1.0 -halo_width 2 -halo_height 2
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(LRE_FLOW)/lre_top/pdn.tcl
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW)/common/scan_stitch.tcl
+export LRE_SCAN_DOMAINS = core_clk 7 apb_clk 1
+export LRE_SCAN_FIRST = 32
+export LRE_SCAN_SPINE = west
+export LRE_SYNC_FIRST_STAGE = *stage1*
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

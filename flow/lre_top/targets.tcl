@@ -1,0 +1,30 @@
+# FLOORPLAN TARGETS
+set utilization_range {0.55 0.85}
+set max_layer M7
+set supply_layer M9
+set pin_sides {
+  log_* south
+  xbus_in_* south
+  clk south
+  rst_n south
+  xbus_out_* north
+  dram_* north
+  * west
+}
+
+# MACROS
+set macro_count 8
+set macro_orientations {
+  u_lane0 R0
+  u_lane1 R0
+  u_lane2 MY
+  u_lane3 MY
+  * R0
+}
+set soft_channels 2
+
+# SCAN
+set chains 8
+set scan_first 32
+set scan_port_in scan_in
+set scan_port_out scan_out
