@@ -63,7 +63,8 @@ module lre_mbist_ctrl (
   assign test_finished = bist_start && started && (&finished);
 
   // RESULT
-  // The macro bits are written as each unit ends and are read only while DONE is set, so the TAP never samples them changing.
+  // The macro bits are written as each unit ends and the TAP reads them only while DONE is set. The first unit ends
+  // hundreds of cycles after DONE falls, long after the TAP's synchronizer has seen it fall, so no bit is sampled changing.
   always_ff @(posedge clk) begin
     if (por) begin
       result_done <= 1'b0;

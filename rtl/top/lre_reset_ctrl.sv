@@ -46,7 +46,8 @@ module lre_reset_ctrl (
   );
 
   // STATE
-  // The drain ends two cycles after the page port's last handshake: one to update its counters, one to enter HOLD.
+  // Drain bound: the core reset is asserted at most two cycles after the last owed response or ready handshake, one
+  // cycle for the page port's counters and one to enter HOLD, against the 16 that the interface allows.
   always_comb begin
     next_state = state;
     case (state)
@@ -64,8 +65,6 @@ module lre_reset_ctrl (
       TEST:
         if (test_finished)
           next_state = HOLD;
-      default:
-        next_state = HOLD;
     endcase
   end
 
@@ -83,6 +82,7 @@ module lre_reset_ctrl (
   end
 
   // OUTPUT FLIP-FLOPS
+  // One copy of the core reset for the spine, one for the front end and one per lane, each placed near its load.
   logic hold_next;
 
   assign hold_next = (next_state == HOLD) || (next_state == TEST);

@@ -80,7 +80,6 @@ module lre_tap (
       PAUSE_IR:         next_state = state_t'(tms ? EXIT2_IR : PAUSE_IR);
       EXIT2_IR:         next_state = state_t'(tms ? UPDATE_IR : SHIFT_IR);
       UPDATE_IR:        next_state = state_t'(tms ? SELECT_DR : RUN_TEST_IDLE);
-      default:          next_state = TEST_LOGIC_RESET;
     endcase
   end
 
