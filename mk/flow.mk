@@ -10,24 +10,35 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 STAGE := scripts/flow_stage.sh
 OPENROAD_VERSION = $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 
+# RTL SNAPSHOT
+# The flow builds the committed RTL of FLOW_RTL_REV, taken out of git into
+# build/flow/src, so that files being edited in the work tree never reach a
+# run. FLOW_RTL_REV=work builds the work tree instead.
+FLOW_RTL_REV ?= HEAD
+ifeq ($(FLOW_RTL_REV),work)
+FLOW_RTL := $(CURDIR)/rtl
+else
+FLOW_RTL := $(FLOW_BUILD)/src/rtl
+FLOW_SRC_NEW := $(FLOW_BUILD)/src.$(shell echo $$$$)
+$(shell mkdir -p $(FLOW_SRC_NEW) && git archive $(FLOW_RTL_REV) rtl | tar -x -C $(FLOW_SRC_NEW) && \
+  if diff -rq $(FLOW_SRC_NEW)/rtl $(FLOW_RTL) > /dev/null 2>&1; then rm -rf $(FLOW_SRC_NEW); \
+  else rm -rf $(FLOW_BUILD)/src && mv $(FLOW_SRC_NEW) $(FLOW_BUILD)/src; fi)
+endif
+
 # orfs LEVEL TARGETS...
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-  LRE_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  $(LRE_FLOW_ARGS) $(2)
+  LRE_ROOT=$(CURDIR) LRE_RTL=$(FLOW_RTL) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  $(2)
 
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 stamps = $(FLOW_BUILD)/$(1)/stamps
 
 # LANE
-LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv))
-LANE_SOURCES = rtl/pkg/lre_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(LANE_RTL)
-LANE_SETTINGS = $(NUM_CORES) $(FLOW_DONT_USE) $(OPENROAD_VERSION) $(LRE_FLOW_ARGS)
+LANE_SOURCES = $(FLOW_RTL)/pkg/lre_pkg.sv $(sort $(wildcard $(FLOW_RTL)/common/*.sv)) $(sort $(wildcard $(FLOW_RTL)/lane/*.sv))
+LANE_SETTINGS = $(NUM_CORES) $(FLOW_DONT_USE) $(OPENROAD_VERSION)
 LANE_RESULTS = $(call results,lre_lane)
 LANE_STAMPS = $(call stamps,lre_lane)
-ifneq ($(LANE_RTL),$(sort $(wildcard rtl/lane/*.sv)))
-LRE_FLOW_ARGS += LRE_LANE_RTL="$(abspath $(LANE_RTL))"
-endif
 
 # Synthesis reads only the settings above the floorplan section of config.mk.
 synth_settings = $(shell sed '/^\# FLOORPLAN/,$$d' flow/$(1)/config.mk | sha256sum)
@@ -106,7 +117,7 @@ lane-check-floorplan-bad: lane-place
 .PHONY: lane-report lane-views lane-views-run ci-flow lane-check-floorplan lane-check-floorplan-bad
 
 # TOP
-TOP_SOURCES = rtl/pkg/lre_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SOURCES = $(FLOW_RTL)/pkg/lre_pkg.sv $(sort $(wildcard $(FLOW_RTL)/common/*.sv)) $(sort $(wildcard $(FLOW_RTL)/top/*.sv))
 TOP_SETTINGS = $(NUM_CORES) $(FLOW_DONT_USE) $(OPENROAD_VERSION)
 TOP_RESULTS = $(call results,lre_top)
 TOP_REPORTS = $(FLOW_BUILD)/lre_top/reports/asap7/lre_top/base

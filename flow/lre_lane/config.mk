@@ -5,10 +5,10 @@ export LRE_FLOW = $(LRE_ROOT)/flow
 export DESIGN_NAME = lre_lane
 export DESIGN_NICKNAME = lre_lane
 export PLATFORM = asap7
-export LRE_LANE_RTL ?= $(sort $(wildcard $(LRE_ROOT)/rtl/lane/*.sv))
-export VERILOG_FILES = $(LRE_ROOT)/rtl/pkg/lre_pkg.sv \
-                       $(sort $(wildcard $(LRE_ROOT)/rtl/common/*.sv)) \
-                       $(LRE_LANE_RTL)
+export LRE_RTL ?= $(LRE_ROOT)/rtl
+export VERILOG_FILES = $(LRE_RTL)/pkg/lre_pkg.sv \
+                       $(sort $(wildcard $(LRE_RTL)/common/*.sv)) \
+                       $(sort $(wildcard $(LRE_RTL)/lane/*.sv))
 export SDC_FILE = $(LRE_FLOW)/lre_lane/func.sdc
 export LRE_SCAN_FREE = 1
 

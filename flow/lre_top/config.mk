@@ -5,9 +5,10 @@ export LRE_FLOW = $(LRE_ROOT)/flow
 export DESIGN_NAME = lre_top
 export DESIGN_NICKNAME = lre_top
 export PLATFORM = asap7
-export VERILOG_FILES = $(LRE_ROOT)/rtl/pkg/lre_pkg.sv \
-                       $(sort $(wildcard $(LRE_ROOT)/rtl/common/*.sv)) \
-                       $(sort $(wildcard $(LRE_ROOT)/rtl/top/*.sv))
+export LRE_RTL ?= $(LRE_ROOT)/rtl
+export VERILOG_FILES = $(LRE_RTL)/pkg/lre_pkg.sv \
+                       $(sort $(wildcard $(LRE_RTL)/common/*.sv)) \
+                       $(sort $(wildcard $(LRE_RTL)/top/*.sv))
 export SDC_FILE = $(LRE_FLOW)/lre_top/func.sdc
 export LRE_SCAN_FREE = 1
 
