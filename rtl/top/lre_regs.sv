@@ -71,7 +71,11 @@ module lre_regs (
   logic [31:0] dram_error_count;
 
   // HANDSHAKE
-  lre_sync u_request_sync (
+  // The request synchronizer resets to 1, so that a request still high after dram_aresetn is never seen to fall and
+  // arm the handshake; it is answered with an error instead.
+  lre_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_request_sync (
     .clk  (clk),
     .reset(por),
     .d    (request),
@@ -83,12 +87,13 @@ module lre_regs (
   assign access = request_seen && !acknowledge && armed && !core_busy && listed;
   assign write_enable = access && request_write;
 
-  // An access refused here still completes, with an error, so the bridge is never left waiting.
+  // An access refused here still completes, with an error, so the bridge is never left waiting. The error bit resets
+  // to 1, so that an access whose acknowledge is cut short by dram_aresetn still ends with pslverr.
   always_ff @(posedge clk) begin
     if (por) begin
       acknowledge <= 1'b0;
       armed <= 1'b0;
-      response_error <= 1'b0;
+      response_error <= 1'b1;
     end else if (!acknowledge) begin
       if (request_seen) begin
         acknowledge <= 1'b1;
