@@ -36,13 +36,9 @@ module lre_watermark (
       compare_lsn[i] <= in_lsn[i];
     end
 
-    for (genvar j = 0; j < N; j++) begin : g_pair
-      if (i < j) begin : g_less
-        always_ff @(posedge clk) begin
-          not_after[i][j] <= (in_lsn[i] <= in_lsn[j]);
-        end
-      end else begin : g_none
-        assign not_after[i][j] = 1'b0;
+    for (genvar j = i + 1; j < N; j++) begin : g_pair
+      always_ff @(posedge clk) begin
+        not_after[i][j] <= (in_lsn[i] <= in_lsn[j]);
       end
     end
   end
