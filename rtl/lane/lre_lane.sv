@@ -57,12 +57,11 @@ module lre_lane
   logic             in_wcredit;
   logic             in_wdone;
   logic             in_rvalid;
-  logic [255:0]     in_rdata;
   logic             in_rlast;
   logic             in_bist_start;
 
   // Window
-  logic [IBITS-1:0] head;
+  logic [DEPTH-1:0] head_mask;
   logic [DEPTH-1:0] entry_open;
   logic [DEPTH-1:0] entry_check;
   logic [DEPTH-1:0] entry_wait;
@@ -120,7 +119,9 @@ module lre_lane
   logic             apply_we;
   logic             apply_slot;
   logic [7:0]       apply_address;
-  logic [255:0]     apply_wdata;
+  logic             merge_valid;
+  logic             merge_slot;
+  logic [255:0]     merge_data;
   logic             done_valid;
   logic [IBITS-1:0] done_entry;
 
@@ -138,12 +139,13 @@ module lre_lane
   logic [7:0]       table_write_index;
   logic [31:0]      table_write_page;
   logic [63:0]      table_write_lsn;
+  logic [1:0]       swap_owner;
   logic             swap_ce;
   logic             swap_we;
-  logic             swap_slot;
   logic [7:0]       swap_address;
-  logic [255:0]     swap_wdata;
   logic [255:0]     buffer_rdata [2];
+  logic [255:0]     buffer_wdata [2];
+  logic [63:0]      fill_word [2];
   logic             swap_idle;
   logic             swap_in_done;
 
@@ -187,9 +189,9 @@ module lre_lane
     end
   end
 
+  // Read data goes straight to the page buffer's slot write registers
   always_ff @(posedge clk) begin
     in_data <= disp_data;
-    in_rdata <= pp_rdata;
   end
 
   // The memory test runs while the core reset is held, so its start is not reset
@@ -235,7 +237,7 @@ module lre_lane
     .done_valid     (done_valid),
     .done_entry     (done_entry),
     .credit_init    (sweep_end),
-    .head           (head),
+    .head_mask      (head_mask),
     .entry_open     (entry_open),
     .entry_check    (entry_check),
     .entry_wait     (entry_wait),
@@ -287,7 +289,7 @@ module lre_lane
     .clk               (clk),
     .reset             (reset),
     .scan_en           (scan_en),
-    .head              (head),
+    .head_mask         (head_mask),
     .entry_check       (entry_check),
     .entry_lsn         (entry_lsn),
     .entry_page        (entry_page),
@@ -318,7 +320,7 @@ module lre_lane
   lre_lane_sched #(.DEPTH(DEPTH)) u_sched (
     .clk            (clk),
     .reset          (reset),
-    .head           (head),
+    .head_mask      (head_mask),
     .entry_blocking (entry_blocking),
     .entry_ready    (entry_ready),
     .entry_loaded   (entry_loaded),
@@ -364,8 +366,11 @@ module lre_lane
     .buffer_we        (apply_we),
     .buffer_slot      (apply_slot),
     .buffer_address   (apply_address),
-    .buffer_wdata     (apply_wdata),
+    .merge_valid      (merge_valid),
+    .merge_slot       (merge_slot),
+    .merged           (merge_data),
     .buffer_rdata     (buffer_rdata),
+    .buffer_wdata     (buffer_wdata),
     .done_valid       (done_valid),
     .done_entry       (done_entry)
   );
@@ -373,17 +378,22 @@ module lre_lane
   // PAGE BUFFER
   lre_lane_pagebuf u_pagebuf (
     .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
     .apply_ce      (apply_ce),
     .apply_we      (apply_we),
     .apply_slot    (apply_slot),
     .apply_address (apply_address),
-    .apply_wdata   (apply_wdata),
+    .merge_valid   (merge_valid),
+    .merge_slot    (merge_slot),
+    .merge_data    (merge_data),
+    .swap_owner    (swap_owner),
     .swap_ce       (swap_ce),
     .swap_we       (swap_we),
-    .swap_slot     (swap_slot),
     .swap_address  (swap_address),
-    .swap_wdata    (swap_wdata),
+    .fill_data     (pp_rdata),
     .slot_rdata    (buffer_rdata),
+    .slot_wdata    (buffer_wdata),
     .bist_en       (bist_en),
     .bist_ce       (bist_ce),
     .bist_we       (bist_we),
@@ -392,6 +402,9 @@ module lre_lane
   );
 
   // SWAP ENGINE
+  assign fill_word[0] = buffer_wdata[0][63:0];
+  assign fill_word[1] = buffer_wdata[1][63:0];
+
   lre_lane_swap #(.DEPTH(DEPTH)) u_swap (
     .clk               (clk),
     .reset             (reset),
@@ -422,16 +435,15 @@ module lre_lane
     .table_write_index (table_write_index),
     .table_write_page  (table_write_page),
     .table_write_lsn   (table_write_lsn),
+    .buffer_owner      (swap_owner),
     .buffer_ce         (swap_ce),
     .buffer_we         (swap_we),
-    .buffer_slot       (swap_slot),
     .buffer_address    (swap_address),
-    .buffer_wdata      (swap_wdata),
     .buffer_rdata      (buffer_rdata),
+    .fill_word         (fill_word),
     .pp_wcredit        (in_wcredit),
     .pp_wdone          (in_wdone),
     .pp_rvalid         (in_rvalid),
-    .pp_rdata          (in_rdata),
     .pp_rlast          (in_rlast),
     .pp_req_valid      (pp_req_valid),
     .pp_req_write      (pp_req_write),
@@ -448,7 +460,7 @@ module lre_lane
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
-    .head       (head),
+    .head_mask  (head_mask),
     .entry_open (entry_open),
     .entry_lsn  (entry_lsn),
     .wm_valid   (wm_valid),

@@ -32,8 +32,11 @@ module lre_lane_apply
   output logic             buffer_we,
   output logic             buffer_slot,
   output logic [7:0]       buffer_address,
-  output logic [255:0]     buffer_wdata,
+  output logic             merge_valid,
+  output logic             merge_slot,
+  output logic [255:0]     merged,
   input  logic [255:0]     buffer_rdata [2],
+  input  logic [255:0]     buffer_wdata [2],
 
   output logic             done_valid,
   output logic [IBITS-1:0] done_entry
@@ -78,24 +81,22 @@ module lre_lane_apply
   logic             read_last;
   logic [4:0]       read_shift;
   logic [4:0]       read_end;
-  logic             forward;
+  logic [1:0]       forward;
   logic [31:0]      start_mask;
   logic [31:0]      end_mask;
+  logic [4:0]       read_rotate;
+  logic [255:0]     coarse_stage [3];
   logic             read_clk;
 
   // Merge stage
-  logic             merge_valid;
   logic [IBITS-1:0] merge_entry;
-  logic             merge_slot;
   logic [7:0]       merge_beat;
   logic             merge_last;
   logic [255:0]     merge_page;
   logic [255:0]     merge_chunk;
   logic [31:0]      merge_mask;
-  logic [4:0]       merge_rotate;
-  logic [255:0]     rotate_stage [6];
-  logic [255:0]     merged;
-  logic             merge_clk;
+  logic [2:0]       merge_rotate;
+  logic [255:0]     fine_stage [4];
 
   // Write stage
   logic             write_valid;
@@ -103,7 +104,6 @@ module lre_lane_apply
   logic             write_slot;
   logic [7:0]       write_beat;
   logic             write_last;
-  logic [255:0]     write_data;
 
   // PICKED RECORD FIELDS
   always_comb begin
@@ -190,11 +190,17 @@ module lre_lane_apply
   assign queue_address = current_queue;
 
   // READ STAGE
+  // A read that meets the previous beat of the same slot and address takes the merged beat from
+  // the slot's write register, because the macro is written only in the following cycle. The
+  // compare is made a cycle ahead so that the wide select comes from a flip-flop.
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid <= 1'b0;
+      forward <= '0;
     end else begin
       read_valid <= issue;
+      forward[0] <= issue && merge_valid && !merge_slot && !current_slot && merge_beat == current_beat;
+      forward[1] <= issue && merge_valid && merge_slot && current_slot && merge_beat == current_beat;
     end
   end
 
@@ -210,10 +216,17 @@ module lre_lane_apply
     end
   end
 
-  // The beat in the write stage is written only in this cycle, after the read that just returned
-  assign forward = write_valid && write_slot == read_slot && write_beat == read_beat;
   assign start_mask = read_first ? (32'hFFFF_FFFF << read_shift) : 32'hFFFF_FFFF;
   assign end_mask = read_last ? (32'hFFFF_FFFF >> (5'd31 - read_end)) : 32'hFFFF_FFFF;
+
+  // Chunk 0 rotates left by the offset within its beat, later chunks are already aligned. The
+  // rotator is split over two stages: 16 and 8 bytes here, 4, 2 and 1 in the merge stage.
+  assign read_rotate = read_first ? read_shift : 5'd0;
+  assign coarse_stage[0] = queue_rdata;
+  for (genvar b = 0; b < 2; b++) begin : g_coarse
+    localparam int SHIFT = 128 >> b;
+    assign coarse_stage[b+1] = read_rotate[4-b] ? {coarse_stage[b][255-SHIFT:0], coarse_stage[b][255:256-SHIFT]} : coarse_stage[b];
+  end
 
   lre_clock_gate u_read_gate (
     .clk       (clk),
@@ -224,10 +237,16 @@ module lre_lane_apply
   );
 
   always_ff @(posedge read_clk) begin
-    merge_page <= forward ? write_data : buffer_rdata[read_slot];
-    merge_chunk <= queue_rdata;
+    if (forward[0]) begin
+      merge_page <= buffer_wdata[0];
+    end else if (forward[1]) begin
+      merge_page <= buffer_wdata[1];
+    end else begin
+      merge_page <= buffer_rdata[read_slot];
+    end
+    merge_chunk <= coarse_stage[2];
     merge_mask <= start_mask & end_mask;
-    merge_rotate <= read_first ? read_shift : 5'd0;
+    merge_rotate <= read_rotate[2:0];
   end
 
   // MERGE STAGE
@@ -248,27 +267,14 @@ module lre_lane_apply
     end
   end
 
-  // Chunk 0 rotates left by the offset within its beat, later chunks are already aligned
-  assign rotate_stage[0] = merge_chunk;
-  for (genvar b = 0; b < 5; b++) begin : g_rotate
+  assign fine_stage[0] = merge_chunk;
+  for (genvar b = 0; b < 3; b++) begin : g_fine
     localparam int SHIFT = 8 << b;
-    assign rotate_stage[b+1] = merge_rotate[b] ? {rotate_stage[b][255-SHIFT:0], rotate_stage[b][255:256-SHIFT]} : rotate_stage[b];
+    assign fine_stage[b+1] = merge_rotate[b] ? {fine_stage[b][255-SHIFT:0], fine_stage[b][255:256-SHIFT]} : fine_stage[b];
   end
 
   for (genvar j = 0; j < 32; j++) begin : g_byte
-    assign merged[8*j +: 8] = merge_mask[j] ? rotate_stage[5][8*j +: 8] : merge_page[8*j +: 8];
-  end
-
-  lre_clock_gate u_merge_gate (
-    .clk       (clk),
-    .enable    (merge_valid),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (merge_clk)
-  );
-
-  always_ff @(posedge merge_clk) begin
-    write_data <= merged;
+    assign merged[8*j +: 8] = merge_mask[j] ? fine_stage[3][8*j +: 8] : merge_page[8*j +: 8];
   end
 
   // WRITE STAGE
@@ -297,7 +303,6 @@ module lre_lane_apply
   assign buffer_we = write_valid;
   assign buffer_slot = write_valid ? write_slot : current_slot;
   assign buffer_address = write_valid ? write_beat : current_beat;
-  assign buffer_wdata = write_data;
 
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (reset) !(issue && write_valid));

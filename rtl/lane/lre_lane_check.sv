@@ -9,7 +9,7 @@ module lre_lane_check
   input  logic             reset,
   input  logic             scan_en,
 
-  input  logic [IBITS-1:0] head,
+  input  logic [DEPTH-1:0] head_mask,
   input  logic [DEPTH-1:0] entry_check,
   input  logic [63:0]      entry_lsn [DEPTH],
   input  logic [31:0]      entry_page [DEPTH],
@@ -41,17 +41,15 @@ module lre_lane_check
 );
 
   logic             select_allowed;
-  logic [63:0]      select_lsn;
-  logic [31:0]      select_page;
-  logic [7:0]       select_index;
-  logic [IBITS-1:0] select_entry;
+  logic [DEPTH-1:0] select_oldest;
 
   logic             lookup_valid;
-  logic             lookup_clk;
+  logic [DEPTH-1:0] lookup_take;
   logic [IBITS-1:0] lookup_entry;
   logic [63:0]      lookup_lsn;
   logic [31:0]      lookup_page;
   logic [7:0]       lookup_index;
+  logic [1:0]       slot_hit;
 
   logic             compare_valid;
   logic             compare_clk;
@@ -59,10 +57,10 @@ module lre_lane_check
   logic [63:0]      compare_lsn;
   logic [31:0]      compare_page;
   logic             compare_resident;
-  logic             compare_slot_newer;
+  logic [1:0]       compare_hit;
 
-  logic [1:0]       slot_hit;
   logic [1:0]       slot_newer;
+  logic             slot_apply;
   logic             tag_hit;
   logic             table_newer;
 
@@ -83,52 +81,42 @@ module lre_lane_check
   assign select_allowed = !sweep_active && !write_pending;
 
   lre_ring_first #(.N(DEPTH)) u_select (
-    .request (entry_check & {DEPTH{select_allowed}}),
-    .head    (head),
-    .grant   (check_take)
+    .request   (entry_check),
+    .head_mask (head_mask),
+    .grant     (select_oldest)
   );
 
-  always_comb begin
-    select_lsn = '0;
-    select_page = '0;
-    select_index = '0;
-    select_entry = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      select_lsn = select_lsn | (entry_lsn[i] & {64{check_take[i]}});
-      select_page = select_page | (entry_page[i] & {32{check_take[i]}});
-      select_index = select_index | (entry_index[i] & {8{check_take[i]}});
-      select_entry = select_entry | (IBITS'(i) & {IBITS{check_take[i]}});
+  assign check_take = select_oldest & {DEPTH{select_allowed}};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+      lookup_take <= '0;
+    end else begin
+      lookup_valid <= |check_take;
+      lookup_take <= check_take;
     end
   end
 
   // LOOKUP STAGE
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      lookup_valid <= 1'b0;
-    end else begin
-      lookup_valid <= |check_take;
+  // The selected entry is read out here, not in the select cycle. Its fields stay put, because only
+  // a free entry is written.
+  always_comb begin
+    lookup_lsn = '0;
+    lookup_page = '0;
+    lookup_index = '0;
+    lookup_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      lookup_lsn = lookup_lsn | (entry_lsn[i] & {64{lookup_take[i]}});
+      lookup_page = lookup_page | (entry_page[i] & {32{lookup_take[i]}});
+      lookup_index = lookup_index | (entry_index[i] & {8{lookup_take[i]}});
+      lookup_entry = lookup_entry | (IBITS'(i) & {IBITS{lookup_take[i]}});
     end
-  end
-
-  lre_clock_gate u_lookup_gate (
-    .clk       (clk),
-    .enable    (|check_take),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (lookup_clk)
-  );
-
-  always_ff @(posedge lookup_clk) begin
-    lookup_entry <= select_entry;
-    lookup_lsn <= select_lsn;
-    lookup_page <= select_page;
-    lookup_index <= select_index;
   end
 
   // Residency comes from the slot registers only
   for (genvar s = 0; s < 2; s++) begin : g_slot
     assign slot_hit[s] = slot_resident[s] && lookup_page == slot_page[s];
-    assign slot_newer[s] = lookup_lsn > slot_lsn[s];
   end
 
   // COMPARE STAGE
@@ -153,11 +141,18 @@ module lre_lane_check
     compare_lsn <= lookup_lsn;
     compare_page <= lookup_page;
     compare_resident <= |slot_hit;
-    compare_slot_newer <= |(slot_hit & slot_newer);
+    compare_hit <= slot_hit;
   end
 
   // DECISION
   // Macro output to decision register in one cycle, with no logic beyond the compares and the select.
+  // The slot LSNs are compared in parallel. A slot LSN that moved since the lookup is that of an
+  // older record of the same page, so the outcome is the same.
+  for (genvar s = 0; s < 2; s++) begin : g_newer
+    assign slot_newer[s] = compare_lsn > slot_lsn[s];
+  end
+
+  assign slot_apply = |(compare_hit & slot_newer);
   assign tag_hit = table_rdata[96] && table_rdata[95:64] == compare_page;
   assign table_newer = compare_lsn > table_rdata[63:0];
 
@@ -171,8 +166,8 @@ module lre_lane_check
 
   always_ff @(posedge clk) begin
     decision_entry <= compare_entry;
-    decision_skip <= compare_resident ? !compare_slot_newer : (tag_hit && !table_newer);
-    decision_ready <= compare_resident && compare_slot_newer;
+    decision_skip <= compare_resident ? !slot_apply : (tag_hit && !table_newer);
+    decision_ready <= compare_resident && slot_apply;
   end
 
   // SWEEP

@@ -2,13 +2,12 @@
 module lre_lane_sched
   import lre_pkg::*;
 #(
-  parameter int DEPTH = WINDOW_DEPTH,
-  localparam int IBITS = $clog2(DEPTH)
+  parameter int DEPTH = WINDOW_DEPTH
 ) (
   input  logic             clk,
   input  logic             reset,
 
-  input  logic [IBITS-1:0] head,
+  input  logic [DEPTH-1:0] head_mask,
   input  logic [DEPTH-1:0] entry_blocking,
   input  logic [DEPTH-1:0] entry_ready,
   input  logic [DEPTH-1:0] entry_loaded,
@@ -33,11 +32,12 @@ module lre_lane_sched
   output logic             swap_victim
 );
 
-  logic [DEPTH-1:0] page_first [2];
-  logic [DEPTH-1:0] page_first_q [2];
+  logic [1:0][DEPTH-1:0] page_first;
+  logic [1:0][DEPTH-1:0] page_first_q;
   logic [1:0]       resident;
   logic [DEPTH-1:0] eligible;
   logic             pick_allowed;
+  logic [DEPTH-1:0] pick_oldest;
   logic [DEPTH-1:0] homeless;
   logic [DEPTH-1:0] swap_oldest;
   logic [1:0]       victim_free;
@@ -47,9 +47,9 @@ module lre_lane_sched
   // Entries already in the apply unit do not block, because that unit applies in order.
   for (genvar s = 0; s < 2; s++) begin : g_slot
     lre_ring_first #(.N(DEPTH)) u_page_first (
-      .request (entry_blocking & entry_match[s]),
-      .head    (head),
-      .grant   (page_first[s])
+      .request   (entry_blocking & entry_match[s]),
+      .head_mask (head_mask),
+      .grant     (page_first[s])
     );
 
     always_ff @(posedge clk) begin
@@ -69,10 +69,12 @@ module lre_lane_sched
   assign pick_allowed = apply_free && !pick_valid;
 
   lre_ring_first #(.N(DEPTH)) u_pick (
-    .request (eligible & {DEPTH{pick_allowed}}),
-    .head    (head),
-    .grant   (pick_take)
+    .request   (eligible),
+    .head_mask (head_mask),
+    .grant     (pick_oldest)
   );
+
+  assign pick_take = pick_oldest & {DEPTH{pick_allowed}};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -92,9 +94,9 @@ module lre_lane_sched
   assign homeless = entry_wait & ~entry_match[0] & ~entry_match[1];
 
   lre_ring_first #(.N(DEPTH)) u_swap_oldest (
-    .request (homeless),
-    .head    (head),
-    .grant   (swap_oldest)
+    .request   (homeless),
+    .head_mask (head_mask),
+    .grant     (swap_oldest)
   );
 
   // Victim preference: an empty slot, then a clean one, then slot 0

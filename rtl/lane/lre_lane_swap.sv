@@ -38,17 +38,16 @@ module lre_lane_swap
   output logic [31:0]      table_write_page,
   output logic [63:0]      table_write_lsn,
 
+  output logic [1:0]       buffer_owner,      // the slot in transfer, from a flip-flop
   output logic             buffer_ce,
   output logic             buffer_we,
-  output logic             buffer_slot,
   output logic [7:0]       buffer_address,
-  output logic [255:0]     buffer_wdata,
   input  logic [255:0]     buffer_rdata [2],
+  input  logic [63:0]      fill_word [2],     // first 64 bits of each slot's write register
 
   input  logic             pp_wcredit,
   input  logic             pp_wdone,
   input  logic             pp_rvalid,
-  input  logic [255:0]     pp_rdata,
   input  logic             pp_rlast,
   output logic             pp_req_valid,
   output logic             pp_req_write,
@@ -83,7 +82,6 @@ module lre_lane_swap
   logic        fetch_clk;
 
   // Start decisions, made in IDLE only
-  logic [1:0]  flushable;
   logic        flush_start;
   logic        flush_slot;
   logic        flush_clear;
@@ -110,9 +108,8 @@ module lre_lane_swap
 
   // START
   // A flush goes first. The victim is checked again here because the candidate is a cycle old.
-  assign flushable = slot_valid & slot_dirty & ~slot_busy;
-  assign flush_slot = !flushable[0];
-  assign flush_start = state == IDLE && flush_pending && (|flushable);
+  assign flush_slot = !(slot_valid[0] && slot_dirty[0]);
+  assign flush_start = state == IDLE && flush_pending && slot_valid[flush_slot] && slot_dirty[flush_slot] && !slot_busy[flush_slot];
   assign flush_clear = state == IDLE && flush_pending && !(|(slot_valid & slot_dirty));
   assign victim = candidate_victim;
   assign swap_start = state == IDLE && !flush_pending && candidate_valid && !slot_busy[victim] && !slot_swapping[victim];
@@ -138,7 +135,7 @@ module lre_lane_swap
   assign control_fill_end = state == READ && pp_rvalid && pp_rlast;
   assign assign_page = candidate_page;
   assign assign_index = candidate_index;
-  assign fill_lsn = pp_rdata[63:0];
+  assign fill_lsn = fill_word[slot];
 
   // The victim's table entry keeps its LSN while the page is out of the lane
   assign table_write = swap_start && slot_valid[victim];
@@ -150,6 +147,7 @@ module lre_lane_swap
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
+      buffer_owner <= '0;
       flush_pending <= 1'b0;
       flush_mode <= 1'b0;
       slot <= 1'b0;
@@ -167,10 +165,12 @@ module lre_lane_swap
           read_beat <= '0;
           if (flush_start) begin
             state <= WRITE;
+            buffer_owner <= flush_slot ? 2'b10 : 2'b01;
             flush_mode <= 1'b1;
             slot <= flush_slot;
           end else if (swap_start) begin
             state <= victim_written ? WRITE : READ;
+            buffer_owner <= victim ? 2'b10 : 2'b01;
             flush_mode <= 1'b0;
             slot <= victim;
           end
@@ -186,6 +186,9 @@ module lre_lane_swap
         WRITE_WAIT: begin
           if (pp_wdone) begin
             state <= flush_mode ? IDLE : READ;
+            if (flush_mode) begin
+              buffer_owner <= '0;
+            end
           end
         end
         READ: begin
@@ -193,6 +196,7 @@ module lre_lane_swap
             read_beat <= read_beat + 8'd1;
             if (pp_rlast) begin
               state <= IDLE;
+              buffer_owner <= '0;
             end
           end
         end
@@ -227,28 +231,25 @@ module lre_lane_swap
   // BUFFER PORT
   assign buffer_ce = beat_read || (state == READ && pp_rvalid);
   assign buffer_we = state == READ;
-  assign buffer_slot = slot;
   assign buffer_address = state == READ ? read_beat : write_beat;
-  assign buffer_wdata = pp_rdata;
 
   // PAGE PORT REQUESTS
+  // The request fields are chosen from flip-flops only. The start decision gates the clock.
+  assign request_valid = flush_start || swap_start || (state == WRITE_WAIT && pp_wdone && !flush_mode);
+
   always_comb begin
-    request_valid = 1'b0;
-    request_write = 1'b0;
-    request_page = fetch_page;
-    request_lsn = slot_lsn[slot];
-    if (flush_start) begin
-      request_valid = 1'b1;
+    if (state != IDLE) begin
+      request_write = 1'b0;
+      request_page = fetch_page;
+      request_lsn = slot_lsn[slot];
+    end else if (flush_pending) begin
       request_write = 1'b1;
       request_page = slot_page[flush_slot];
       request_lsn = slot_lsn[flush_slot];
-    end else if (swap_start) begin
-      request_valid = 1'b1;
+    end else begin
       request_write = victim_written;
       request_page = victim_written ? slot_page[victim] : candidate_page;
       request_lsn = slot_lsn[victim];
-    end else if (state == WRITE_WAIT && pp_wdone && !flush_mode) begin
-      request_valid = 1'b1;
     end
   end
 

@@ -2,14 +2,13 @@
 module lre_lane_watermark
   import lre_pkg::*;
 #(
-  parameter int DEPTH = WINDOW_DEPTH,
-  localparam int IBITS = $clog2(DEPTH)
+  parameter int DEPTH = WINDOW_DEPTH
 ) (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
 
-  input  logic [IBITS-1:0] head,
+  input  logic [DEPTH-1:0] head_mask,
   input  logic [DEPTH-1:0] entry_open,
   input  logic [63:0]      entry_lsn [DEPTH],
 
@@ -18,48 +17,38 @@ module lre_lane_watermark
 );
 
   logic [DEPTH-1:0] oldest;
-  logic [63:0]      oldest_lsn;
+  logic [DEPTH-1:0] first;
   logic             first_valid;
   logic [63:0]      first_lsn;
-  logic             first_clk;
   logic             report_clk;
 
   // FIND FIRST NOT DONE
   lre_ring_first #(.N(DEPTH)) u_oldest (
-    .request (entry_open),
-    .head    (head),
-    .grant   (oldest)
+    .request   (entry_open),
+    .head_mask (head_mask),
+    .grant     (oldest)
   );
-
-  always_comb begin
-    oldest_lsn = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      oldest_lsn = oldest_lsn | (entry_lsn[i] & {64{oldest[i]}});
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      first <= '0;
       first_valid <= 1'b0;
     end else begin
+      first <= oldest;
       first_valid <= |entry_open;
     end
   end
 
-  lre_clock_gate u_first_gate (
-    .clk       (clk),
-    .enable    (|entry_open),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (first_clk)
-  );
-
-  always_ff @(posedge first_clk) begin
-    first_lsn <= oldest_lsn;
+  // OUTPUT REGISTER
+  // The entry found in the previous cycle cannot have been freed and taken again since, so its LSN
+  // is still in place. The LSN holds its last value while nothing is in flight.
+  always_comb begin
+    first_lsn = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      first_lsn = first_lsn | (entry_lsn[i] & {64{first[i]}});
+    end
   end
 
-  // OUTPUT REGISTER
-  // The LSN holds its last value while nothing is in flight
   always_ff @(posedge clk) begin
     if (reset) begin
       wm_valid <= 1'b0;

@@ -29,7 +29,7 @@ module lre_lane_window
   input  logic [IBITS-1:0] done_entry,
   input  logic             credit_init,
 
-  output logic [IBITS-1:0] head,
+  output logic [DEPTH-1:0] head_mask,       // entries at or after the head
   output logic [DEPTH-1:0] entry_open,      // allocated and not done
   output logic [DEPTH-1:0] entry_check,
   output logic [DEPTH-1:0] entry_wait,
@@ -60,10 +60,15 @@ module lre_lane_window
   localparam logic [2:0] APPLY = 3'd5;
   localparam logic [2:0] DONE = 3'd6;
 
-  logic [2:0]       state [DEPTH];
-  logic [2:0]       state_next [DEPTH];
+  logic [DEPTH-1:0][2:0] state;
+  logic [DEPTH-1:0][2:0] state_next;
   logic [DEPTH-1:0] loaded;
   logic [DEPTH-1:0] loaded_next;
+  logic [DEPTH-1:0] open;
+  logic [DEPTH-1:0] open_next;
+  logic [DEPTH-1:0] done;
+  logic [DEPTH-1:0] head_onehot;
+  logic [3:0]       head_chunks;
   logic [IBITS-1:0] tail;
   logic [IBITS-1:0] receive_entry;
   logic [3:0]       receive_left;
@@ -144,7 +149,7 @@ module lre_lane_window
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       entry_valid[i] = state[i] != FREE;
-      entry_open[i] = state[i] != FREE && state[i] != DONE;
+      done[i] = state[i] == DONE;
       entry_check[i] = state[i] == CHECK;
       entry_wait[i] = state[i] == WAIT;
       entry_ready[i] = state[i] == READY;
@@ -153,19 +158,34 @@ module lre_lane_window
     end
   end
 
+  // The open vector is kept in its own flip-flops, off the deep state-update logic, because the
+  // watermark and the swap decision start from it.
+  assign entry_open = open;
   assign entry_loaded = loaded;
-  assign slot_busy[0] = |(entry_open & entry_match[0]);
-  assign slot_busy[1] = |(entry_open & entry_match[1]);
-  assign retire = state[head] == DONE && loaded[head];
+  assign slot_busy[0] = |(open & entry_match[0]);
+  assign slot_busy[1] = |(open & entry_match[1]);
+
+  // HEAD
+  assign head_onehot = head_mask & ~(head_mask << 1);
+  assign retire = |(head_onehot & done & loaded);
+
+  always_comb begin
+    head_chunks = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_chunks = head_chunks | (entry_chunks[i] & {4{head_onehot[i]}});
+    end
+  end
 
   // STATE UPDATE
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       state_next[i] = state[i];
       loaded_next[i] = loaded[i];
+      open_next[i] = open[i];
       if (allocate && tail == IBITS'(i)) begin
         state_next[i] = CHECK;
         loaded_next[i] = 1'b0;
+        open_next[i] = 1'b1;
       end
       if (chunk && receive_left == 4'd0 && receive_entry == IBITS'(i)) begin
         loaded_next[i] = 1'b1;
@@ -175,6 +195,7 @@ module lre_lane_window
       end
       if (decision_valid && decision_entry == IBITS'(i)) begin
         state_next[i] = decision_skip ? DONE : (decision_ready ? READY : WAIT);
+        open_next[i] = !decision_skip;
       end
       if (wake[i]) begin
         state_next[i] = CHECK;
@@ -184,8 +205,9 @@ module lre_lane_window
       end
       if (done_valid && done_entry == IBITS'(i)) begin
         state_next[i] = DONE;
+        open_next[i] = 1'b0;
       end
-      if (retire && head == IBITS'(i)) begin
+      if (retire && head_onehot[i]) begin
         state_next[i] = FREE;
       end
     end
@@ -193,20 +215,20 @@ module lre_lane_window
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        state[i] <= FREE;
-      end
+      state <= '0;
       loaded <= '0;
+      open <= '0;
     end else begin
       state <= state_next;
       loaded <= loaded_next;
+      open <= open_next;
     end
   end
 
   // POINTERS
   always_ff @(posedge clk) begin
     if (reset) begin
-      head <= '0;
+      head_mask <= '1;
       tail <= '0;
       receive_entry <= '0;
       receive_left <= '0;
@@ -219,7 +241,7 @@ module lre_lane_window
         receive_left <= receive_left - 4'd1;
       end
       if (retire) begin
-        head <= (head == IBITS'(DEPTH - 1)) ? '0 : head + 1'b1;
+        head_mask <= head_onehot[DEPTH-1] ? '1 : head_mask << 1;
       end
     end
   end
@@ -240,7 +262,7 @@ module lre_lane_window
       end else begin
         wcredit_count <= wcredit_count + CBITS'(retire) - CBITS'(wcredit_count != '0);
       end
-      qcredit_count <= qcredit_count + (retire ? {4'd0, entry_chunks[head]} + 8'd1 : 8'd0) - 8'(qcredit_count != '0);
+      qcredit_count <= qcredit_count + (retire ? {4'd0, head_chunks} + 8'd1 : 8'd0) - 8'(qcredit_count != '0);
     end
   end
 
