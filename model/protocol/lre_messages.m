@@ -422,6 +422,9 @@ end;
 
 -- START
 
+-- Runs with no core reset are started apart, because a reset still to come
+-- would otherwise count as a way out of a deadlock.
+ruleset resets: 0..RESETS do
 startstate "power-on"
 begin
   for p: page_t do
@@ -429,11 +432,12 @@ begin
     for b: beat_t do mem[p].data[b] := 0; end;
   end;
   core := RUN;
-  resets_left := RESETS;
+  resets_left := resets;
   flushes_left := FLUSHES;
   restart := 0;
   core_reset();
   for l: lane_t do wcredit[l] := WINDOW; end;
+end;
 end;
 
 -- HOST AND DISPATCH
@@ -479,8 +483,8 @@ begin
   for l: lane_t do
     lane[l].report := oldest_open(l);
 
-    for i := DELAY-1 to 1 by -1 do
-      delay[l][i] := delay[l][i-1];
+    for i: 1..DELAY do
+      if i < DELAY then delay[l][DELAY-i] := delay[l][DELAY-i-1]; end;
     end;
     delay[l][0] := 0;
 

@@ -6,7 +6,7 @@ const
   SLOTS: 2;
   INDICES: 2;
   PAGES: 3;
-  RECORDS: 5;
+  RECORDS: 8;
   DELAY: 2;      -- in-transit delay line, cycles after the header is sent
   RESETS: 1;
   FLUSHES: 1;    -- flushes allowed before the closing one
@@ -121,13 +121,15 @@ var
 -- LOG
 
 -- Pages 0 and 1 share index 0 and page 2 has index 1. Both slots fill with
--- the aliased pages, and record 3 then waits for a swap while records 4 and
--- 5 hold both slots and the last queue entries.
+-- the aliased pages. Record 3 (two chunks) then needs a swap while record 4
+-- (two chunks) finds its page resident, and records 5 to 7 can fill the
+-- window behind a head that waits for a swap, with two records of page 0.
+-- Record 8 brings page 2 back.
 function rec_page(r: rec_t): page_t;
 begin
   switch r
-  case 1, 5: return 0;
-  case 2, 4: return 1;
+  case 1, 5, 6: return 0;
+  case 2, 4, 7: return 1;
   else return 2;
   end;
 end;
@@ -135,7 +137,7 @@ end;
 function rec_first(r: rec_t): beat_t;
 begin
   switch r
-  case 3, 5: return 1;
+  case 5, 7: return 1;
   else return 0;
   end;
 end;
@@ -143,7 +145,7 @@ end;
 function rec_chunks(r: rec_t): count_t;
 begin
   switch r
-  case 2, 4: return 2;
+  case 2, 3, 4: return 2;
   else return 1;
   end;
 end;
@@ -336,6 +338,9 @@ end;
 
 -- START
 
+-- Runs with no core reset are started apart, because a reset still to come
+-- would otherwise count as a way out of a deadlock.
+ruleset resets: 0..RESETS do
 startstate "power-on"
 begin
   for p: page_t do
@@ -347,10 +352,11 @@ begin
     table[x].tag := 0;
     table[x].lsn := RECORDS;
   end;
-  resets_left := RESETS;
+  resets_left := resets;
   flushes_left := FLUSHES;
   restart := 0;
   core_reset();
+end;
 end;
 
 -- CLOCK
@@ -481,6 +487,14 @@ begin
       alias q: slot[old_unit.slot] do
         if q.swap != NONE | !q.valid then error "slot applied while swapping"; end;
         if !old_unit.write then
+          for i: 0..WINDOW-1 do
+            if i < old_count then
+              if old_window[i].rec = old_unit.entry_rec then
+                assert old_window[i].got > old_unit.beat - rec_first(old_unit.entry_rec)
+                  "beat applied before its chunk arrived";
+              end;
+            end;
+          end;
           unit.hold := old_unit.entry_rec;
           unit.write := true;
         else
@@ -688,8 +702,8 @@ begin
     end;
 
     -- DISPATCH
-    for i := DELAY-1 to 1 by -1 do
-      delay[i] := delay[i-1];
+    for i: 1..DELAY do
+      if i < DELAY then delay[DELAY-i] := delay[DELAY-i-1]; end;
     end;
     delay[0] := 0;
     if send then
