@@ -169,7 +169,11 @@ module lre_lane_swap
             flush_mode <= 1'b1;
             slot <= flush_slot;
           end else if (swap_start) begin
-            state <= victim_written ? WRITE : READ;
+            if (victim_written) begin
+              state <= WRITE;
+            end else begin
+              state <= READ;
+            end
             buffer_owner <= victim ? 2'b10 : 2'b01;
             flush_mode <= 1'b0;
             slot <= victim;
@@ -184,11 +188,11 @@ module lre_lane_swap
           end
         end
         WRITE_WAIT: begin
-          if (pp_wdone) begin
-            state <= flush_mode ? IDLE : READ;
-            if (flush_mode) begin
-              buffer_owner <= '0;
-            end
+          if (pp_wdone && flush_mode) begin
+            state <= IDLE;
+            buffer_owner <= '0;
+          end else if (pp_wdone) begin
+            state <= READ;
           end
         end
         READ: begin
