@@ -43,7 +43,6 @@ type
     lsn: lsn_t;
     dirty: boolean;
     data: array[beat_t] of lsn_t;
-    filled: count_t;
   end;
 
   lane_rec_t: record
@@ -179,7 +178,7 @@ begin
   return v >= expect(p, b, l);
 end;
 
--- HELPERS
+-- FUNCTIONS
 
 function swapping(s: slot_state_t): boolean;
 begin

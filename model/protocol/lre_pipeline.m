@@ -188,7 +188,7 @@ begin
   return v >= expect(p, b, l);
 end;
 
--- HELPERS
+-- FUNCTIONS
 
 -- Copies of page p in the slots, counting a page that a slot will fetch
 function copies(sl: slots_t; p: page_t): 0..2*SLOTS;
