@@ -15,7 +15,7 @@ package lre_frontend_pkg;
     logic [1:0] lane;
     logic [3:0] chunks;
     logic [5:0] record_end;   // words from this beat's base to the end of the record
-    logic [2:0] beats;        // beats from this beat's base that hold the record
+    logic [4:0] span;         // one-hot: the record ends in beat k from this beat's base
   } word_meta_t;
 
   typedef word_meta_t [7:0] beat_meta_t;

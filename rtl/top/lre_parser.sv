@@ -163,88 +163,6 @@ module lre_parser
 
   assign window = {second_data, first_data};
 
-  // RECORD STARTS
-  // Every word of the next window is tried as the first header word, so that only a select on
-  // the cursor remains in the framing loop.
-  logic [7:0]              avail;         // beats of the log that have arrived, from the next window on
-  logic [6:0]              avail_above;   // avail > k
-  logic [1:0]              window_beats;
-  word_meta_t [15:0]       words;
-
-  logic [15:0]             rs_first_in;
-  logic [15:0]             rs_zero;
-  logic [15:0]             rs_head_in;
-  logic [15:0]             rs_complete;
-  logic [15:0]             rs_c0_ready;
-  logic [15:0]             rs_c1_ready;
-  logic [15:0][5:0]        rs_end;
-
-  assign window_beats = {1'b0, valid_next[0]} + {1'b0, valid_next[1]};
-  assign words = {meta_next[1], meta_next[0]};
-
-  for (genvar first = 0; first < 16; first++) begin : g_start
-    assign rs_first_in[first] = valid_next[first / 8];
-    assign rs_zero[first] = words[first].zero;
-
-    if (first < 15) begin : g_header
-      localparam int SECOND = first + 1;
-      localparam int SECOND_BEAT = SECOND / 8;
-      logic [2:0] need;
-      logic       in_window;
-
-      assign need = words[SECOND].beats + 3'(SECOND_BEAT);
-      assign rs_head_in[first] = valid_next[first / 8] & valid_next[SECOND_BEAT];
-      assign rs_end[first] = words[SECOND].record_end + 6'(8 * SECOND_BEAT);
-      assign rs_complete[first] = avail_above[need - 3'd1];
-      assign in_window = need <= {1'b0, window_beats};
-      assign rs_c0_ready[first] = in_window | (6'(first + 6) <= {1'b0, window_beats, 3'b000});
-      assign rs_c1_ready[first] = in_window | (6'(first + 10) <= {1'b0, window_beats, 3'b000});
-    end else begin : g_last
-      assign rs_head_in[first] = 1'b0;
-      assign rs_end[first] = '0;
-      assign rs_complete[first] = 1'b0;
-      assign rs_c0_ready[first] = 1'b0;
-      assign rs_c1_ready[first] = 1'b0;
-    end
-  end
-
-  // FRAMER STATE
-  logic [5:0]              cursor;        // first word of the next record
-  logic                    active;        // a record has chunks left to send
-  logic [1:0]              active_lane;
-  logic                    active_bank;   // bank of its next chunk
-  logic [3:0]              active_left;
-  logic [7:0]              active_pos;    // first byte of its next chunk
-  logic [8:0]              active_end;    // byte after its delta
-
-  logic                    cursor_in;
-  logic [3:0]              at;
-  logic                    r_first_in;
-  logic                    r_zero;
-  logic                    r_head_in;
-  logic                    r_complete;
-  logic                    r_c0_ready;
-  logic                    r_c1_ready;
-  logic [5:0]              r_end;
-  logic [7:0]              r_length_m1;
-  logic [4:0]              r_rotation;
-  logic [1:0]              r_lane;
-  logic [3:0]              r_chunks;
-
-  assign cursor_in = cursor[5:4] == 2'd0;
-  assign at = cursor[3:0];
-  assign r_first_in = cursor_in & rs_first_in[at];
-  assign r_zero = rs_zero[at];
-  assign r_head_in = cursor_in & rs_head_in[at];
-  assign r_complete = rs_complete[at];
-  assign r_c0_ready = rs_c0_ready[at];
-  assign r_c1_ready = rs_c1_ready[at];
-  assign r_end = rs_end[at];
-  assign r_length_m1 = words[at + 4'd1].length_m1;
-  assign r_rotation = words[at + 4'd1].rotation;
-  assign r_lane = words[at + 4'd1].lane;
-  assign r_chunks = words[at + 4'd1].chunks;
-
   // CREDITS
   logic [3:0]              head_free;
   logic [1:0][3:0]         bank_free;
@@ -281,6 +199,108 @@ module lre_parser
     .available(transit_ok)
   );
 
+  // RECORD STARTS
+  // Every word of the next window is tried as the first header word, so that only a select on
+  // the cursor remains in the framing loop.
+  logic [7:0]              avail;         // beats of the log that have arrived, from the next window on
+  logic [5:0]              avail_above;   // avail > k
+  word_meta_t [15:0]       words;
+
+  logic [15:0]             rs_first_in;
+  logic [15:0]             rs_zero;
+  logic [15:0]             rs_start_first;    // header and chunk 0 in slot 0
+  logic [15:0]             rs_start_second;   // header and chunk 0 in slot 1
+  logic [15:0]             rs_chunk1;         // chunk 1 beside chunk 0
+  logic [15:0]             rs_waiting;        // the record has not fully arrived
+  logic [15:0][5:0]        rs_end;
+
+  assign words = {meta_next[1], meta_next[0]};
+
+  for (genvar first = 0; first < 16; first++) begin : g_start
+    assign rs_first_in[first] = valid_next[first / 8];
+    assign rs_zero[first] = words[first].zero;
+
+    if (first < 15) begin : g_header
+      localparam int SECOND = first + 1;
+      localparam int SECOND_BEAT = SECOND / 8;
+      logic       head_in;
+      logic [4:0] span;
+      logic [1:0] lane;
+      logic       complete;
+      logic       in_window;
+      logic       c0_ready;
+      logic       c1_ready;
+      logic       can_start;
+
+      // The record ends in beat k of the window when span[k - SECOND_BEAT] is set.
+      assign span = words[SECOND].span;
+      assign lane = words[SECOND].lane;
+      assign head_in = valid_next[first / 8] & valid_next[SECOND_BEAT];
+      assign rs_end[first] = words[SECOND].record_end + 6'(8 * SECOND_BEAT);
+      assign complete = |(span & avail_above[SECOND_BEAT +: 5]);
+      assign in_window = SECOND_BEAT == 0 ? (span[0] & valid_next[0]) | (span[1] & valid_next[1]) : span[0] & valid_next[1];
+      assign c0_ready = in_window | (first + 6 <= 8 ? valid_next[0] : first + 6 <= 16 ? valid_next[1] : 1'b0);
+      assign c1_ready = in_window | (first + 10 <= 8 ? valid_next[0] : first + 10 <= 16 ? valid_next[1] : 1'b0);
+      assign can_start = head_in & ~rs_zero[first] & complete & c0_ready & head_free[lane] & transit_ok;
+      assign rs_start_first[first] = can_start & bank_free[0][lane];
+      assign rs_start_second[first] = can_start & bank_free[1][lane];
+      assign rs_chunk1[first] = (words[SECOND].chunks != 4'd1) & c1_ready & bank_free[1][lane];
+      assign rs_waiting[first] = head_in & ~complete;
+    end else begin : g_last
+      assign rs_end[first] = '0;
+      assign rs_start_first[first] = 1'b0;
+      assign rs_start_second[first] = 1'b0;
+      assign rs_chunk1[first] = 1'b0;
+      assign rs_waiting[first] = 1'b0;
+    end
+  end
+
+  // FRAMER STATE
+  // Positions are registered against the current window and moved to the next window here, where
+  // the move is off the framing loop because it only feeds the cursor select.
+  logic [5:0]              cursor_q;
+  logic [7:0]              active_pos_q;
+  logic [8:0]              active_end_q;
+  logic [5:0]              cursor;        // first word of the next record
+  logic                    active;        // a record has chunks left to send
+  logic [1:0]              active_lane;
+  logic                    active_bank;   // bank of its next chunk
+  logic [3:0]              active_left;
+  logic [7:0]              active_pos;    // first byte of its next chunk
+  logic [8:0]              active_end;    // byte after its delta
+
+  assign cursor = shift_q ? cursor_q - 6'd8 : cursor_q;
+  assign active_pos = shift_q ? active_pos_q - 8'd64 : active_pos_q;
+  assign active_end = shift_q ? active_end_q - 9'd64 : active_end_q;
+
+  logic                    cursor_in;
+  logic [3:0]              at;
+  logic                    r_first_in;
+  logic                    r_zero;
+  logic                    r_waiting;
+  logic                    r_start_first;
+  logic                    r_start_second;
+  logic                    r_chunk1;
+  logic [5:0]              r_end;
+  logic [7:0]              r_length_m1;
+  logic [4:0]              r_rotation;
+  logic [1:0]              r_lane;
+  logic [3:0]              r_chunks;
+
+  assign cursor_in = cursor[5:4] == 2'd0;
+  assign at = cursor[3:0];
+  assign r_first_in = cursor_in & rs_first_in[at];
+  assign r_zero = rs_zero[at];
+  assign r_waiting = rs_waiting[at];
+  assign r_start_first = cursor_in & rs_start_first[at];
+  assign r_start_second = cursor_in & rs_start_second[at];
+  assign r_chunk1 = rs_chunk1[at];
+  assign r_end = rs_end[at];
+  assign r_length_m1 = words[at + 4'd1].length_m1;
+  assign r_rotation = words[at + 4'd1].rotation;
+  assign r_lane = words[at + 4'd1].lane;
+  assign r_chunks = words[at + 4'd1].chunks;
+
   // SCHEDULE
   // Slot 0 carries the chunks of bank 0 and slot 1 those of bank 1. A record's chunks alternate
   // banks from the bank of chunk 0, so a header is followed by chunk 0 in slot 0 with chunk 1
@@ -288,7 +308,6 @@ module lre_parser
   logic [7:0]              limit;          // valid bytes in the next window
   logic                    first_ready;
   logic                    second_ready;
-  logic                    record_ok;
   logic                    emit_first;
   logic                    emit_second;
   logic                    start_first;
@@ -305,10 +324,9 @@ module lre_parser
   logic [5:0]              first_len;
   logic [5:0]              second_len;
 
-  assign limit = {window_beats, 6'd0};
+  assign limit = {valid_next[1], valid_next[0] & ~valid_next[1], 6'd0};
   assign first_ready = active_end <= {1'b0, limit} || {1'b0, active_pos} + 9'd32 <= {1'b0, limit};
   assign second_ready = active_end <= {1'b0, limit} || {1'b0, active_pos} + 9'd64 <= {1'b0, limit};
-  assign record_ok = r_head_in & ~r_zero & r_complete & r_c0_ready & head_free[r_lane] & transit_ok;
 
   always_comb begin
     emit_first = 1'b0;
@@ -321,9 +339,9 @@ module lre_parser
     end
   end
 
-  assign start_first = ~active & record_ok & bank_free[0][r_lane];
-  assign start_second = active & ~active_bank & emit_first & (active_left == 4'd1) & record_ok & bank_free[1][r_lane];
-  assign chunk1_second = start_first & (r_chunks != 4'd1) & r_c1_ready & bank_free[1][r_lane];
+  assign start_first = ~active & r_start_first;
+  assign start_second = active & ~active_bank & emit_first & (active_left == 4'd1) & r_start_second;
+  assign chunk1_second = start_first & r_chunk1;
   assign pad = r_first_in & r_zero;
   assign sent = {1'b0, emit_first} + {1'b0, emit_second};
 
@@ -415,14 +433,14 @@ module lre_parser
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cursor <= '0;
+      cursor_q <= '0;
       active <= 1'b0;
       shift_q <= 1'b0;
       command.head_valid <= 1'b0;
       command.slot[0].valid <= 1'b0;
       command.slot[1].valid <= 1'b0;
     end else begin
-      cursor <= shift_next ? next_cursor - 6'd8 : next_cursor;
+      cursor_q <= next_cursor;
       active <= next_active;
       shift_q <= shift_next;
       command.head_valid <= command_next.head_valid;
@@ -435,8 +453,8 @@ module lre_parser
     active_lane <= next_lane;
     active_bank <= next_bank;
     active_left <= next_left;
-    active_pos <= shift_next ? next_pos - 8'd64 : next_pos;
-    active_end <= shift_next ? next_end - 9'd64 : next_end;
+    active_pos_q <= next_pos;
+    active_end_q <= next_end;
     command.head_word <= command_next.head_word;
     command.head_chunks <= command_next.head_chunks;
     command.head_bank <= command_next.head_bank;
@@ -463,7 +481,7 @@ module lre_parser
       avail_above <= '0;
     end else begin
       avail <= shift_next ? avail_less : avail_plus;
-      for (int k = 0; k < 7; k++) begin
+      for (int k = 0; k < 6; k++) begin
         avail_above[k] <= shift_next ? avail_less > 8'(k) : avail_plus > 8'(k);
       end
     end
@@ -472,7 +490,7 @@ module lre_parser
   // A record that has not fully arrived holds the parser without being taken.
   assign stuck = ~active & ~shift_next & ~command.head_valid & ~command.slot[0].valid & ~command.slot[1].valid
                & ({5'd0, cursor[5:3]} >= avail
-                  | (r_first_in & ~r_zero & ({5'd0, 3'((cursor + 6'd1) >> 3)} >= avail | (r_head_in & ~r_complete))));
+                  | (r_first_in & ~r_zero & ({5'd0, 3'((cursor + 6'd1) >> 3)} >= avail | r_waiting)));
 
   always_ff @(posedge clk) begin
     if (!reset) begin

@@ -23,7 +23,7 @@ module lre_parser_meta
     assign meta[word].lane = bits[1:0];
     assign meta[word].chunks = 4'd1 + carry;
     assign meta[word].record_end = record_end;
-    assign meta[word].beats = 3'((record_end + 6'd7) >> 3);
+    assign meta[word].span = 5'd1 << ((record_end - 6'd1) >> 3);
   end
 
 endmodule
