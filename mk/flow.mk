@@ -91,7 +91,7 @@ lane-views-run:
 # The CI's flow check: the lane through global placement, then its logs,
 # constraints, supply nets, macros, floorplan and scan targets.
 ci-flow: lane-global-place
-	scripts/check_flow.sh lre_lane 3_3_place_gp $(CURDIR)/flow/lre_lane/func.sdc $(CURDIR)/flow/lre_lane/shift.sdc
+	scripts/check_flow.sh lre_lane 3_3_place_gp 2_floorplan $(CURDIR)/flow/lre_lane/func.sdc $(CURDIR)/flow/lre_lane/shift.sdc
 	LRE_CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb LRE_CHECK_TARGETS=flow/lre_lane/targets.tcl LRE_CHECK_CONFIG=flow/lre_lane/config.mk \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 

@@ -26,6 +26,11 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
+# Database names escape brackets; patterns are matched against plain names.
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
 # ROUTING LAYERS
 set config [read [open $::env(LRE_CHECK_CONFIG)]]
 set configured ""
@@ -79,7 +84,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set expected ""
   foreach {pattern side} $pin_sides {
-    if {[string match $pattern [$bterm getName]]} {
+    if {[string match $pattern [plain [$bterm getName]]]} {
       set expected $side
       break
     }
@@ -109,7 +114,7 @@ set wrong {}
 foreach inst $macros {
   set expected ""
   foreach {pattern orientation} $macro_orientations {
-    if {[string match $pattern [$inst getName]]} {
+    if {[string match $pattern [plain [$inst getName]]]} {
       set expected $orientation
       break
     }
@@ -195,8 +200,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       if {$net eq "NULL"} break
       continue
     }
-    if {[llength $ports]} {
-      set ended [lindex $ports 0 1]
+    foreach port $ports {
+      set ended [lindex $port 1]
+      if {$ended eq $expected_out} break
     }
     break
   }

@@ -87,7 +87,7 @@ if {[llength $table_pins]} {
 }
 set watermark_pins [cell_pins $::env(LRE_REPORT_WATERMARK) input]
 if {[llength $watermark_pins]} {
-  worst_paths "WATERMARK (into $::env(LRE_REPORT_WATERMARK))" 5 -through $watermark_pins
+  worst_paths "WATERMARK (ending in $::env(LRE_REPORT_WATERMARK))" 5 -to $watermark_pins
 }
 
 puts $report "\nDETAIL OF THE WORST PATH"

@@ -4,10 +4,11 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # SCAN CONTROL
-# Shift mode holds test_mode and scan_en high. Capture cycles run the
-# functional paths, which the functional mode times at the full clock rate.
+# Shift mode holds test_mode high. scan_en stays a timed input, so that shift
+# and capture cycles are both timed at the shift clock. Held at 1 it would
+# stop OpenSTA's clock at every clock gate and leave the gated registers
+# untimed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -32,7 +33,7 @@ set_output_delay {*}$core -min 0 $outputs
 
 # SCAN PORTS
 # A chain hop from the top's scan pins takes 3 ns of the 10 ns shift period.
-set scan_inputs [get_ports {scan_in[*]}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -max 3000 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]

@@ -38,7 +38,7 @@ proc edge_slots {low high layers step} {
 }
 
 proc place_group {names side low high step} {
-  global die_x0 die_y0 die_x1 die_y1
+  lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
   if {$side in {south north}} {
     set layers {M5 0.012 0.048 M7 0.016 0.064}
   } else {

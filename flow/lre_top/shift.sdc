@@ -6,10 +6,11 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # SCAN CONTROL
-# Shift mode holds test_mode and scan_en high. Capture cycles run the
-# functional paths, which the functional mode times at the full clock rate.
+# Shift mode holds test_mode high. scan_en stays a timed input, so that shift
+# and capture cycles are both timed at the shift clock. Held at 1 it would
+# stop OpenSTA's clock at every clock gate and leave the gated registers
+# untimed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -74,6 +75,8 @@ for {set bit 0} {$bit < 39} {incr bit} {
   lappend core_scan_in "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 3000 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 3000 [get_ports $core_scan_out]
