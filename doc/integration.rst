@@ -88,10 +88,10 @@ Replay after a reset
 
 Any core reset (``rst_n``, ``dram_aresetn`` or a memory test) loses the dirty
 pages held in the lanes. The host must then restart the replay from
-``FLUSH_LSN`` of the last completed flush, not from the watermark. Note that
-``FLUSH_LSN`` and ``PAGE_BASE`` are core registers and return to 0 with the
-core reset. The host keeps its own copy of ``FLUSH_LSN`` from the end of each
-flush, and writes ``PAGE_BASE`` again before it restarts.
+``FLUSH_LSN`` of the last completed flush, not from the watermark. ``FLUSH_LSN``
+and ``PAGE_BASE`` keep their values through ``rst_n`` and a memory test, and
+only ``dram_aresetn`` clears them. After a power-on reset the host restarts
+from its own record of the last flush.
 
 The watermark never moves backwards between resets. After a restart it
 follows the replayed records and can be lower than before the reset.
@@ -144,8 +144,8 @@ interconnect can rely on, and the ordering that it must keep, are given in
   different IDs may return in any order.
 - A page is never read back before its write-back's last response has
   returned.
-- ``dram_rready`` is high whenever the core is out of reset and during a
-  drain.
+- ``dram_rready`` and ``dram_bready`` are high whenever ``dram_aresetn`` is
+  released, during a drain too.
 
 A response other than OKAY is counted in ``DRAM_ERR_COUNT`` and the transfer
 is taken as done. The host must check that counter.

@@ -294,14 +294,13 @@ state and the testbench should check:
    specification names only records of the victim page. This was decided, not
    found by a counterexample, and the RTL must either do the same or arbitrate
    the port in another way.
-5. *Aegir-LRE interfaces* does not say what ``wmark_lsn`` and ``wmark_valid``
-   do across a core reset. The models clear ``wmark_valid`` at the reset and
-   check that the watermark never moves backwards only between resets, because
-   the restart from ``FLUSH_LSN`` carries LSNs below the old watermark.
-6. ``FLUSH_LSN`` returns to 0 at a core reset and is written when a flush
-   starts, not when it ends. The host must therefore read it after
-   ``FLUSH_DONE`` and keep its own copy. *Aegir-LRE interfaces*, Reset
-   behaviour, should say so.
+5. The models clear ``wmark_valid`` at a core reset and check that the
+   watermark never moves backwards only between resets, because the restart
+   from ``FLUSH_LSN`` carries LSNs below the old watermark. *Aegir-LRE
+   interfaces*, Watermark, now states this.
+6. The models take ``FLUSH_LSN`` as written when a flush starts. The RTL
+   writes it when the flush ends, with ingest stopped throughout, so the
+   value is the same, and keeps it through a core reset.
 7. A record that misses the page table, or whose page is being read, cannot
    be decided by the check. The models compare it with the slot LSN when it
    starts and skip it there if it is not newer. This too was decided, not

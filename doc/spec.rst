@@ -131,8 +131,8 @@ moment. Together
 with the rule that a record starts only when all of its chunks are in the
 queue, this keeps a partly received record out of the apply unit. Without
 both, a record could hold the apply unit while the queue space that its last
-chunks need is held by younger records that wait behind it, and the lane would
-stop.
+chunks need is held behind an older record that waits for a swap (the queue
+frees its space in order), and the lane would stop.
 
 Page-table check
 ~~~~~~~~~~~~~~~~
