@@ -213,6 +213,11 @@ module lre_parser
   logic [15:0]             rs_chunk1;         // chunk 1 beside chunk 0
   logic [15:0]             rs_waiting;        // the record has not fully arrived
   logic [15:0][5:0]        rs_end;
+  logic [15:0]             rs_end_far;        // the record ends past the first beat
+  logic [15:0]             rs_more;           // chunks left after chunk 0
+  logic [15:0]             rs_more_two;       // chunks left after chunks 0 and 1
+  logic [15:0]             rs_chunk1_far;     // chunk 1 starts past the first beat
+  logic [15:0]             rs_chunk2_far;     // chunk 2 starts past the first beat
 
   assign words = {meta_next[1], meta_next[0]};
 
@@ -246,8 +251,22 @@ module lre_parser
       assign rs_start_second[first] = can_start & bank_free[1][lane];
       assign rs_chunk1[first] = (words[SECOND].chunks != 4'd1) & c1_ready & bank_free[1][lane];
       assign rs_waiting[first] = head_in & ~complete;
+
+      // Chunk 1 starts at byte CHUNK1 - rotation and chunk 2 32 bytes later.
+      localparam int CHUNK1 = 8 * (first + 2) + 32;
+
+      assign rs_end_far[first] = rs_end[first] >= 6'd8;
+      assign rs_more[first] = words[SECOND].chunks != 4'd1;
+      assign rs_more_two[first] = words[SECOND].chunks > 4'd2;
+      assign rs_chunk1_far[first] = CHUNK1 < 64 ? 1'b0 : CHUNK1 - 64 >= 31 ? 1'b1 : words[SECOND].rotation <= 5'(CHUNK1 - 64);
+      assign rs_chunk2_far[first] = CHUNK1 < 32 ? 1'b0 : CHUNK1 - 32 >= 31 ? 1'b1 : words[SECOND].rotation <= 5'(CHUNK1 - 32);
     end else begin : g_last
       assign rs_end[first] = '0;
+      assign rs_end_far[first] = 1'b0;
+      assign rs_more[first] = 1'b0;
+      assign rs_more_two[first] = 1'b0;
+      assign rs_chunk1_far[first] = 1'b0;
+      assign rs_chunk2_far[first] = 1'b0;
       assign rs_start_first[first] = 1'b0;
       assign rs_start_second[first] = 1'b0;
       assign rs_chunk1[first] = 1'b0;
@@ -305,7 +324,7 @@ module lre_parser
   // Slot 0 carries the chunks of bank 0 and slot 1 those of bank 1. A record's chunks alternate
   // banks from the bank of chunk 0, so a header is followed by chunk 0 in slot 0 with chunk 1
   // beside it, or, when the previous record ends in slot 0, by chunk 0 in slot 1.
-  logic [7:0]              limit;          // valid bytes in the next window
+  logic                    end_in;         // the active record's delta is all in the next window
   logic                    first_ready;
   logic                    second_ready;
   logic                    emit_first;
@@ -324,9 +343,10 @@ module lre_parser
   logic [5:0]              first_len;
   logic [5:0]              second_len;
 
-  assign limit = {valid_next[1], valid_next[0] & ~valid_next[1], 6'd0};
-  assign first_ready = active_end <= {1'b0, limit} || {1'b0, active_pos} + 9'd32 <= {1'b0, limit};
-  assign second_ready = active_end <= {1'b0, limit} || {1'b0, active_pos} + 9'd64 <= {1'b0, limit};
+  // Tests against the window limits (64 or 128 bytes) only, to keep adders out of the loop
+  assign end_in = (valid_next[0] & (active_end <= 9'd64)) | (valid_next[1] & (active_end <= 9'd128));
+  assign first_ready = end_in | (valid_next[0] & (active_pos <= 8'd32)) | (valid_next[1] & (active_pos <= 8'd96));
+  assign second_ready = end_in | (valid_next[0] & (active_pos == 8'd0)) | (valid_next[1] & (active_pos <= 8'd64));
 
   always_comb begin
     emit_first = 1'b0;
@@ -394,7 +414,17 @@ module lre_parser
     end
   end
 
-  assign shift_next = valid_next[0] & (next_cursor >= 6'd8) & (~next_active | (next_pos >= 8'd64));
+  // The first beat is done once the cursor and the active record's next chunk are past it.
+  always_comb begin
+    if (start_first || start_second) begin
+      shift_next = rs_end_far[at] & (chunk1_second ? ~rs_more_two[at] | rs_chunk2_far[at] : ~rs_more[at] | rs_chunk1_far[at]);
+    end else if (active) begin
+      shift_next = (pad | (cursor >= 6'd8)) & ((active_left == {2'd0, sent}) | (active_pos >= 8'd64 - {1'b0, sent, 5'd0}));
+    end else begin
+      shift_next = pad | (cursor >= 6'd8);
+    end
+    shift_next = shift_next & valid_next[0];
+  end
 
   always_comb begin
     command_next.head_valid = start_first | start_second;
