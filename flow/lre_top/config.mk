@@ -46,7 +46,7 @@ export CORE_AREA = 1.08 1.08 405.864 325.08
 export FOOTPRINT_TCL = $(LRE_FLOW)/lre_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(LRE_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LRE_FLOW)/lre_top/macros.tcl
-export RTLMP_ARGS = -target_util 1.0 -halo_width 2 -halo_height 2
+export POST_MACRO_PLACE_TCL = $(LRE_FLOW)/lre_top/keepouts.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -56,7 +56,7 @@ export PDN_TCL = $(LRE_FLOW)/lre_top/pdn.tcl
 export SKIP_REPORT_METRICS = 1
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW)/common/scan_stitch.tcl
 export LRE_SCAN_DOMAINS = core_clk 7 apb_clk 1
 export LRE_SCAN_FIRST = 32

@@ -56,20 +56,3 @@ foreach name $staging {
   place_macro -macro_name $name -location [list $column_x $y] -orientation R0
   set y [snap [expr {$y + $staging_height + 0.96}] 0.048 up]
 }
-
-# KEEP-OUTS
-# Hard halos of 2 um round every macro. The channels between stacked lanes
-# get soft blockages, which leave them to the west pins' wires and buffers.
-foreach name [concat $lanes $staging] {
-  set box [[$block findInst $name] getBBox]
-  set halo [ord::microns_to_dbu 2.0]
-  set core [$block getCoreArea]
-  odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
-    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
-}
-foreach {south north} [list [lindex $lanes 0] [lindex $lanes 1] [lindex $lanes 2] [lindex $lanes 3]] {
-  set lower [[$block findInst $south] getBBox]
-  set upper [[$block findInst $north] getBBox]
-  set blockage [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
-  $blockage setSoft
-}

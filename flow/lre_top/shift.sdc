@@ -20,6 +20,12 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The SRAM macros have a typical view only, so their arcs are derated by 10%
+# each way instead of 5%.
+set typical_only [get_lib_cells {*/fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
 # PORT BUDGETS
 # The functional budgets are kept in shift mode.
 source /opt/signoff/sdc.tcl
