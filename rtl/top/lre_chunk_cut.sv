@@ -12,7 +12,12 @@ module lre_chunk_cut
 );
 
   // WORD SELECT
-  logic [19:0][63:0] words;       // words past the window read as zero
+  // Shift by 8, 4, 2 and 1 words, keeping at each step only the words still reachable.
+  logic [15:0][63:0] words;
+  logic [11:0][63:0] by8;
+  logic [7:0][63:0]  by4;
+  logic [5:0][63:0]  by2;
+  logic [4:0][63:0]  by1;
   logic [311:0]      coarse;      // 32 bytes at any of the 8 byte offsets
   logic [311:0]      coarse_q;
   logic [2:0]        byte_q;
@@ -20,12 +25,24 @@ module lre_chunk_cut
   logic              loaded;
   logic              word_clk;
 
-  assign words = {256'd0, window};
+  assign words = window;
 
-  for (genvar i = 0; i < 4; i++) begin : g_word
-    assign coarse[64*i +: 64] = words[5'(position[6:3]) + 5'(i)];
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      by8[i] = position[6] ? (i < 8 ? words[i + 8] : 64'd0) : words[i];
+    end
+    for (int i = 0; i < 8; i++) begin
+      by4[i] = position[5] ? by8[i + 4] : by8[i];
+    end
+    for (int i = 0; i < 6; i++) begin
+      by2[i] = position[4] ? by4[i + 2] : by4[i];
+    end
+    for (int i = 0; i < 5; i++) begin
+      by1[i] = position[3] ? by2[i + 1] : by2[i];
+    end
   end
-  assign coarse[311:256] = words[5'(position[6:3]) + 5'd4][55:0];
+
+  assign coarse = {by1[4][55:0], by1[3], by1[2], by1[1], by1[0]};
 
   lre_clock_gate u_word_gate (
     .clk      (clk),
