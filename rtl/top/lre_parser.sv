@@ -517,8 +517,9 @@ module lre_parser
     end
   end
 
-  // A record that has not fully arrived holds the parser without being taken.
-  assign stuck = ~active & ~shift_next & ~command.head_valid & ~command.slot[0].valid & ~command.slot[1].valid
+  // A record that has not fully arrived holds the parser without being taken. A pending shift
+  // of a consumed beat is left out, since it changes nothing that a flush records.
+  assign stuck = ~active & ~command.head_valid & ~command.slot[0].valid & ~command.slot[1].valid
                & ({5'd0, cursor[5:3]} >= avail
                   | (r_first_in & ~r_zero & ({5'd0, 3'((cursor + 6'd1) >> 3)} >= avail | r_waiting)));
 
