@@ -2,7 +2,7 @@
 package lre_pkg;
 
   localparam int LANES = 4;
-  localparam int WINDOW_DEPTH = 16;     // 12 to 20 accepted
+  localparam int WINDOW_DEPTH = 12;     // placed count at 16 is far above plan; 12 is the nearest accepted depth
   localparam int QUEUE_DEPTH = 128;     // record-queue entries per lane
   localparam int MAX_CHUNKS = 9;        // 256 bytes at an unaligned offset
   localparam int LSN_BITS = 64;
