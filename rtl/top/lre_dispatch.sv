@@ -32,28 +32,56 @@ module lre_dispatch
   logic [3:0]                     lane_empty;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic                    push;
+    logic [1:0]              chunk_here;
+    logic                    wcredit;
+    logic                    qcredit;
+    logic                    valid;
+    logic                    head_word;
+    logic [255:0]            data;
+    logic                    pop;
+    logic [1:0]              chunk_popped;
+    logic                    header_sent;
+    logic [TRANSIT_BITS-1:0] tag;
+    logic                    drained;
+
+    // Per-lane inputs go through local signals, which Icarus needs to elaborate the loop.
+    assign push = head_push && head_lane == lane;
+    assign chunk_here = {chunk_push[1] && chunk_lane[1] == lane, chunk_push[0] && chunk_lane[0] == lane};
+    assign wcredit = disp_wcredit[lane];
+    assign qcredit = disp_qcredit[lane];
+
     lre_dispatch_lane u_lane (
       .clk         (clk),
       .reset       (reset),
       .scan_en     (scan_en),
-      .head_push   (head_push && head_lane == lane),
+      .head_push   (push),
       .head        (head),
       .head_chunks (head_chunks),
       .head_bank   (head_bank),
       .head_tag    (alloc_tag),
-      .chunk_push  ({chunk_push[1] && chunk_lane[1] == lane, chunk_push[0] && chunk_lane[0] == lane}),
+      .chunk_push  (chunk_here),
       .chunk_data  (chunk_data),
-      .disp_wcredit(disp_wcredit[lane]),
-      .disp_qcredit(disp_qcredit[lane]),
-      .disp_valid  (disp_valid[lane]),
-      .disp_head   (disp_head[lane]),
-      .disp_data   (disp_data[lane]),
-      .head_pop    (head_pop[lane]),
-      .chunk_pop   (chunk_pop[lane]),
-      .sent        (sent[lane]),
-      .sent_tag    (sent_tag[lane]),
-      .empty       (lane_empty[lane])
+      .disp_wcredit(wcredit),
+      .disp_qcredit(qcredit),
+      .disp_valid  (valid),
+      .disp_head   (head_word),
+      .disp_data   (data),
+      .head_pop    (pop),
+      .chunk_pop   (chunk_popped),
+      .sent        (header_sent),
+      .sent_tag    (tag),
+      .empty       (drained)
     );
+
+    assign disp_valid[lane] = valid;
+    assign disp_head[lane] = head_word;
+    assign disp_data[lane] = data;
+    assign head_pop[lane] = pop;
+    assign chunk_pop[lane] = chunk_popped;
+    assign sent[lane] = header_sent;
+    assign sent_tag[lane] = tag;
+    assign lane_empty[lane] = drained;
   end
 
   lre_transit u_transit (

@@ -57,7 +57,7 @@ module lre_dispatch_lane
     head_entry_t entry;
 
     always_ff @(posedge entry_clk) begin
-      entry <= '{header: head, chunks: head_chunks, bank: head_bank, tag: head_tag};
+      entry <= {head, head_chunks, head_bank, head_tag};
     end
 
     assign head_fifo[i] = entry;

@@ -171,25 +171,30 @@ module lre_parser
   logic [1:0][3:0]         bank_take;
   logic                    transit_take;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_credit
-    lre_credit #(.INITIAL(HEAD_DEPTH)) u_head (
-      .clk      (clk),
-      .reset    (reset),
-      .take     (head_take[lane]),
-      .give     ({1'b0, head_pop[lane]} + {1'b0, drop_head && drop_head_lane == lane}),
-      .available(head_free[lane])
-    );
+  logic [3:0][1:0]         head_give;
+  logic [1:0][3:0][1:0]    bank_give;
 
-    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-      lre_credit #(.INITIAL(BANK_DEPTH)) u_bank (
-        .clk      (clk),
-        .reset    (reset),
-        .take     (bank_take[bank][lane]),
-        .give     ({1'b0, chunk_pop[lane][bank]} + {1'b0, drop_chunk[bank] && drop_chunk_lane[bank] == lane}),
-        .available(bank_free[bank][lane])
-      );
-    end
+  for (genvar lane = 0; lane < 4; lane++) begin : g_give
+    assign head_give[lane] = {1'b0, head_pop[lane]} + {1'b0, drop_head && drop_head_lane == 2'(lane)};
+    assign bank_give[0][lane] = {1'b0, chunk_pop[lane][0]} + {1'b0, drop_chunk[0] && drop_chunk_lane[0] == 2'(lane)};
+    assign bank_give[1][lane] = {1'b0, chunk_pop[lane][1]} + {1'b0, drop_chunk[1] && drop_chunk_lane[1] == 2'(lane)};
   end
+
+  lre_credit #(.INITIAL(HEAD_DEPTH), .COUNT(4)) u_head (
+    .clk      (clk),
+    .reset    (reset),
+    .take     (head_take),
+    .give     (head_give),
+    .available(head_free)
+  );
+
+  lre_credit #(.INITIAL(BANK_DEPTH), .COUNT(8)) u_bank (
+    .clk      (clk),
+    .reset    (reset),
+    .take     (bank_take),
+    .give     (bank_give),
+    .available(bank_free)
+  );
 
   lre_credit #(.INITIAL(TRANSIT_DEPTH)) u_transit (
     .clk      (clk),
@@ -230,7 +235,7 @@ module lre_parser
       localparam int SECOND_BEAT = SECOND / 8;
       logic       head_in;
       logic [4:0] span;
-      logic [1:0] lane;
+      logic [1:0] record_lane;
       logic       complete;
       logic       in_window;
       logic       c0_ready;
@@ -239,17 +244,17 @@ module lre_parser
 
       // The record ends in beat k of the window when span[k - SECOND_BEAT] is set.
       assign span = words[SECOND].span;
-      assign lane = words[SECOND].lane;
+      assign record_lane = words[SECOND].lane;
       assign head_in = valid_next[first / 8] & valid_next[SECOND_BEAT];
       assign rs_end[first] = words[SECOND].record_end + 6'(8 * SECOND_BEAT);
       assign complete = |(span & avail_above[SECOND_BEAT +: 5]);
       assign in_window = SECOND_BEAT == 0 ? (span[0] & valid_next[0]) | (span[1] & valid_next[1]) : span[0] & valid_next[1];
       assign c0_ready = in_window | (first + 6 <= 8 ? valid_next[0] : first + 6 <= 16 ? valid_next[1] : 1'b0);
       assign c1_ready = in_window | (first + 10 <= 8 ? valid_next[0] : first + 10 <= 16 ? valid_next[1] : 1'b0);
-      assign can_start = head_in & ~rs_zero[first] & complete & c0_ready & head_free[lane] & transit_ok;
-      assign rs_start_first[first] = can_start & bank_free[0][lane];
-      assign rs_start_second[first] = can_start & bank_free[1][lane];
-      assign rs_chunk1[first] = (words[SECOND].chunks != 4'd1) & c1_ready & bank_free[1][lane];
+      assign can_start = head_in & ~rs_zero[first] & complete & c0_ready & head_free[record_lane] & transit_ok;
+      assign rs_start_first[first] = can_start & bank_free[0][record_lane];
+      assign rs_start_second[first] = can_start & bank_free[1][record_lane];
+      assign rs_chunk1[first] = (words[SECOND].chunks != 4'd1) & c1_ready & bank_free[1][record_lane];
       assign rs_waiting[first] = head_in & ~complete;
 
       // Chunk 1 starts at byte CHUNK1 - rotation and chunk 2 32 bytes later.

@@ -21,7 +21,6 @@ module lre_record_check
 );
 
   // HEADER SELECT
-  logic [15:0][63:0] words;
   logic [119:0]      header_q;    // reserved byte not kept
   logic              head_q;
   logic [3:0]        chunks_q;
@@ -30,8 +29,6 @@ module lre_record_check
   logic [1:0]        fresh_q;
   logic [1:0][1:0]   lane_q;
   logic              header_clk;
-
-  assign words = window;
 
   lre_clock_gate u_header_gate (
     .clk      (clk),
@@ -42,7 +39,7 @@ module lre_record_check
   );
 
   always_ff @(posedge header_clk) begin
-    header_q <= {words[command.head_word + 4'd1][55:0], words[command.head_word]};
+    header_q <= window[64*command.head_word +: 120];
     chunks_q <= command.head_chunks;
     bank_q <= command.head_bank;
   end

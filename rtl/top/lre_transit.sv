@@ -46,13 +46,14 @@ module lre_transit
     end
   end
 
-  always_comb begin
-    expire = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (hold_valid[lane][HOLD-1]) begin
-        expire[hold_tag[lane][HOLD-1]] = 1'b1;
-      end
+  for (genvar i = 0; i < TRANSIT_DEPTH; i++) begin : g_expire
+    logic [3:0] hit;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign hit[lane] = hold_valid[lane][HOLD-1] && hold_tag[lane][HOLD-1] == TRANSIT_BITS'(i);
     end
+
+    assign expire[i] = |hit;
   end
 
   // ENTRIES
