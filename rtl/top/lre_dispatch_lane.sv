@@ -36,25 +36,32 @@ module lre_dispatch_lane
     logic [TRANSIT_BITS-1:0] tag;
   } head_entry_t;
 
+  // Read and write positions are one-hot rings, so that an entry's clock enable and its read
+  // select are single gates and the read side is an AND-OR tree.
+  logic                   in_record;
+  logic [3:0]             left;
+  logic                   bank;
+  logic                   send_head;
+  logic                   send_chunk;
+
   // HEADER FIFO
   head_entry_t [HEAD_DEPTH-1:0] head_fifo;
-  logic [HEAD_BITS-1:0]         head_write;
-  logic [HEAD_BITS-1:0]         head_read;
+  logic [HEAD_DEPTH-1:0]        head_write;
+  logic [HEAD_DEPTH-1:0]        head_read;
   logic [HEAD_BITS:0]           head_count;
   head_entry_t                  head_out;
 
   for (genvar i = 0; i < HEAD_DEPTH; i++) begin : g_head
-    logic entry_clk;
+    logic        entry_clk;
+    head_entry_t entry;
 
     lre_clock_gate u_gate (
       .clk      (clk),
-      .enable   (head_push && head_write == HEAD_BITS'(i)),
+      .enable   (head_push & head_write[i]),
       .reset    (reset),
       .scan_en  (scan_en),
       .gated_clk(entry_clk)
     );
-
-    head_entry_t entry;
 
     always_ff @(posedge entry_clk) begin
       entry <= {head, head_chunks, head_bank, head_tag};
@@ -63,67 +70,68 @@ module lre_dispatch_lane
     assign head_fifo[i] = entry;
   end
 
-  assign head_out = head_fifo[head_read];
+  always_comb begin
+    head_out = '0;
+    for (int i = 0; i < HEAD_DEPTH; i++) begin
+      head_out = head_out | (head_fifo[i] & {$bits(head_entry_t){head_read[i]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_write <= '0;
-      head_read <= '0;
+      head_write <= HEAD_DEPTH'(1);
+      head_read <= HEAD_DEPTH'(1);
       head_count <= '0;
     end else begin
       if (head_push) begin
-        head_write <= head_write == HEAD_BITS'(HEAD_DEPTH - 1) ? '0 : head_write + HEAD_BITS'(1);
+        head_write <= {head_write[HEAD_DEPTH-2:0], head_write[HEAD_DEPTH-1]};
       end
       if (head_pop) begin
-        head_read <= head_read == HEAD_BITS'(HEAD_DEPTH - 1) ? '0 : head_read + HEAD_BITS'(1);
+        head_read <= {head_read[HEAD_DEPTH-2:0], head_read[HEAD_DEPTH-1]};
       end
       head_count <= head_count + (HEAD_BITS+1)'(head_push) - (HEAD_BITS+1)'(head_pop);
     end
   end
 
   // CHUNK FIFOS
-  logic [1:0][BANK_DEPTH-1:0][255:0] bank_fifo;
-  logic [1:0][BANK_BITS-1:0]         bank_write;
-  logic [1:0][BANK_BITS-1:0]         bank_read;
+  logic [1:0][BANK_DEPTH-1:0]        bank_write;
+  logic [1:0][BANK_DEPTH-1:0]        bank_read;
   logic [1:0][BANK_BITS:0]           bank_count;
-  logic [1:0][255:0]                 bank_out;
+  logic [2*BANK_DEPTH-1:0][255:0]    bank_masked;   // entries AND their lane bus selects
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+  for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar i = 0; i < BANK_DEPTH; i++) begin : g_entry
-      logic entry_clk;
+      logic         entry_clk;
+      logic [255:0] entry;
 
       lre_clock_gate u_gate (
         .clk      (clk),
-        .enable   (chunk_push[bank] && bank_write[bank] == BANK_BITS'(i)),
+        .enable   (chunk_push[b] & bank_write[b][i]),
         .reset    (reset),
         .scan_en  (scan_en),
         .gated_clk(entry_clk)
       );
 
-      logic [255:0] entry;
-
       always_ff @(posedge entry_clk) begin
-        entry <= chunk_data[bank];
+        entry <= chunk_data[b];
       end
 
-      assign bank_fifo[bank][i] = entry;
+      assign bank_masked[BANK_DEPTH*b + i] = entry & {256{send_chunk & (bank == 1'(b)) & bank_read[b][i]}};
     end
-
-    assign bank_out[bank] = bank_fifo[bank][bank_read[bank]];
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        bank_write[bank] <= '0;
-        bank_read[bank] <= '0;
-        bank_count[bank] <= '0;
+        bank_write[b] <= BANK_DEPTH'(1);
+        bank_read[b] <= BANK_DEPTH'(1);
+        bank_count[b] <= '0;
       end else begin
-        if (chunk_push[bank]) begin
-          bank_write[bank] <= bank_write[bank] == BANK_BITS'(BANK_DEPTH - 1) ? '0 : bank_write[bank] + BANK_BITS'(1);
+        if (chunk_push[b]) begin
+          bank_write[b] <= {bank_write[b][BANK_DEPTH-2:0], bank_write[b][BANK_DEPTH-1]};
         end
-        if (chunk_pop[bank]) begin
-          bank_read[bank] <= bank_read[bank] == BANK_BITS'(BANK_DEPTH - 1) ? '0 : bank_read[bank] + BANK_BITS'(1);
+        if (chunk_pop[b]) begin
+          bank_read[b] <= {bank_read[b][BANK_DEPTH-2:0], bank_read[b][BANK_DEPTH-1]};
         end
-        bank_count[bank] <= bank_count[bank] + (BANK_BITS+1)'(chunk_push[bank]) - (BANK_BITS+1)'(chunk_pop[bank]);
+        bank_count[b] <= bank_count[b] + (BANK_BITS+1)'(chunk_push[b]) - (BANK_BITS+1)'(chunk_pop[b]);
       end
     end
   end
@@ -131,13 +139,9 @@ module lre_dispatch_lane
   // SEND
   // A header goes only with one window credit and a queue credit for each of its chunks. Its
   // chunks follow from alternate banks, starting at the bank of chunk 0.
-  logic                   in_record;
-  logic [3:0]             left;
-  logic                   bank;
   logic [WINDOW_BITS-1:0] window_credit;
   logic [QUEUE_BITS-1:0]  queue_credit;
-  logic                   send_head;
-  logic                   send_chunk;
+  logic [255:0]           send_data;
   logic                   data_clk;
 
   assign send_head = ~in_record & (head_count != '0) & (window_credit != '0) & (queue_credit >= QUEUE_BITS'(head_out.chunks));
@@ -177,6 +181,14 @@ module lre_dispatch_lane
     end
   end
 
+  // LANE BUS REGISTER
+  always_comb begin
+    send_data = {131'd0, head_out.header & {$bits(header_t){send_head}}};
+    for (int i = 0; i < 2 * BANK_DEPTH; i++) begin
+      send_data = send_data | bank_masked[i];
+    end
+  end
+
   lre_clock_gate u_data_gate (
     .clk      (clk),
     .enable   (send_head | send_chunk),
@@ -186,7 +198,7 @@ module lre_dispatch_lane
   );
 
   always_ff @(posedge data_clk) begin
-    disp_data <= send_head ? {131'd0, head_out.header} : bank_out[bank];
+    disp_data <= send_data;
   end
 
   assign empty = (head_count == '0) & (bank_count == '0) & ~in_record & ~disp_valid;
