@@ -26,7 +26,7 @@
   "model": "model/lre_model_pkg.sv",
   "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64", "lre_lane"],
   "platform": "asap7",
-  "flow": {"config": "flow/lre_top/config.mk", "sdc": ["flow/lre_top/func.sdc", "flow/lre_top/shift.sdc"]},
+  "flow": {"config": "flow/lre_top/config.mk", "sdc": ["flow/lre_top/func.sdc"]},
   "goal": {"figure": "bench_apply_beats_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

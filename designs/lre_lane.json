@@ -18,7 +18,7 @@
   "model": "model/lre_model_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/lre_lane/config.mk", "sdc": ["flow/lre_lane/func.sdc", "flow/lre_lane/shift.sdc"]},
+  "flow": {"config": "flow/lre_lane/config.mk", "sdc": ["flow/lre_lane/func.sdc"]},
   "goal": {"figure": "bench_swap_page_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -15,6 +15,17 @@ sdc = ["flow/lre_lane/func.sdc"]
 name = "shift"
 sdc = ["flow/lre_lane/shift.sdc"]
 
+# PORTS
+# Every lane port meets a register on both sides. The spine's flip-flop and the
+# wire to the lane edge take up to 550 ps of the 1 ns cycle, so the lane keeps
+# 450 ps on each side for its own input and output registers.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
