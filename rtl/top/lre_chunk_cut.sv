@@ -1,4 +1,4 @@
-// Cuts one 32-byte delta chunk out of the window in two stages: words, then bytes and mask.
+// Cuts one 32-byte delta chunk out of the window: words in one cycle, bytes and mask in the next.
 module lre_chunk_cut
 (
   input  logic          clk,
@@ -22,7 +22,6 @@ module lre_chunk_cut
   logic [311:0]      coarse_q;
   logic [2:0]        byte_q;
   logic [5:0]        length_q;
-  logic              loaded;
   logic              word_clk;
 
   assign words = window;
@@ -58,35 +57,14 @@ module lre_chunk_cut
     length_q <= length;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      loaded <= 1'b0;
-    end else begin
-      loaded <= load;
-    end
-  end
-
   // BYTE SHIFT AND MASK
+  // The chunk is not registered here. The lane queue entry that takes it is the register.
   logic [255:0] shifted;
-  logic [255:0] masked;
-  logic         chunk_clk;
 
   assign shifted = 256'(coarse_q >> {byte_q, 3'b000});
 
   for (genvar b = 0; b < 32; b++) begin : g_mask
-    assign masked[8*b +: 8] = 6'(b) < length_q ? shifted[8*b +: 8] : 8'd0;
-  end
-
-  lre_clock_gate u_chunk_gate (
-    .clk      (clk),
-    .enable   (loaded),
-    .reset    (reset),
-    .scan_en  (scan_en),
-    .gated_clk(chunk_clk)
-  );
-
-  always_ff @(posedge chunk_clk) begin
-    chunk <= masked;
+    assign chunk[8*b +: 8] = 6'(b) < length_q ? shifted[8*b +: 8] : 8'd0;
   end
 
 endmodule

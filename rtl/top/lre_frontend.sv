@@ -81,7 +81,9 @@ module lre_frontend
   logic [1:0][1:0]   chunk_lane;
   logic [1:0][255:0] chunk_data;
   logic              drop_head;
+  logic [1:0]        drop_head_lane;
   logic [1:0]        drop_chunk;
+  logic [1:0][1:0]   drop_chunk_lane;
   logic              check_empty;
   logic              dispatch_empty;
 
@@ -97,9 +99,9 @@ module lre_frontend
     .chunk_pop      (chunk_pop),
     .transit_free   (transit_free),
     .drop_head      (drop_head),
-    .drop_head_lane (head_lane),
+    .drop_head_lane (drop_head_lane),
     .drop_chunk     (drop_chunk),
-    .drop_chunk_lane(chunk_lane),
+    .drop_chunk_lane(drop_chunk_lane),
     .window         (window),
     .command        (command),
     .stuck          (stuck)
@@ -132,7 +134,9 @@ module lre_frontend
     .chunk_push (chunk_push),
     .chunk_lane (chunk_lane),
     .drop_head  (drop_head),
+    .drop_head_lane(drop_head_lane),
     .drop_chunk (drop_chunk),
+    .drop_chunk_lane(drop_chunk_lane),
     .last_lsn   (last_lsn),
     .empty      (check_empty)
   );

@@ -11,11 +11,13 @@ module lre_record_check
   output header_t         head,
   output logic [3:0]      head_chunks,
   output logic            head_bank,
-  output logic [1:0]      head_lane,      // also the lane of a dropped header
+  output logic [1:0]      head_lane,
   output logic [1:0]      chunk_push,
   output logic [1:0][1:0] chunk_lane,
   output logic            drop_head,
+  output logic [1:0]      drop_head_lane,
   output logic [1:0]      drop_chunk,
+  output logic [1:0][1:0] drop_chunk_lane,
   output logic [63:0]     last_lsn,
   output logic            empty
 );
@@ -99,47 +101,38 @@ module lre_record_check
     end
   end
 
-  // DISPATCH REGISTERS
-  logic push_clk;
+  // LANE QUEUE WRITES
+  // The lane queues and the in-transit set take the decision of this cycle directly, so a header
+  // and its first chunks reach the lane queue one cycle after the header is selected.
+  assign head_push = accept;
+  assign head.lsn = lsn;
+  assign head.page = page;
+  assign head.offset = offset;
+  assign head.length_m1 = length_m1;
+  assign head.index = page[9:2] ^ page[17:10] ^ page[25:18] ^ {2'b00, page[31:26]};
+  assign head_chunks = chunks_q;
+  assign head_bank = bank_q;
+  assign head_lane = page[1:0];
+  assign chunk_push = slot_q & ~slot_dropped;
+  assign chunk_lane = lane_q;
 
-  lre_clock_gate u_push_gate (
-    .clk      (clk),
-    .enable   (accept),
-    .reset    (reset),
-    .scan_en  (scan_en),
-    .gated_clk(push_clk)
-  );
-
-  always_ff @(posedge push_clk) begin
-    head.lsn <= lsn;
-    head.page <= page;
-    head.offset <= offset;
-    head.length_m1 <= length_m1;
-    head.index <= page[9:2] ^ page[17:10] ^ page[25:18] ^ {2'b00, page[31:26]};
-    head_chunks <= chunks_q;
-    head_bank <= bank_q;
-  end
-
+  // Credits of dropped words go back a cycle later.
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_push <= 1'b0;
-      chunk_push <= '0;
       drop_head <= 1'b0;
       drop_chunk <= '0;
     end else begin
-      head_push <= accept;
-      chunk_push <= slot_q & ~slot_dropped;
       drop_head <= reject;
       drop_chunk <= slot_q & slot_dropped;
     end
   end
 
   always_ff @(posedge clk) begin
-    head_lane <= page[1:0];
-    chunk_lane <= lane_q;
+    drop_head_lane <= page[1:0];
+    drop_chunk_lane <= lane_q;
   end
 
-  assign empty = ~head_q & ~|slot_q & ~head_push & ~|chunk_push;
+  assign empty = ~head_q & ~|slot_q;
 
   always_ff @(posedge clk) begin
     if (!reset) begin
