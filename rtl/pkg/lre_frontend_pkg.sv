@@ -1,7 +1,7 @@
 // Sizes and record types shared by the front-end units.
 package lre_frontend_pkg;
 
-  localparam int BANK_DEPTH = 6;        // chunk entries per lane and bank
+  localparam int BANK_DEPTH = 5;        // chunk entries per lane and bank
   localparam int HEAD_DEPTH = 2;        // header entries per lane
   localparam int TRANSIT_DEPTH = 16;    // in-transit LSN entries
   localparam int TRANSIT_BITS = $clog2(TRANSIT_DEPTH);
@@ -30,7 +30,7 @@ package lre_frontend_pkg;
 
   typedef struct packed {
     logic                head_valid;
-    logic [3:0]          head_word;
+    logic [14:0]         head_word;   // one-hot first word of the header
     logic [3:0]          head_chunks;
     logic                head_bank;   // bank that takes chunk 0
     slot_command_t [1:0] slot;        // slot 0 goes to bank 0, slot 1 to bank 1

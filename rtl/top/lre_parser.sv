@@ -433,7 +433,7 @@ module lre_parser
 
   always_comb begin
     command_next.head_valid = start_first | start_second;
-    command_next.head_word = at;
+    command_next.head_word = 15'(1) << at;
     command_next.head_chunks = r_chunks;
     command_next.head_bank = start_second;
 

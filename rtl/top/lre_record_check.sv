@@ -31,6 +31,8 @@ module lre_record_check
   logic [1:0]        fresh_q;
   logic [1:0][1:0]   lane_q;
   logic              header_clk;
+  logic [14:0]       header_select;
+  logic [119:0]      header_word;
 
   lre_clock_gate u_header_gate (
     .clk      (clk),
@@ -40,8 +42,17 @@ module lre_record_check
     .gated_clk(header_clk)
   );
 
+  assign header_select = command.head_word;
+
+  always_comb begin
+    header_word = '0;
+    for (int w = 0; w < 15; w++) begin
+      header_word = header_word | (window[64*w +: 120] & {120{header_select[w]}});
+    end
+  end
+
   always_ff @(posedge header_clk) begin
-    header_q <= window[64*command.head_word +: 120];
+    header_q <= header_word;
     chunks_q <= command.head_chunks;
     bank_q <= command.head_bank;
   end

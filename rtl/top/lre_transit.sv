@@ -19,7 +19,9 @@ module lre_transit
 
   logic [TRANSIT_DEPTH-1:0][63:0] lsn;
   logic [TRANSIT_DEPTH-1:0]       done;
-  logic [TRANSIT_BITS-1:0]        head;
+  logic [TRANSIT_DEPTH-1:0]       head;        // one-hot oldest entry
+  logic [TRANSIT_DEPTH-1:0][63:0] lsn_masked;
+  logic [63:0]                    head_lsn;
   logic [TRANSIT_BITS-1:0]        tail;
   logic [TRANSIT_BITS:0]          count;
   logic [TRANSIT_DEPTH-1:0]       expire;
@@ -27,7 +29,7 @@ module lre_transit
   logic [3:0][HOLD-1:0][TRANSIT_BITS-1:0] hold_tag;
 
   assign alloc_tag = tail;
-  assign free = (count != '0) & done[head];
+  assign free = (count != '0) & |(done & head);
 
   // HOLD LINES
   // A header sent in cycle t is on the lane bus in t + 1. Its entry is marked done at the end of
@@ -75,6 +77,7 @@ module lre_transit
     end
 
     assign lsn[i] = lsn_q;
+    assign lsn_masked[i] = lsn_q & {64{head[i]}};
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -87,20 +90,29 @@ module lre_transit
     end
   end
 
+  always_comb begin
+    head_lsn = '0;
+    for (int i = 0; i < TRANSIT_DEPTH; i++) begin
+      head_lsn = head_lsn | lsn_masked[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      head <= '0;
+      head <= TRANSIT_DEPTH'(1);
       tail <= '0;
       count <= '0;
       transit_valid <= 1'b0;
       transit_lsn <= '0;
     end else begin
-      head <= head + TRANSIT_BITS'(free);
+      if (free) begin
+        head <= {head[TRANSIT_DEPTH-2:0], head[TRANSIT_DEPTH-1]};
+      end
       tail <= tail + TRANSIT_BITS'(alloc);
       count <= count + (TRANSIT_BITS+1)'(alloc) - (TRANSIT_BITS+1)'(free);
       transit_valid <= (count != '0) | alloc;
       if (count != '0) begin
-        transit_lsn <= lsn[head];
+        transit_lsn <= head_lsn;
       end else if (alloc) begin
         transit_lsn <= alloc_lsn;
       end
