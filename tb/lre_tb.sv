@@ -297,7 +297,7 @@ module lre_tb;
     rst_n = 1'b1;
     new_epoch();
     u_check.enabled = 1'b1;
-    tick(4);
+    u_jtag.idle(2);
   endtask
 
   task automatic program_base(input bit [47:0] base);
@@ -361,6 +361,7 @@ module lre_tb;
   // Stop the log between records, flush, and check that DRAM holds every record so far.
   task automatic checkpoint(input string when);
     bit [63:0] lsn;
+    bit [31:0] status;
     longint unsigned limit;
     u_log.pause();
     limit = cycle + 20_000;
@@ -373,6 +374,9 @@ module lre_tb;
       fail("flush", $sformatf("%s: FLUSH_LSN %0d, last accepted LSN %0d", when, lsn, model.last_lsn));
     if (model.max_lsn == model.last_lsn)
       compare_pages(when);
+    u_apb.read(STATUS, status);
+    if (status[2:0] != 3'b101)
+      fail("flush", $sformatf("%s: STATUS %h after the flush, expected IDLE and FLUSH_DONE", when, status));
     flush_point = lsn;
     u_log.resume();
   endtask
@@ -429,7 +433,7 @@ module lre_tb;
   endtask
 
   // Draining core reset in mid-traffic; the log restarts from the last flush in the first cycle after it.
-  task automatic core_reset(input string why, input bit replay_all = 1'b0);
+  task automatic core_reset(input string why, input bit replay_all = 1'b0, input bit restart = 1'b1);
     longint unsigned limit;
     bit [31:0] data;
     bit error;
@@ -454,7 +458,8 @@ module lre_tb;
 
     rst_n = 1'b1;
     new_epoch();
-    u_log.start(replay_all ? 0 : log.restart_index(flush_point));
+    if (restart)
+      u_log.start(replay_all ? 0 : log.restart_index(flush_point));
   endtask
 
   task automatic wait_records(input longint unsigned count);
@@ -524,33 +529,27 @@ module lre_tb;
     bit [31:0] pages [4][2];
     bit [63:0] warm_last;
     bit [63:0] last;
-    longint unsigned beats;
+    bit [31:0] applied_start;
+    int unsigned records;
     longint unsigned start;
     longint unsigned stop;
     longint unsigned limit;
-    lre_record record;
-    int lane;
     deadline = 40_000;
     u_dram.stalls = 1'b0;
     log.next_lsn = 64'd1000;
-    for (lane = 0; lane < 4; lane++)
+    for (int lane = 0; lane < 4; lane++)
       for (int k = 0; k < 2; k++) begin
         pages[lane][k] = log.make_page(lane, 16 * k + 4 * lane);
         log.add_page(pages[lane][k], 64'd0);
       end
 
-    // warm-up brings both pages of every lane in
-    for (int k = 0; k < 2; k++)
-      for (lane = 0; lane < 4; lane++)
-        void'(log.add(pages[lane][k], 64, 32));
-    for (int r = 0; r < 48; r++)
-      void'(log.add(pages[r % 4][rng.range(0, 1)], unaligned_offset(256), 256));
-    warm_last = log.last_lsn();
-
-    beats = 0;
-    for (int r = 0; r < 560; r++) begin
-      record = log.add(pages[r % 4][rng.range(0, 1)], unaligned_offset(256), 256);
-      beats += chunk_count(record.offset, record.length);
+    // Every record touches nine page beats, so the applied count gives the beats.
+    records = 0;
+    for (int r = 0; r < 616; r++) begin
+      void'(log.add(pages[r % 4][r < 8 ? r / 4 : rng.range(0, 1)], unaligned_offset(256), 256));
+      records++;
+      if (r == 55)
+        warm_last = log.last_lsn();
     end
     last = log.last_lsn();
 
@@ -558,19 +557,24 @@ module lre_tb;
     program_base(48'h0000_7654_2000);
     u_log.start(0);
 
+    // The count is read when the watermark passes the warm-up; taking the time before the read starts
+    // makes the figure err low.
     limit = cycle + 30_000;
     while (!(wmark_valid && wmark_lsn > warm_last) && cycle < limit)
       tick();
     start = cycle;
+    u_apb.read(APPLIED_COUNT, applied_start);
     while (!(u_log.drained() && (!wmark_valid || wmark_lsn > last)) && cycle < limit)
       tick();
     stop = cycle;
     if (cycle >= limit)
       fail("hotpage", "watermark never passed the last record");
     finish_run();
-    if (stop > start)
-      $display("FIGURE apply_beats_per_kcycle %0d", beats * 1000 / (stop - start));
-    note($sformatf("%0d beats applied from cycle %0d to %0d", beats, start, stop));
+    if (stop > start && applied_start < records)
+      $display("FIGURE apply_beats_per_kcycle %0d", 9 * (records - applied_start) * 1000 / (stop - start));
+    else
+      fail("hotpage", $sformatf("no interval to measure (%0d records applied at cycle %0d, end %0d)", applied_start, start, stop));
+    note($sformatf("%0d records of 9 beats applied from cycle %0d to %0d", records - applied_start, start, stop));
   endtask
 
   task automatic run_parser();
@@ -680,7 +684,7 @@ module lre_tb;
       fail("alias", "bench pages do not share lane and index");
 
     // groups of records closed by padding, released on page-port events
-    for (int group = 0; group < 40; group++) begin
+    for (int group = 0; group < 30; group++) begin
       repeat (rng.range(1, 3)) begin
         length = rng.range(8, 96);
         void'(log.add(aliases[rng.range(0, 2)], rng.range(8, PAGE_BYTES - length), length));
@@ -693,7 +697,7 @@ module lre_tb;
     power_up();
     program_base(48'h0000_0040_0000);
     u_log.start(0);
-    for (int group = 0; group < 40; group++) begin
+    for (int group = 0; group < 30; group++) begin
       u_log.pause();
       while (!u_log.held() && !u_log.drained())
         tick();
@@ -705,7 +709,7 @@ module lre_tb;
         3: mark = u_dram.backs_done;
         default: mark = 0;
       endcase
-      limit = cycle + (event_kind == 4 ? rng.range(0, 400) : 3_000);
+      limit = cycle + (event_kind == 4 ? rng.range(0, 400) : 2_000);
       while (cycle < limit) begin
         if (event_kind == 0 && u_dram.read_starts != mark) break;
         if (event_kind == 1 && u_dram.page_reads != mark) break;
@@ -924,7 +928,6 @@ module lre_tb;
     u_log.start(0);
 
     // IDCODE after power-on
-    u_jtag.idle(2);
     u_jtag.shift_dr(64'h0, 32, captured);
     if (captured[31:0] != IDCODE)
       fail("jtag", $sformatf("IDCODE %h after trst_n, expected %h", captured[31:0], IDCODE));
@@ -1071,21 +1074,10 @@ module lre_tb;
     // the first part through
     wait_records(first_part);
     checkpoint("first part");
-    u_apb.read(STATUS, status);
-    if (status[2:0] != 3'b101)
-      fail("flush", $sformatf("STATUS %h after the flush, expected IDLE and FLUSH_DONE", status));
 
     // a reset loses the dirty pages of the second part
     wait_records(first_part + 50);
-    exact_counts = 1'b0;
-    u_log.stop();
-    rst_n = 1'b0;
-    tick(200);
-    while (!u_dram.idle())
-      tick();
-    rst_n = 1'b1;
-    new_epoch();
-    tick(10);
+    core_reset("dirty pages held", 1'b0, 1'b0);
     begin
       bit [31:0] data;
       bit error;

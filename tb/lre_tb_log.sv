@@ -16,6 +16,7 @@ module lre_tb_log (
   int unsigned idle_percent = 0;     // chance of an idle cycle before a beat
   int unsigned idle_max = 0;         // longest idle stretch
   int unsigned idle_left = 0;
+  bit gap_drawn = 1'b0;
   longint unsigned beats_taken = 0;
   longint unsigned records_taken = 0;
   longint unsigned last_take_cycle = 0;
@@ -27,27 +28,21 @@ module lre_tb_log (
   end
 
   // CONTROL
-  // Start the log at item first, driving the first beat at once.
+  // Requests take effect at the next drive point, so the bench and the DUT always agree on which beats were taken.
+  bit start_request = 1'b0;
+  bit stop_request = 1'b0;
+  int unsigned start_item = 0;
+
+  // Start the log at item first, with no idle cycles before its first beat.
   function automatic void start(int unsigned first);
-    queue.delete();
-    log.beats(first, queue);
-    taken = 1'b0;
-    running = 1'b1;
-    pausing = 1'b0;
-    idle_left = 0;
-    if (queue.size() > 0) begin
-      log_tvalid = 1'b1;
-      log_tdata = queue[0];
-    end
+    start_request = 1'b1;
+    start_item = first;
   endfunction
 
-  // Withdraw the stream at once, as the host does when it resets the engine.
+  // Withdraw the stream, as the host does when it resets the engine.
   function automatic void stop();
-    running = 1'b0;
-    pausing = 1'b0;
-    queue.delete();
-    taken = 1'b0;
-    log_tvalid = 1'b0;
+    stop_request = 1'b1;
+    start_request = 1'b0;
   endfunction
 
   // Hold at the next beat edge that no record straddles.
@@ -64,7 +59,7 @@ module lre_tb_log (
   endfunction
 
   function automatic bit drained();
-    return queue.size() == 0 && !log_tvalid;
+    return queue.size() == 0 && !log_tvalid && !start_request;
   endfunction
 
   // DRIVE AND SAMPLE
@@ -75,14 +70,33 @@ module lre_tb_log (
       log_tvalid = 1'b0;
       taken = 1'b0;
     end
+    if (stop_request) begin
+      running = 1'b0;
+      pausing = 1'b0;
+      queue.delete();
+      log_tvalid = 1'b0;
+      stop_request = 1'b0;
+    end
+    if (start_request) begin
+      queue.delete();
+      log.beats(start_item, queue);
+      running = 1'b1;
+      pausing = 1'b0;
+      idle_left = 0;
+      gap_drawn = 1'b1;
+      start_request = 1'b0;
+    end
     if (!log_tvalid && running && !(pausing && model.stream.size() == 0) && queue.size() > 0) begin
+      if (!gap_drawn) begin
+        idle_left = (idle_percent > 0 && rng.chance(idle_percent)) ? rng.range(1, idle_max) : 0;
+        gap_drawn = 1'b1;
+      end
       if (idle_left > 0)
         idle_left--;
-      else if (idle_percent > 0 && rng.chance(idle_percent))
-        idle_left = rng.range(0, idle_max);
       else begin
         log_tvalid = 1'b1;
         log_tdata = queue[0];
+        gap_drawn = 1'b0;
       end
     end
 

@@ -12,7 +12,7 @@ package lre_tb_pkg;
 
   function automatic void fail(string source, string message);
     errors++;
-    $display("BENCH ERROR %0t ns cycle %0d %s: %s", $realtime, cycle, source, message);
+    $display("BENCH ERROR %0.1f ns cycle %0d %s: %s", $realtime, cycle, source, message);
     if (errors >= error_limit) begin
       $display("BENCH FAIL (%0d errors, stopped)", errors);
       $finish;
@@ -20,7 +20,7 @@ package lre_tb_pkg;
   endfunction
 
   function automatic void note(string message);
-    $display("[%0t ns] %s", $realtime, message);
+    $display("[%0.1f ns] %s", $realtime, message);
   endfunction
 
   // RANDOM NUMBERS
