@@ -27,6 +27,11 @@ input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
 # MACROS
+# The staging macro belongs to the top, whose RTL the lane's bench builds around it.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/sram_model.v", "sim/fakeram7_64x256.v"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/sram_model.v", "sim/fakeram_256x64.v"]
