@@ -16,7 +16,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/lre_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
+  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/lre_lane/config.mk", "sdc": ["flow/lre_lane/func.sdc"]},
   "goal": {"figure": "bench_swap_page_cycles", "claimed": null},
