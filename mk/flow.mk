@@ -117,7 +117,7 @@ lane-check-floorplan-bad: lane-place
 .PHONY: lane-report lane-views lane-views-run ci-flow lane-check-floorplan lane-check-floorplan-bad
 
 # TOP
-TOP_SOURCES = $(FLOW_RTL)/pkg/lre_pkg.sv $(sort $(wildcard $(FLOW_RTL)/common/*.sv)) $(sort $(wildcard $(FLOW_RTL)/top/*.sv))
+TOP_SOURCES = $(sort $(wildcard $(FLOW_RTL)/pkg/*.sv)) $(sort $(wildcard $(FLOW_RTL)/common/*.sv)) $(sort $(wildcard $(FLOW_RTL)/top/*.sv))
 TOP_SETTINGS = $(NUM_CORES) $(FLOW_DONT_USE) $(OPENROAD_VERSION)
 TOP_RESULTS = $(call results,lre_top)
 TOP_REPORTS = $(FLOW_BUILD)/lre_top/reports/asap7/lre_top/base

@@ -13,7 +13,7 @@ set straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] ne "M9" || [$box isVia]} continue
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       dict lappend straps $net [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
         [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
     }

@@ -23,7 +23,6 @@ proc place_at {name x y orientation} {
 
 set core [ord::get_core_area]
 lassign $core core_x0 core_y0 core_x1 core_y1
-set middle [expr {($core_y0 + $core_y1) / 2}]
 set channel 10.0
 
 set buffers [lane_macros fakeram_256x64]
@@ -53,24 +52,29 @@ foreach slot {0 1} {
 set rows_east [ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex $buffers 7]] getBBox] xMax]]
 
 # PAGE TABLE
-# Centred in height just east of the page-buffer rows, with its pins to the
-# west, where the check and the scheduler are placed.
-set table_x [snap [expr {$rows_east + 3.0}] 0.432 up]
-set table_y [snap [expr {$middle - 42.0}] 0.048 up]
+# Against the north edge, east of the slot 0 row across an 8 um channel, with
+# its pins to the west. It leaves the east side of the middle band open, so
+# the page-port bus runs straight from the spine edge to the apply and swap
+# logic.
+set table_x [snap [expr {$rows_east + 8.0}] 0.432 up]
+set table_y [snap [expr {$core_y1 - 84.0}] 0.048 down]
 place_at [lindex $tables 0] $table_x $table_y R0
 set table_east [expr {$table_x + 16.72}]
 
 # RECORD QUEUE
 # Two MY and R0 pairs, one above the other, between the page table and the
-# spine edge. Dispatch words enter the channel between each pair.
+# spine edge at the north end. Dispatch words enter on M6 over the R0 macros
+# into the 6 um channel of each pair.
 set queue_width 8.36
 set queue_height 33.6
+set queue_channel 6.0
 set queue_west [snap [expr {$table_east + 2.0}] 0.432 up]
-set queue_east [snap [expr {$queue_west + $queue_width + $channel}] 0.432 up]
+set queue_east [snap [expr {$queue_west + $queue_width + $queue_channel}] 0.432 up]
 if {$queue_east + $queue_width > $core_x1} {
   error "record queue ends at [expr {$queue_east + $queue_width}], beyond the core edge $core_x1"
 }
-set queue_rows [list [snap [expr {$middle + 1.0}] 0.048 up] [snap [expr {$middle - 1.0 - $queue_height}] 0.048 down]]
+set queue_top [snap [expr {$core_y1 - $queue_height}] 0.048 down]
+set queue_rows [list $queue_top [snap [expr {$queue_top - 1.0 - $queue_height}] 0.048 down]]
 foreach pair {0 1} {
   set y [lindex $queue_rows $pair]
   place_at [lindex $queue [expr {2 * $pair}]] $queue_west $y MY

@@ -1,9 +1,9 @@
 # PIN GROUPS
-# Every pin is on the east edge, which faces the spine. Groups run north to
-# south in the order of the units behind them: watermark and status, dispatch
-# beside the record queue, the clock at mid height, the page port along the
-# middle band, reset and scan at the south end. Pins alternate between M4 and
-# M6 on every second track of each layer.
+# Every pin is on the east edge, which faces the spine. Dispatch enters at the
+# north end on M6, over the record queue, whose macros block M1 to M4 there.
+# The clock is at mid height, the page port runs along the middle band below
+# it, and watermark, status, memory test, reset and scan lie at the south
+# end. Elsewhere pins alternate between M4 and M6 on every second track.
 set die [ord::get_die_area]
 set east [lindex $die 2]
 set middle [expr {([lindex $die 1] + [lindex $die 3]) / 2}]
@@ -21,9 +21,9 @@ proc lane_ports {patterns} {
 }
 
 # Slots from north to south: {y layer}
-proc edge_slots {y_low y_high} {
+proc edge_slots {y_low y_high layers} {
   set slots {}
-  foreach {layer offset pitch} {M4 0.012 0.096 M6 0.016 0.128} {
+  foreach {layer offset pitch} $layers {
     for {set y [expr {$offset + ceil(($y_low - $offset) / $pitch) * $pitch}]} {$y <= $y_high} {set y [expr {$y + $pitch}]} {
       lappend slots [list [format %.3f $y] $layer]
     }
@@ -31,8 +31,8 @@ proc edge_slots {y_low y_high} {
   return [lsort -real -decreasing -index 0 $slots]
 }
 
-proc place_group {names y_low y_high east} {
-  set slots [edge_slots $y_low $y_high]
+proc place_group {names y_low y_high east {layers {M4 0.012 0.096 M6 0.016 0.128}}} {
+  set slots [edge_slots $y_low $y_high $layers]
   set count [llength $names]
   if {$count > [llength $slots]} {
     error "pins: $count pins do not fit between $y_low and $y_high um ([llength $slots] slots)"
@@ -47,10 +47,10 @@ proc place_group {names y_low y_high east} {
   }
 }
 
-place_group [lane_ports {wm_valid wm_lsn[*] sts_* bist_start bist_done bist_fail[*]}] 122 152 $east
-place_group [lane_ports {disp_valid disp_head disp_flush disp_wcredit disp_qcredit disp_data[*]}] 84 118 $east
-place_group [lane_ports {pp_req_* pp_wcredit pp_wvalid pp_wdone pp_wdata[*] pp_rvalid pp_rlast pp_rdata[*]}] 30 76 $east
-place_group [lane_ports {rst_n scan_en test_mode scan_in[*] scan_out[*]}] 4 26 $east
+place_group [lane_ports {disp_valid disp_head disp_flush disp_wcredit disp_qcredit disp_data[*]}] 88 152 $east {M6 0.016 0.128}
+place_group [lane_ports {pp_req_* pp_wcredit pp_wvalid pp_wdone pp_wdata[*] pp_rvalid pp_rlast pp_rdata[*]}] 36 76 $east
+place_group [lane_ports {wm_valid wm_lsn[*] sts_* bist_start bist_done bist_fail[*]}] 23 34 $east
+place_group [lane_ports {rst_n scan_en test_mode scan_in[*] scan_out[*]}] 4 21 $east
 
 # CLOCK PIN
 # The clock enters at mid height, where the top's trunk meets the lane.

@@ -6,7 +6,7 @@ export DESIGN_NAME = lre_top
 export DESIGN_NICKNAME = lre_top
 export PLATFORM = asap7
 export LRE_RTL ?= $(LRE_ROOT)/rtl
-export VERILOG_FILES = $(LRE_RTL)/pkg/lre_pkg.sv \
+export VERILOG_FILES = $(sort $(wildcard $(LRE_RTL)/pkg/*.sv)) \
                        $(sort $(wildcard $(LRE_RTL)/common/*.sv)) \
                        $(sort $(wildcard $(LRE_RTL)/top/*.sv))
 export SDC_FILE = $(LRE_FLOW)/lre_top/func.sdc
