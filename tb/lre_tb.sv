@@ -455,6 +455,8 @@ module lre_tb;
     tick(60);
     if (!u_dram.idle())
       fail("drain", "AXI transfer started after the drain");
+    if (wmark_valid || wmark_lsn != 0)
+      fail("wmark", $sformatf("watermark valid %0d at %0d in core reset, expected low at 0", wmark_valid, wmark_lsn));
 
     rst_n = 1'b1;
     new_epoch();
@@ -647,7 +649,7 @@ module lre_tb;
         log.items[i].reserved = 8'(rng.next());
 
     power_up();
-    program_base(48'h0001_0000_0000);
+    program_base(48'hF000_0000_0000);         // pages above 2^31 wrap modulo 2^48
     u_log.idle_percent = 20;
     u_log.idle_max = 6;
     u_log.start(0);
@@ -791,6 +793,7 @@ module lre_tb;
     add_scattered(150, 5, 8, 200, 5, 10);
     power_up();
     u_apb.expect_value(PAGE_BASE_LO, 32'h0, "PAGE_BASE_LO after power-on");
+    program_base(48'h0000_3300_6000);
     u_log.start(0);
     wait_records(40);
     checkpoint("before the first core reset");
@@ -992,6 +995,7 @@ module lre_tb;
     log.next_lsn = 64'd60;
     add_scattered(150, 5, 8, 160, 5, 10);
     power_up();
+    program_base(48'h0000_0007_A000);
     u_log.start(0);
     wait_records(40);
     checkpoint("before the memory test");
@@ -1039,6 +1043,8 @@ module lre_tb;
     end while (error);
     if (!u_dram.idle())
       fail("mbist", "AXI transfers open after the memory test");
+    u_apb.expect_value(PAGE_BASE_LO, 32'h0007_A000, "PAGE_BASE_LO kept through the memory test");
+    u_apb.expect_value(FLUSH_LSN_LO, flush_point[31:0], "FLUSH_LSN_LO kept through the memory test");
     new_epoch();
     u_log.start(log.restart_index(flush_point));
     finish_run();
@@ -1075,9 +1081,20 @@ module lre_tb;
     wait_records(first_part);
     checkpoint("first part");
 
-    // a reset loses the dirty pages of the second part
+    // A core reset during a flush loses the dirty pages of the second part. The reset is released
+    // as soon as every AXI transfer has ended, which the minimum width allows.
     wait_records(first_part + 50);
-    core_reset("dirty pages held", 1'b0, 1'b0);
+    note("core reset during a flush");
+    u_apb.write(CTRL, 32'h1);
+    tick();
+    exact_counts = 1'b0;
+    u_log.stop();
+    rst_n = 1'b0;
+    tick(6);
+    while (!u_dram.idle())
+      tick();
+    rst_n = 1'b1;
+    new_epoch();
     begin
       bit [31:0] data;
       bit error;
@@ -1087,13 +1104,16 @@ module lre_tb;
         u_apb.access(1'b0, ID_REG, 32'h0, data, error, aborted);
       end while (error);
     end
-    u_apb.expect_value(PAGE_BASE_LO, 32'h0, "PAGE_BASE_LO after a core reset");
-    u_apb.expect_value(FLUSH_LSN_LO, 32'h0, "FLUSH_LSN_LO after a core reset");
+    tick();
+    if (wmark_valid || wmark_lsn != 0)
+      fail("wmark", $sformatf("watermark valid %0d at %0d after a core reset, expected low at 0", wmark_valid, wmark_lsn));
+    u_apb.expect_value(PAGE_BASE_LO, 32'h5550_0000, "PAGE_BASE_LO kept through a core reset");
+    u_apb.expect_value(FLUSH_LSN_LO, flush_point[31:0], "FLUSH_LSN_LO kept through a core reset");
+    u_apb.expect_value(FLUSH_LSN_HI, flush_point[63:32], "FLUSH_LSN_HI kept through a core reset");
     u_apb.expect_value(RECORD_COUNT, 32'h0, "RECORD_COUNT after a core reset");
     u_apb.read(STATUS, status);
     if (status[2:1] != 0)
-      fail("flush", $sformatf("STATUS %h after a core reset", status));
-    program_base(48'h0000_5550_0000);
+      fail("flush", $sformatf("STATUS %h after a core reset abandoned a flush", status));
     u_log.start(log.restart_index(flush_point));
     finish_run();
   endtask
@@ -1105,6 +1125,7 @@ module lre_tb;
     log.next_lsn = 64'd77;
     add_scattered(140, 5, 8, 160, 5, 10);
     power_up();
+    program_base(48'h0000_2468_0000);
     u_log.start(0);
     wait_records(40);
     checkpoint("before the power-on reset");
@@ -1121,6 +1142,11 @@ module lre_tb;
     tick(40);
     dram_aresetn = 1'b1;
     new_epoch();
+
+    // the host restarts from its own record of the last flush
+    u_apb.expect_value(PAGE_BASE_LO, 32'h0, "PAGE_BASE_LO after dram_aresetn");
+    u_apb.expect_value(FLUSH_LSN_LO, 32'h0, "FLUSH_LSN_LO after dram_aresetn");
+    program_base(48'h0000_2468_0000);
     u_log.start(log.restart_index(flush_point));
     finish_run();
   endtask

@@ -241,11 +241,7 @@ module lre_tb_dram (
       fail(channel, $sformatf("address %h not beat aligned", addr));
     if (int'(addr[11:0]) + (int'(len) + 1) * 32 > 4096)
       fail(channel, $sformatf("burst at %h of %0d beats crosses a 4 KB boundary", addr, int'(len) + 1));
-    if (addr < page_base) begin
-      fail(channel, $sformatf("address %h below PAGE_BASE %h", addr, page_base));
-      return 1'b0;
-    end
-    relative = addr - page_base;
+    relative = addr - page_base;        // modulo 2^48
     if (relative[47:45] != 0) begin
       fail(channel, $sformatf("address %h beyond every page", addr));
       return 1'b0;
@@ -590,8 +586,8 @@ module lre_tb_dram (
       if (drain_age > 4 && dram_arvalid && !ar_wait)
         fail("AR", $sformatf("new read burst at %h %0d cycles into a drain", dram_araddr, drain_age));
 
-      if (dram_rvalid && !dram_rready)
-        fail("R", "RREADY low with read data owed");
+      if (alive_age > 4 && !(dram_rready && dram_bready))
+        fail("R", $sformatf("RREADY %0d BREADY %0d with dram_aresetn released", dram_rready, dram_bready));
 
       aw_go = dram_awvalid && dram_awready;
       w_go = dram_wvalid && dram_wready;
