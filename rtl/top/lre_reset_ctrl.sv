@@ -27,6 +27,8 @@ module lre_reset_ctrl (
 
   logic   reset_request;
   logic   test_pending;
+  logic   [2:0] hold_count;             // cycles spent in HOLD, saturating
+  logic   hold_long;
   state_t state;
   state_t next_state;
 
@@ -60,12 +62,23 @@ module lre_reset_ctrl (
       HOLD:
         if (test_pending)
           next_state = TEST;
-        else if (!reset_request)
+        else if (!reset_request && hold_long)
           next_state = RUN;
       TEST:
         if (test_finished)
           next_state = HOLD;
     endcase
+  end
+
+  // The core reset lasts at least eight cycles, so that the lanes' retimed reset and their registered reports
+  // have cleared before the spine's watermark and counters leave reset.
+  assign hold_long = (hold_count == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (por || state != HOLD)
+      hold_count <= '0;
+    else if (!hold_long)
+      hold_count <= hold_count + 3'd1;
   end
 
   always_ff @(posedge clk) begin
