@@ -87,6 +87,14 @@ lane-views-run:
 	    $(call orfs_run,lre_lane,flow/common/abstract.tcl,lre_views_$$corner) || exit 1; \
 	done
 
+# The typical view serves the top's sign-off only, so the top's own stages do
+# not wait for it.
+lane-view-typical: lane-place
+	LRE_STAGE_SETTINGS="$(LANE_SETTINGS)" $(STAGE) $(LANE_STAMPS)/view_typical.sha $(LANE_STAMPS)/place.sha $(FLOW_BUILD)/lre_lane/views/lre_lane_typical.lib \
+	  flow/common/abstract.tcl flow/lre_lane/func.sdc -- \
+	  env LRE_VIEW_CORNER=typical LRE_VIEW_STAGE=3_place LRE_VIEW_SDC=$(CURDIR)/flow/lre_lane/func.sdc LRE_VIEW_DIR=$(FLOW_BUILD)/lre_lane/views \
+	  $(call orfs_run,lre_lane,flow/common/abstract.tcl,lre_views_typical) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
 # CHECKS
 # The CI's flow check: the lane through global placement, then its logs,
 # constraints, supply nets, macros, floorplan and scan targets.
@@ -114,7 +122,7 @@ lane-check-floorplan-bad: lane-place
 	  grep -q "^FAIL.*$$item" $(FLOW_BUILD)/lre_lane/checks/bad_floorplan.log || { echo "no failure for '$$item'"; exit 1; }; done
 	echo "floorplan check failed on the bad case, as it must"
 
-.PHONY: lane-report lane-views lane-views-run ci-flow lane-check-floorplan lane-check-floorplan-bad
+.PHONY: lane-report lane-views lane-views-run lane-view-typical ci-flow lane-check-floorplan lane-check-floorplan-bad
 
 # TOP
 TOP_SOURCES = $(sort $(wildcard $(FLOW_RTL)/pkg/*.sv)) $(sort $(wildcard $(FLOW_RTL)/common/*.sv)) $(sort $(wildcard $(FLOW_RTL)/top/*.sv))
