@@ -73,11 +73,20 @@ foreach inst [$block getInsts] {
 set scan_flops [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
 line "stage $::env(LRE_REPORT_STAGE), corner slow, SDC $::env(LRE_REPORT_SDC)"
 line [format "cells %d (standard cells, taps included), standard-cell area %.0f um2, scan flops %d" $cells $std_area $scan_flops]
-set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1] 0]
-line [format "setup WNS %.1f ps, TNS %.1f ps at slow" [get_property $worst slack] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+# Worst slack over every path group (one per clock).
+proc worst_slack {args} {
+  set worst ""
+  foreach path_end [find_timing_paths {*}$args -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+line [format "setup WNS %.1f ps, TNS %.1f ps at slow" [worst_slack -path_delay max -corner slow] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 foreach corner {slow fast} {
-  set worst [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0]
-  line [format "hold worst slack at %s %.1f ps" $corner [get_property $worst slack]]
+  line [format "hold worst slack at %s %.1f ps" $corner [worst_slack -path_delay min -corner $corner]]
 }
 
 worst_paths "WORST PATHS" 20

@@ -74,9 +74,9 @@ set_output_delay {*}$jtag -min 0 [get_ports tdo]
 
 # SCAN PORTS
 # Bits 0 to 38 are chains on clk and bit 39 the chain on pclk. In functional
-# mode the outputs carry captured data that nothing reads. Their outside
-# budget is kept to 200 ps, which leaves the route from a lane to the west
-# edge most of the cycle.
+# mode the scan pins carry nothing that is used, but the lanes' views still
+# time their scan inputs. The outside budget is kept to 200 ps each way, which
+# leaves the route between the west edge and the far lanes most of the cycle.
 set core_scan_in {}
 set core_scan_out {}
 for {set bit 0} {$bit < 39} {incr bit} {
@@ -85,7 +85,7 @@ for {set bit 0} {$bit < 39} {incr bit} {
 }
 set_input_delay {*}$core -max 550 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 550 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 200 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 200 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
