@@ -464,6 +464,19 @@ module lre_tb;
       u_log.start(replay_all ? 0 : log.restart_index(flush_point));
   endtask
 
+  // Until the core is out of reset and answers APB.
+  task automatic wait_core();
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    do begin
+      tick(10);
+      u_apb.access(1'b0, ID_REG, 32'h0, data, error, aborted);
+    end while (error);
+    if (data != BLOCK_ID)
+      fail("APB", $sformatf("ID reads %h", data));
+  endtask
+
   task automatic wait_records(input longint unsigned count);
     while (u_log.records_taken < count && !u_log.drained())
       tick();
@@ -985,9 +998,6 @@ module lre_tb;
   task automatic run_mbist();
     bit [3:0] captured_ir;
     bit [63:0] captured;
-    bit [31:0] data;
-    bit error;
-    bit aborted;
     bit unused;
     int polls;
     deadline = 150_000;
@@ -1037,10 +1047,7 @@ module lre_tb;
     bist_drain = 1'b0;
 
     // the core is back once APB answers
-    do begin
-      tick(20);
-      u_apb.access(1'b0, ID_REG, 32'h0, data, error, aborted);
-    end while (error);
+    wait_core();
     if (!u_dram.idle())
       fail("mbist", "AXI transfers open after the memory test");
     u_apb.expect_value(PAGE_BASE_LO, 32'h0007_A000, "PAGE_BASE_LO kept through the memory test");
@@ -1095,15 +1102,7 @@ module lre_tb;
       tick();
     rst_n = 1'b1;
     new_epoch();
-    begin
-      bit [31:0] data;
-      bit error;
-      bit aborted;
-      do begin
-        tick(10);
-        u_apb.access(1'b0, ID_REG, 32'h0, data, error, aborted);
-      end while (error);
-    end
+    wait_core();
     tick();
     if (wmark_valid || wmark_lsn != 0)
       fail("wmark", $sformatf("watermark valid %0d at %0d after a core reset, expected low at 0", wmark_valid, wmark_lsn));
@@ -1144,6 +1143,7 @@ module lre_tb;
     new_epoch();
 
     // the host restarts from its own record of the last flush
+    wait_core();
     u_apb.expect_value(PAGE_BASE_LO, 32'h0, "PAGE_BASE_LO after dram_aresetn");
     u_apb.expect_value(FLUSH_LSN_LO, 32'h0, "FLUSH_LSN_LO after dram_aresetn");
     program_base(48'h0000_2468_0000);

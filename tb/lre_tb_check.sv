@@ -36,8 +36,15 @@ module lre_tb_check (
     end
   end
 
+  // The core may still be draining when rst_n rises, so the old watermark can show for a while.
+  // Checks resume once the reset has cleared it.
+  bit settling = 1'b0;
+  int unsigned settle_age = 0;
+
   function automatic void new_epoch();
     wmark_seen = 1'b0;
+    settling = 1'b1;
+    settle_age = 0;
   endfunction
 
   always @(posedge clk) begin
@@ -79,7 +86,15 @@ module lre_tb_check (
     xbus_data_sent[0] = xbus_in_data;
 
     // watermark
-    if (enabled && dram_aresetn && wmark_valid) begin
+    if (settling) begin
+      settle_age++;
+      if (!wmark_valid && wmark_lsn == 0)
+        settling = 1'b0;
+      else if (settle_age > 2000)
+        fail("wmark", $sformatf("watermark valid %0d at %0d 2,000 cycles after a core reset, expected low at 0",
+                                wmark_valid, wmark_lsn));
+    end
+    if (enabled && dram_aresetn && wmark_valid && !settling) begin
       wmark_cycles++;
       if (wmark_lsn > model.last_lsn)
         fail("wmark", $sformatf("WMARK_LSN %0d above the last accepted LSN %0d", wmark_lsn, model.last_lsn));
