@@ -103,6 +103,16 @@ ci-flow: lane-global-place
 	LRE_CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb LRE_CHECK_TARGETS=flow/lre_lane/targets.tcl LRE_CHECK_CONFIG=flow/lre_lane/config.mk \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# The flow check must fail on tests/cases/lane_bad_constraints.sdc.
+ci-flow-bad: lane-global-place
+	if scripts/check_flow.sh lre_lane 3_3_place_gp 2_floorplan $(CURDIR)/tests/cases/lane_bad_constraints.sdc \
+	   > $(FLOW_BUILD)/lre_lane/checks/bad_constraints.log; then \
+	  echo "flow check passed bad constraints"; exit 1; fi
+	grep -E '^(CHECK )?FAIL' $(FLOW_BUILD)/lre_lane/checks/bad_constraints.log
+	grep -q 'unconstrained endpoints' $(FLOW_BUILD)/lre_lane/checks/bad_constraints.log || { echo "no unconstrained endpoints found"; exit 1; }
+	grep -q 'match nothing' $(FLOW_BUILD)/lre_lane/checks/bad_constraints.log || { echo "no unmatched name found"; exit 1; }
+	echo "flow check failed on the bad constraints, as it must"
+
 lane-check-floorplan: lane-place
 	LRE_CHECK_ODB=$(LANE_RESULTS)/3_place.odb LRE_CHECK_TARGETS=flow/lre_lane/targets.tcl LRE_CHECK_CONFIG=flow/lre_lane/config.mk \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -122,7 +132,7 @@ lane-check-floorplan-bad: lane-place
 	  grep -q "^FAIL.*$$item" $(FLOW_BUILD)/lre_lane/checks/bad_floorplan.log || { echo "no failure for '$$item'"; exit 1; }; done
 	echo "floorplan check failed on the bad case, as it must"
 
-.PHONY: lane-report lane-views lane-views-run lane-view-typical ci-flow lane-check-floorplan lane-check-floorplan-bad
+.PHONY: lane-report lane-views lane-views-run lane-view-typical ci-flow ci-flow-bad lane-check-floorplan lane-check-floorplan-bad
 
 # TOP
 TOP_SOURCES = $(sort $(wildcard $(FLOW_RTL)/pkg/*.sv)) $(sort $(wildcard $(FLOW_RTL)/common/*.sv)) $(sort $(wildcard $(FLOW_RTL)/top/*.sv))
