@@ -2,9 +2,9 @@
 # Called through gui::show from a batch session; writes PNG files named
 # LRE_IMAGE_STEM_*.png.
 set stem $::env(LRE_IMAGE_STEM)
-set block [ord::get_db_block]
-set height [ord::dbu_to_microns [[$block getBBox] getDY]]
-set resolution [expr {$height / 800.0}]
+# The viewer leaves out cells smaller than a pixel, so the scale is fixed at
+# 0.15 um a pixel whatever the die size.
+set resolution 0.15
 
 gui::clear_highlights -1
 gui::clear_selections
