@@ -170,4 +170,13 @@ top-report: top-place
 	LRE_IMAGE_STEM=$(TOP_REPORTS)/lre_top_place LRE_FLOW=$(CURDIR)/flow \
 	  $(call orfs_run,lre_top,flow/common/report_place.tcl,lre_report_place)
 
-.PHONY: top-synth top-floorplan top-place top-groute top-report
+top-check-floorplan: top-place
+	LRE_CHECK_ODB=$(TOP_RESULTS)/3_place.odb LRE_CHECK_TARGETS=flow/lre_top/targets.tcl LRE_CHECK_CONFIG=flow/lre_top/config.mk \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Feed points for the top's sign-off, one per bump on the M9 strap of its net.
+top-power-sources: top-floorplan
+	LRE_SOURCES_ODB=$(TOP_RESULTS)/2_floorplan.odb LRE_SOURCES_OUT=$(FLOW_BUILD)/lre_top/power_sources.toml \
+	  openroad -no_splash -exit scripts/bump_sources.tcl
+
+.PHONY: top-synth top-floorplan top-place top-groute top-report top-check-floorplan top-power-sources

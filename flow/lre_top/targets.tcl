@@ -1,5 +1,7 @@
 # FLOORPLAN TARGETS
-set utilization_range {0.55 0.85}
+# The top has no utilization target of its own. The range only holds the
+# die to the size where the spine's cells still fit.
+set utilization_range {0.55 0.90}
 set max_layer M7
 set supply_layer M9
 set pin_sides {
