@@ -3,8 +3,11 @@ Aegir-LRE design review
 
 The plan was reviewed before design work by working concrete cases through it
 against the customer's requirements. Rows R1 to R14 come from that review and
-rows R15 to R19 from a second review of the plan. Every fix is part of the
-specification. The last column names the test or run that covers the case.
+rows R15 to R19 from a second review of the plan. Rows R20 to R22 record later
+changes to the architecture, made while the RTL was written, each for a
+failing case shown in simulation of the RTL or worked through from its
+timing. The power-on reset input ``dram_aresetn`` is also such a change, and
+its failing case is R17. Every fix is part of the specification. The last column names the test or run that covers the case.
 Whether it passes is recorded with the run in ``runs/``, not here.
 
 Bench runs are named by their plusarg (``+test=workload`` and so on). The
@@ -179,3 +182,37 @@ protocol models are the message-level and cycle-level models run by
      - The check compares with the last accepted record. A dropped record does
        not update it.
      - ``+test=parser``
+   * - R20
+     - Staging is full and the log is a hotpage-style stream. With the write
+       winning a collision on a staging pair, a refused read is never made
+       up, because the parser takes a beat every cycle. The rate held at
+       about 1,800 beats per 1,000 cycles in simulation of the RTL, against
+       the goal of 1,900.
+     - serious
+     - The read wins a collision. The refused write waits in the ingest's
+       skid register, and ``log_tready`` is low while that register is in
+       use.
+     - ``+test=hotpage``, ``FIGURE apply_beats_per_kcycle`` at least 1,900
+   * - R21
+     - Records of one resident page arrive back to back in a lane. If a record
+       waits until every older record of its page is done, each record loses
+       2 cycles, so a 9-beat record takes 20 cycles instead of 18 and four
+       lanes apply at most 1,800 beats per 1,000 cycles.
+     - serious
+     - An entry already in the apply unit does not block a younger record of
+       the same page. The apply unit keeps its records in order and forwards
+       the one beat still in flight. The protocol models do not cover this
+       rule.
+     - ``+test=hotpage``, and the comparison of every page with the reference
+       model at the end of every bench run
+   * - R22
+     - ``rst_n`` is released in the cycle in which its drain takes the last
+       AXI response. The spine's watermark leaves reset before the lanes'
+       retimed reset and registered reports have cleared, and
+       ``wmark_valid`` stays high at an LSN from before the reset. The bench
+       found this in ``+test=flush``.
+     - serious
+     - The core reset lasts at least 8 cycles after the drain, and until
+       ``rst_n`` has been high for two cycles.
+     - ``+test=flush``, ``+test=core_reset`` and the watermark assertions in
+       every bench run

@@ -63,13 +63,13 @@ directly. At power-up they are released in this order, with ``clk`` and
 ``pclk`` running:
 
 #. ``dram_aresetn``, released together with the DRAM interconnect's own
-   reset. It must be low for at least four ``clk`` cycles: two for the
-   synchronizer, one for the registered reset that fans out to the lanes and
-   one for the registers it resets.
-#. ``rst_n``. The core leaves reset two cycles after ``rst_n`` is high. Each
-   lane then sweeps its page table for 256 cycles (``STATUS.SWEEP``). Log
-   beats are taken into staging during the sweep, and records are applied
-   after it.
+   reset. It must be low for at least four ``clk`` cycles, so that the
+   synchronized reset reaches every register that it clears directly.
+#. ``rst_n``. The core leaves reset two cycles after ``rst_n`` is high, and
+   no earlier than 8 cycles after ``dram_aresetn`` was released. Each lane
+   then sweeps its page table for 256 cycles (``STATUS.SWEEP``). Log beats
+   are taken into staging during the sweep, and records are applied after
+   it.
 #. ``presetn``. The host then writes ``PAGE_BASE_LO`` and ``PAGE_BASE_HI``
    before it sends log data.
 #. ``trst_n``. The TAP starts with IDCODE selected.
@@ -79,19 +79,57 @@ port at once, without a drain. A draining ``rst_n`` alone would wait on state
 that is undefined at power-up. Later, ``rst_n`` alone is the normal way to
 reset the engine, since it completes every AXI burst that has started.
 
-Every AXI valid falls within two ``clk`` cycles of ``dram_aresetn`` going low,
-not in the same cycle. This is why the interconnect must be reset by the same
-source.
+Every AXI valid, ``xbus_out_valid`` and ``log_tready`` are low from the
+second ``clk`` edge after ``dram_aresetn`` falls, not in the same cycle. This
+is why the interconnect must be reset by the same source.
+
+Later resets
+~~~~~~~~~~~~
+
+================ ========== ==========================================================
+reset            minimum    seen at the ports
+================ ========== ==========================================================
+``dram_aresetn`` 4 ``clk``  as at power-up, no drain
+``rst_n``        4 ``clk``  ``log_tready`` low from the second ``clk`` edge. Started
+                            AXI bursts finish (remaining W beats with ``wstrb = 0``)
+                            and owed responses are taken. The core reset follows at
+                            most 2 cycles after the last of them, lasts at least 8
+                            cycles and ends two cycles after ``rst_n`` rises at the
+                            earliest
+``presetn``                 APB side of the bridge only, an access in progress is
+                            abandoned
+``trst_n``                  TAP only, a running memory test goes on
+================ ========== ==========================================================
+
+The table gives the state that survives a draining core reset (``rst_n``)
+or a memory test. Everything else in the core is cleared by them, including
+the counters, ``STATUS`` and the watermark (``wmark_valid`` low, ``wmark_lsn``
+0). ``dram_aresetn`` clears all of it except the APB side and the TAP.
+
+====================================== ============================= ==================
+state                                  kept through                  cleared by
+====================================== ============================= ==================
+``PAGE_BASE``, ``FLUSH_LSN``           ``rst_n``, memory test        ``dram_aresetn``
+memory-test result (``MBIST_STAT``)    ``rst_n``                     ``dram_aresetn``,
+                                                                     next test start
+crossing bus                           ``rst_n``, memory test        ``dram_aresetn``
+page port AXI state                    ``rst_n``, memory test        ``dram_aresetn``
+APB side of the bridge                 every core reset              ``presetn``
+TAP                                    every core reset              ``trst_n``
+====================================== ============================= ==================
+
+An APB access that meets a core reset ends with ``apb_pslverr`` and no
+effect, unless the reset request arrives in the last 2 ``pclk`` cycles of the
+access. The rules are given in *Aegir-LRE interfaces*, Reset behaviour.
 
 Replay after a reset
 ~~~~~~~~~~~~~~~~~~~~
 
 Any core reset (``rst_n``, ``dram_aresetn`` or a memory test) loses the dirty
 pages held in the lanes. The host must then restart the replay from
-``FLUSH_LSN`` of the last completed flush, not from the watermark. ``FLUSH_LSN``
-and ``PAGE_BASE`` keep their values through ``rst_n`` and a memory test, and
-only ``dram_aresetn`` clears them. After a power-on reset the host restarts
-from its own record of the last flush.
+``FLUSH_LSN`` of the last completed flush, not from the watermark. After
+``dram_aresetn`` the host restarts from its own record of the last flush,
+because ``FLUSH_LSN`` is cleared.
 
 The watermark never moves backwards between resets. After a restart it
 follows the replayed records and can be lower than before the reset.
@@ -107,8 +145,11 @@ record:
 #. wait for ``STATUS.FLUSH_DONE``,
 #. read ``FLUSH_LSN_LO`` and ``FLUSH_LSN_HI``.
 
-Ingest resumes by itself after the flush, so the stream is stopped first. The
-length of a flush is derived in *Aegir-LRE specification*, Flush.
+Ingest resumes by itself after the flush, so the stream is stopped first.
+Ingest can take one more beat after the flush starts. A record whose bytes
+have only partly arrived does not hold up the flush and is not covered by
+``FLUSH_LSN``. The length of a flush is derived in *Aegir-LRE
+specification*, Flush.
 
 DRAM port
 ---------
@@ -153,8 +194,9 @@ is taken as done. The host must check that counter.
 Crossing bus
 ------------
 
-``xbus_out`` repeats ``xbus_in`` exactly two ``clk`` cycles later, with no
-back-pressure. The inputs are budgeted at 450 ps and the outputs at 450 ps of
+``xbus_out`` repeats ``xbus_in`` two ``clk`` cycles later, with no
+back-pressure. The data is not gated, so ``xbus_out_data`` follows the input
+while valid is low too. The inputs are budgeted at 450 ps and the outputs at 450 ps of
 the cycle. Only ``dram_aresetn`` clears the bus. A core reset, a flush or a
 memory test does not touch it. The bus registers are on the scan chains, so
 the fabric must ignore ``xbus_out_valid`` while ``test_mode`` is high.
@@ -186,9 +228,10 @@ The memory test covers all 56 SRAMs and is run through the TAP:
 #. FAIL (bit 1) and bits 57 to 2 name the failing macros.
 
 The test drains the engine and holds the core in reset while it runs, so the
-replay rule above applies afterwards. March C- makes ten accesses per word, so
-a 256-word macro takes 2,560 ``clk`` cycles. APB accesses during the test end
-with ``apb_pslverr``.
+replay rule above applies afterwards. APB accesses during the test end with
+``apb_pslverr``, and a second start during a test is ignored. The length of
+the test and the order of the failing-macro bits are given in *Aegir-LRE
+interfaces*, JTAG TAP and MBIST.
 
 Power
 -----
@@ -244,6 +287,7 @@ Known limits
 - Replay of small deltas scattered over many pages is bound by the DRAM port
   (one page in and one page out per 256 cycles for all four lanes) and by
   ``WINDOW_DEPTH``, not by the apply rate.
-- AXI valids stay up to two cycles into ``dram_aresetn``, as described above.
+- The AXI valids, ``xbus_out_valid`` and ``log_tready`` stay up until the
+  second ``clk`` edge after ``dram_aresetn`` falls, as described above.
 - These notes state no measured result. The README and ``runs/`` record what
   has been run and what it gave.

@@ -35,12 +35,16 @@ bits     header field
 - A record is malformed when ``offset + length > 8192``, ``offset < 8``, its
   type is not 1, or its LSN is not greater than the LSN of the last accepted
   record. A malformed record is dropped, counted in ``ERR_COUNT``, and never
-  dispatched. A dropped record does not update the last accepted LSN, so the
-  LSNs that leave dispatch are strictly increasing. After a core reset the last
-  accepted LSN is 0.
+  dispatched. A dropped record does not update the last accepted LSN. After a
+  core reset the last accepted LSN is 0.
 - A malformed record's length field is still used to find the next record.
 - The stream has no end marker. A record is taken when all of its bytes have
-  arrived.
+  arrived. A record whose bytes have only partly arrived counts as idle in
+  ``STATUS.IDLE`` and in a flush, so a flush at the end of a log completes
+  without it.
+- The records sent to one lane leave dispatch with strictly increasing LSNs,
+  in the order they were accepted. Across lanes the order is free, because
+  each lane waits on its own credits.
 
 Page hash
 ---------
@@ -59,7 +63,7 @@ DRAM layout
 
 Page ``p`` lies at byte address ``PAGE_BASE + p * 8192``. Bytes 0 to 7 of every
 page hold the page LSN, little-endian. A record applies only when its LSN is
-greater than the page LSN; otherwise it is skipped. Applying a record sets the
+greater than the page LSN. Otherwise it is skipped. Applying a record sets the
 page LSN to the record's LSN. Records never write bytes 0 to 7 (``offset >= 8``).
 
 Top ports
@@ -106,9 +110,11 @@ Crossing bus
 ------------
 
 ``xbus_out_valid`` and ``xbus_out_data`` equal ``xbus_in_valid`` and
-``xbus_in_data`` two ``clk`` cycles earlier. There is no back-pressure. The bus
-is cleared (valid low) by ``dram_aresetn`` only, so a core reset does not
-disturb the fabric.
+``xbus_in_data`` two ``clk`` cycles earlier. There is no back-pressure. The
+data is not gated, so ``xbus_out_data`` follows ``xbus_in_data`` even while
+valid is low. The bus is cleared by ``dram_aresetn`` only, which holds
+``xbus_out_valid`` low from the second ``clk`` edge after it falls. A core
+reset does not disturb the fabric.
 
 DRAM port
 ---------
@@ -138,6 +144,8 @@ Outputs: ``dram_awvalid``, ``dram_awid[3:0]``, ``dram_awaddr[47:0]``,
   lacks.
 - A lane has at most one page read and one page write-back in flight. A page is
   never read back before its write-back's last response has returned.
+- W beats may be presented before their AW has been accepted. Beats of a
+  page's second burst wait until its AW has been raised.
 - Bursts never cross a 4 KB boundary.
 - Read data of different IDs may interleave beat by beat. Write responses may
   return in any order between IDs.
@@ -149,12 +157,13 @@ Outputs: ``dram_awvalid``, ``dram_awid[3:0]``, ``dram_awaddr[47:0]``,
 Watermark
 ---------
 
-``wmark_lsn`` is the smallest LSN that has left dispatch and has not yet been
-applied or skipped in its lane. ``wmark_valid`` is low only when nothing is in
-flight anywhere; ``wmark_lsn`` then holds its last value. The watermark never
-moves backwards between two core resets, and it is at most 8 ``clk`` cycles
-behind a lane marking a record done (an internal event, checked by assertions
-in the RTL). Malformed records are never in flight. After a core reset
+``wmark_lsn`` is the smallest LSN that has entered a lane FIFO in dispatch
+and has not yet been applied or skipped in its lane. ``wmark_valid`` is low
+only when nothing is in flight anywhere, and ``wmark_lsn`` then holds its last
+value. The watermark never moves backwards between two core resets. It
+follows a lane marking a record done (an internal event) by 6 ``clk`` cycles,
+of which 4 run from the lane's ``wm_*`` pins to ``wmark_*``. Both are checked
+by assertions in the RTL, against the limit of 8. Malformed records are never in flight. After a core reset
 ``wmark_valid`` is low and ``wmark_lsn`` is 0. A replay restarted from an
 earlier LSN then starts the watermark again from its first record.
 
@@ -166,24 +175,31 @@ No port accepts a transfer while the logic behind it is in reset.
 ==================== =============================================================
 reset                effect
 ==================== =============================================================
-``dram_aresetn`` low Power-on reset of the core domain. Within two ``clk`` cycles
-                     (synchronizer) every AXI valid is low, the page port, the
-                     drain control, the crossing bus and the whole core are reset,
-                     and ``log_tready`` is low. No drain takes place. It must be
-                     asserted at power-up, together with the interconnect's own
-                     reset, for at least 4 ``clk`` cycles. AXI4 asks for the
-                     valids to be low during reset. Here they fall up to two
-                     cycles after ``dram_aresetn``, because it is synchronized.
-``rst_n`` low        Draining core reset. ``log_tready`` falls within two cycles.
-                     The page port finishes every started burst (remaining write
-                     beats with ``wstrb = 0``), issues nothing new and accepts every
-                     read beat and write response still owed. Only then is the core
-                     logic held in reset, until ``rst_n`` has been high for two
-                     cycles. The drain ends at most 16 cycles after the last owed
-                     response or ready handshake. ``rst_n`` must be low for at
-                     least 4 ``clk`` cycles.
-core release         Staging, parser, dispatch and lanes are empty, ``ERR_COUNT`` and
-                     the counters are cleared, registers return to their defaults.
+``dram_aresetn`` low Power-on reset of the core domain. The page port, the drain
+                     control, the crossing bus and the whole core are reset. No
+                     drain takes place. ``log_tready``, every AXI valid and
+                     ``xbus_out_valid`` are low from the second ``clk`` edge after
+                     ``dram_aresetn`` falls, because it is synchronized. AXI4 asks
+                     for the valids to be low during reset, so the interconnect
+                     is reset from the same source. It must be asserted at
+                     power-up for at least 4 ``clk`` cycles. The core stays in
+                     reset for at least 8 cycles after it is released, and while
+                     ``rst_n`` is low.
+``rst_n`` low        Draining core reset. ``log_tready`` is low from the second
+                     ``clk`` edge after ``rst_n`` falls. The page port finishes
+                     every started burst, issues nothing new and accepts every
+                     read beat and write response still owed. Every W beat not
+                     yet presented when the drain starts goes out with
+                     ``wstrb = 0``, the beat of a started page-LSN burst
+                     included, and a page's second burst is not issued if its AW
+                     was not yet raised. The core reset reaches the lanes at most
+                     2 cycles after the last owed response or ready handshake.
+                     It then lasts at least 8 cycles, and until ``rst_n`` has
+                     been high for two cycles. ``rst_n`` must be low for at least
+                     4 ``clk`` cycles.
+core release         Staging, parser, dispatch and lanes are empty, the counters
+                     are cleared and the registers not listed below return to
+                     their defaults.
                      Each lane sweeps its page table invalid (256 cycles) before it
                      returns window credits, so records can be taken into staging
                      at once but are applied only after the sweep.
@@ -194,11 +210,16 @@ core release         Staging, parser, dispatch and lanes are empty, ``ERR_COUNT`
 
 - While the core is in reset or draining, an APB access completes with
   ``apb_pslverr`` high and has no effect. An access that is in progress when a
-  core reset request arrives completes the same way.
+  core reset request arrives completes the same way, unless the request
+  arrives in the last 2 ``pclk`` cycles of the access. The core side has then
+  answered, and the access completes normally with its effect.
 - After either reset, the core side of the APB bridge takes a new request only
-  once it has seen the request toggle low.
-- PAGE_BASE and FLUSH_LSN keep their values through a core reset and a memory
-  test. Only ``dram_aresetn`` clears them.
+  once it has seen the request low. An access whose request was already high
+  when a reset ended is answered with ``apb_pslverr`` and has no effect.
+- PAGE_BASE, FLUSH_LSN and the memory-test result keep their values through a
+  core reset. PAGE_BASE and FLUSH_LSN also keep them through a memory test.
+  Only ``dram_aresetn`` clears them, and the next memory test clears its
+  result when it starts.
 - A core reset or a memory test abandons a running flush. FLUSH_BUSY falls and
   FLUSH_DONE stays low.
 - Dirty pages held in the lanes are lost by a core reset. The host restarts a
@@ -208,28 +229,39 @@ core release         Staging, parser, dispatch and lanes are empty, ``ERR_COUNT`
 APB registers
 -------------
 
-Addresses are byte addresses, word aligned. The register file lies in the
-``clk`` domain. An access to an unlisted address completes with
-``apb_pslverr`` and has no effect. An access takes about 8 ``pclk`` cycles.
+Addresses are byte addresses. The register file lies in the ``clk`` domain
+and is reached over a four-phase handshake. An access takes 6 ``pclk``
+cycles from its setup phase to ``apb_pready``, and back-to-back accesses
+start about every 8 cycles. An access to an unaligned or unlisted address
+(0x02C, and 0x040 and above) completes with ``apb_pslverr`` and has no effect.
+A write to a read-only register completes without an error and has no
+effect.
+
+Any write to an RW1C counter clears the whole counter, whatever the data. An
+event counted in the same cycle as the clearing write is lost. The other
+counters wrap, and they and the RW1C counters are cleared by every reset
+of the core.
 
 ======= ================= ==== ========== ===================================================
 offset  name              type reset      function
 ======= ================= ==== ========== ===================================================
 0x000   ID                RO   0x4C524531 block identifier
 0x004   CTRL              RW   0          bit 0 FLUSH: write 1 to start a flush (reads 0)
-0x008   STATUS            RO              bit 0 IDLE (nothing in staging, parser, dispatch or
-                                          lanes), bit 1 FLUSH_BUSY, bit 2 FLUSH_DONE (set when
-                                          a flush ends, cleared when the next one starts),
-                                          bit 3 SWEEP (page-table sweep running)
+0x008   STATUS            RO   0x8        bit 0 IDLE (nothing in staging, parser, dispatch,
+                                          transit or lanes, lags by about 2 cycles), bit 1
+                                          FLUSH_BUSY, bit 2 FLUSH_DONE (set when a flush ends,
+                                          cleared when the next one starts), bit 3 SWEEP (high
+                                          from a core reset until every lane has returned its
+                                          first window credit)
 0x00C   PAGE_BASE_LO      RW   0          bits 31:13 of PAGE_BASE, bits 12:0 read 0
 0x010   PAGE_BASE_HI      RW   0          bits 15:0 are PAGE_BASE[47:32]
 0x014   ERR_COUNT         RW1C 0          malformed records, saturating, a write clears it
-0x018   RECORD_COUNT      RO   0          records dispatched, wraps
+0x018   RECORD_COUNT      RO   0          records accepted into a lane FIFO, wraps
 0x01C   APPLIED_COUNT     RO   0          records applied in the lanes, wraps
 0x020   SKIPPED_COUNT     RO   0          records skipped in the lanes, wraps
 0x024   SWAP_COUNT        RO   0          page reads completed, wraps
 0x028   DRAM_ERR_COUNT    RW1C 0          non-OKAY responses, saturating, a write clears it
-0x030   FLUSH_LSN_LO      RO   0          last accepted LSN when the last flush started
+0x030   FLUSH_LSN_LO      RO   0          last accepted LSN, written when a flush completes
 0x034   FLUSH_LSN_HI      RO   0
 0x038   WMARK_LO          RO              wmark_lsn[31:0]
 0x03C   WMARK_HI          RO              wmark_lsn[63:32]
@@ -238,14 +270,16 @@ offset  name              type reset      function
 Flush
 ~~~~~
 
-Writing CTRL.FLUSH stops ingest (``log_tready`` low), waits until staging,
-parser, dispatch and every lane are idle, records the last accepted LSN in
-FLUSH_LSN, and then has every lane write back each dirty slot. The pages stay
-resident and clean. When the last write-back's responses have returned,
-FLUSH_DONE is set, FLUSH_BUSY falls and ingest resumes. A flush requested
-while one runs is ignored. After FLUSH_DONE, DRAM holds every record accepted
-before the flush. A flush during the page-table sweep ends at once, because
-no slot is dirty then.
+Writing CTRL.FLUSH stops ingest. ``log_tready`` falls one cycle after the
+flush starts, so one more beat can be taken. The flush waits until staging,
+parser, dispatch and every lane are idle and no record is in transit, and
+then has every lane write back each dirty slot. The pages stay resident and
+clean. When the last write-back's responses have returned, the last accepted
+LSN is written to FLUSH_LSN, FLUSH_DONE is set, FLUSH_BUSY falls and ingest
+resumes. A flush requested while one runs is ignored. After FLUSH_DONE, DRAM
+holds every record accepted before the flush. A flush that a reset abandons
+leaves FLUSH_LSN at the last completed flush. A flush requested during the
+page-table sweep waits for the sweep to end and then finds no dirty slot.
 
 JTAG TAP and MBIST
 ------------------
@@ -263,12 +297,23 @@ BYPASS      1111   1       all other codes select BYPASS too
 
 A memory test drains the engine as for ``rst_n``, holds the core logic in
 reset, runs March C- on all 56 SRAMs, keeps the result, releases the core and
-sweeps the page tables. The failing-macro bits are numbered: staging macros 0
-to 3, then 13 for each lane in lane order (record queue 0 to 3, page table,
-page buffer slot 0 macros 0 to 3, slot 1 macros 0 to 3). DONE stays set and the
-result stays valid until the next test starts or ``dram_aresetn`` falls. While
-the test runs, APB accesses end with ``apb_pslverr``, and a second start is
-ignored.
+sweeps the page tables. The lanes' test is the longest, at 2,565 ``clk``
+cycles. With the drain and the JTAG polling, a test took about 3,780 ``clk``
+cycles in simulation of the RTL. DONE stays set and the result stays valid
+until the next test starts or ``dram_aresetn`` falls. While the test runs,
+APB accesses end with ``apb_pslverr``, and a second start is ignored. A start
+that arrives while ``rst_n`` holds the core in reset runs, and the core then
+stays in reset until ``rst_n`` rises.
+
+MBIST_STAT bit ``2 + m`` is set when macro ``m`` failed.
+
+============== ============================================================
+m              macro
+============== ============================================================
+0 to 3         staging macro ``2 * pair + half``, where pair is the beat
+               parity and half 0 holds bytes 0 to 31 of the beat
+4 + 13k + i    lane ``k``, lane fail bit ``i`` (see Lane boundary)
+============== ============================================================
 
 Scan
 ----
@@ -289,8 +334,10 @@ lane combinationally. Flow control is by credits.
 port                 dir  function
 ==================== ==== =========================================================
 clk                  in   core clock
-rst_n                in   core reset, synchronous, active low, already synchronized
-scan_en, test_mode   in   scan control
+rst_n                in   core reset, synchronous, active low, already synchronized,
+                          retimed by one flip-flop inside the lane
+scan_en              in   scan shift enable
+test_mode            in   not used inside the lane
 scan_in[7:0]         in   scan chains
 scan_out[7:0]        out
 disp_valid           in   a dispatch word this cycle
@@ -302,7 +349,7 @@ disp_qcredit         out  one-cycle pulse: a record-queue entry has been freed
 pp_req_valid         out  one-cycle pulse: page transfer request
 pp_req_write         out  1 for a write-back, 0 for a read
 pp_req_page[31:0]    out  page ID
-pp_req_lsn[63:0]     out  page LSN, written last by a write-back
+pp_req_lsn[63:0]     out  page LSN, written last by a write-back, undefined on a read
 pp_wcredit           in   one-cycle pulse: the lane may send one write beat
 pp_wvalid            out  a write beat
 pp_wdata[255:0]      out
@@ -313,9 +360,10 @@ pp_rlast             in   the page's last (256th) beat
 wm_valid             out  some window entry is not done
 wm_lsn[63:0]         out  LSN of the oldest window entry not done
 bist_start           in   level: run the memory test while high
-bist_done            out  the test has ended
+bist_done            out  level: the test has ended, low again once bist_start is low
 bist_fail[12:0]      out  failing macros, valid with bist_done
-sts_idle             out  window and queue empty, no transfer in progress
+sts_idle             out  window and queue empty, no transfer in progress, low during
+                          the page-table sweep
 sts_clean            out  no dirty slot, no transfer in progress
 sts_applied          out  one-cycle pulse: a record was applied
 sts_skipped          out  one-cycle pulse: a record was skipped
@@ -340,19 +388,23 @@ Credits
 
 Dispatch sends a record's header only when it holds one window credit and
 ``C`` queue credits, and spends them then. After a core reset, dispatch holds
-128 queue credits and no window credits, and each lane returns
-``WINDOW_DEPTH`` window credit pulses once its page-table sweep has ended. A
-window credit returns when an entry retires, and a queue credit for each chunk
-freed. A lane allocates a window entry in the cycle the header arrives.
+128 queue credits and no window credits. Each lane sweeps its page table for
+256 cycles and then returns ``WINDOW_DEPTH`` (12) window credit pulses on
+consecutive cycles. A lane allocates a window entry in the cycle the header
+arrives and retires entries in order. ``disp_wcredit`` pulses 2 cycles after
+an entry retires, and the record's ``C`` queue credits follow on
+``disp_qcredit`` at one a cycle. A skipped record retires only after all of
+its chunks have arrived.
 
 Page transfers
 ~~~~~~~~~~~~~~
 
 A lane sends ``pp_req_valid`` once per transfer and keeps at most one read and
 one write-back outstanding. For a write-back the spine returns ``pp_wcredit``
-pulses; the lane sends beat ``k`` (page bytes ``32k`` to ``32k+31``) for the
-``k``-th credit, 256 in all, and the spine pulses ``pp_wdone`` when the LSN
-beat's response has returned. For a read the spine delivers 256 beats in
+pulses. The lane sends beat ``k`` (page bytes ``32k`` to ``32k+31``) for the
+``k``-th credit, 256 in all, on ``pp_wvalid`` 4 cycles after the credit. The
+spine's write buffer of 10 beats covers a latency of up to 6 cycles. The
+spine pulses ``pp_wdone`` when the LSN beat's response has returned. For a read the spine delivers 256 beats in
 address order on ``pp_rvalid`` and ``pp_rdata``, with ``pp_rlast`` on the last.
 The lane accepts a beat every cycle. A lane sends a read request for a slot
 only after the write-back from that slot is done.
@@ -361,7 +413,22 @@ Lane timing and reset
 ~~~~~~~~~~~~~~~~~~~~~
 
 A header on ``disp_*`` in cycle ``d`` is included in ``wm_*`` from cycle
-``d + 4`` at the latest (``LANE_REPORT_CYCLES``), and an entry marked done is
-reflected in ``wm_*`` within 2 cycles. During a memory test the lane's
-``rst_n`` stays low. The memory-test controller is cleared by ``bist_start``
-being low, not by ``rst_n``.
+``d + 4`` (``LANE_REPORT_CYCLES``), and an entry marked done is reflected in
+``wm_*`` 2 cycles later. A skipped record shows on ``sts_skipped`` at
+``d + 6`` at the earliest. A read beat's ``pp_rlast`` in cycle ``x`` gives
+``sts_swapin`` at ``x + 3``. ``sts_idle`` and ``sts_clean`` lag the lane's
+state by about 2 cycles.
+
+During a memory test the lane's ``rst_n`` stays low. The memory-test
+controller is cleared by ``bist_start`` being low, not by ``rst_n``.
+``bist_done`` rises 2,565 cycles after ``bist_start``. The bits of
+``bist_fail`` are numbered as follows.
+
+======= ==========================================
+bit     macro
+======= ==========================================
+0 to 3  record queue register files 0 to 3
+4       page table
+5 to 8  page buffer, slot 0 macros 0 to 3
+9 to 12 page buffer, slot 1 macros 0 to 3
+======= ==========================================

@@ -19,8 +19,12 @@ partition   lre_lane    u_lane0 (SW, R0), u_lane1 (NW, R0),              26,000 
                         u_lane2 (SE, MY), u_lane3 (NE, MY)
 =========== =========== ================================================ ====================
 
-The four lanes and the top add up to the 122,000 placed instances of the
-customer's requirements (*Aegir-LRE partition hand-off sheet*, Function).
+The plan shares the 122,000 placed instances of the customer's requirements
+(*Aegir-LRE partition hand-off sheet*, Function) as above. The implemented
+block is far larger. The first placement of the lane had 33,543 cells with a
+window of 16 entries, and synthesis of the front end alone gave 59,281 cells.
+``WINDOW_DEPTH`` is therefore set to 12 in ``lre_pkg``, the smallest depth
+that the requirements accept, because the window moves the lane size most.
 Everything seen at the ports and registers, the log record format, the page
 hash, the reset behaviour and the lane boundary are fixed in *Aegir-LRE
 interfaces* and are not repeated here.
@@ -44,14 +48,15 @@ ingest         AXI4-Stream slave, one 512-bit beat a cycle, skid register    2 x
                at the south edge
 staging buffer 8 KB FIFO in two pairs of 64x256 macros. Beat n goes to       128 beats
                pair n mod 2. A pair does one access a cycle, so writes and
-               reads alternate pairs and the write wins a collision
+               reads alternate pairs and the read wins a collision
 record parser  record extraction across beat edges on 8-byte boundaries,     two-beat window, 8-way
                header decode and check, delta cut into page-aligned          aligner, chunk accumulator
                32-byte chunks
-dispatch       page hash, one FIFO per lane (eight words, first estimate),   lane FIFOs, credits,
-               window and queue credits per lane, in-transit LSN set         in-transit set
-page port      AXI4 manager, two 128-beat bursts per page, one transfer      arbiter, address adder
-               per lane and direction, read data broadcast with its ID
+dispatch       page hash, one FIFO per lane (two chunk banks of five         lane FIFOs, credits,
+               entries and two header entries), window and queue credits     in-transit set of 16
+               per lane, in-transit LSN set
+page port      AXI4 manager, two 128-beat bursts per page, one transfer      arbiter, address adder,
+               per lane and direction, read data broadcast with its ID       write buffer of 10 beats
 watermark      minimum of four lane reports and the oldest in-transit LSN,   all-pairs compare, select
                two registered stages at the west side of the spine
 crossing bus   two register stages of the fabric bus, south to north         2 x 513 flip-flops
@@ -71,9 +76,91 @@ land in page beat ``offset/32 + k``, not yet rotated.
 The LSN check compares a record with the last accepted record, not with the
 last record seen. A malformed record is dropped without updating that LSN. In
 the log 100, 5, 6 the record 5 is dropped and 6 is dropped too, so the LSNs
-that leave dispatch always increase, which the in-transit set and the lanes
-rely on. Likewise one malformed header with a very large LSN cannot cause every
-later record to be dropped.
+that enter the lane FIFOs always increase, which the in-transit set and the
+lanes rely on. Likewise one malformed header with a very large LSN cannot
+cause every later record to be dropped.
+
+Front-end pipeline
+~~~~~~~~~~~~~~~~~~
+
+A beat taken on ``log_*`` in cycle ``h`` reaches a lane as its first
+dispatch word after 9 cycles.
+
+===== =====================================================================
+cycle step
+===== =====================================================================
+h+1   staging write
+h+2   staging read
+h+3   macro output registered
+h+4   the framer finds the record
+h+5   word select
+h+6   byte shift and header check
+h+7   lane queue write
+h+8   lane send decision, ``transit_valid`` high from here
+h+9   word on ``disp_*``
+===== =====================================================================
+
+A record is taken only once the beat holding its last byte has been
+accepted, and its header reaches ``disp_*`` 7 cycles after that beat. The
+front end takes one record a cycle while records are shorter than 64 bytes
+and one beat a cycle while they are longer. A header sent on ``disp_*`` in
+cycle ``d`` keeps its LSN on ``transit_lsn`` through ``d + TRANSIT_CYCLES +
+1``.
+
+- Staging gives a collision between a write and a read of one pair to the
+  read, where the plan gave it to the write. The parser takes a beat every
+  cycle and a lost read is never made up, so under a full staging buffer
+  write priority held a hotpage-style log at about 1,800 beats per 1,000
+  cycles in simulation of the RTL. The refused write waits in the ingest's
+  skid register, and ``log_tready`` is low while that register is in use.
+- Each lane FIFO in dispatch has two chunk banks of five entries and two
+  header entries (12 words), where the plan estimated eight words. Parser
+  slot 0 writes bank 0 and slot 1 writes bank 1, so no write multiplexer is
+  needed, and a record's chunks are sent from alternate banks starting at the
+  bank of chunk 0. In simulation of the front-end RTL, four entries a bank
+  gave 1,636 beats per 1,000 cycles and five gave 2,000.
+- ``log_tready`` is a register ANDed with the reset. It falls one cycle after
+  ingest is stopped, so one more beat can be taken, and the idle test counts
+  that beat.
+- ``RECORD_COUNT`` counts a record when its header enters a lane FIFO.
+- LSNs leave dispatch strictly increasing for each lane and in acceptance
+  order, but not across lanes, because each lane waits only on its own
+  credits. The watermark is not affected, because an LSN enters the
+  in-transit set when its header enters its lane FIFO.
+- A record whose bytes have only partly arrived counts as idle in the
+  front end's idle test. Otherwise a flush at the end of a log would wait
+  for bytes that never come.
+
+The front end synthesized at 59,281 cells after a first reduction (83,543
+before), against 18,000 planned for the whole top. We estimate that it cannot
+go below 35,000 to 40,000 cells without losing the planned throughput, so the
+top stays above its planned size.
+
+Page port
+~~~~~~~~~
+
+The page port moves a page as two 128-beat bursts and keeps the rules of
+*Aegir-LRE interfaces*, DRAM port. Inside the spine it works as follows:
+
+- Write beats pass a buffer of 10 entries on their way to W. The port
+  reserves an entry for every ``pp_wcredit`` it sends. The buffer covers the
+  credit round trip of a lane whose ``pp_wcredit`` to ``pp_wvalid`` latency
+  is up to 6 cycles, so W beats can leave every cycle. The lane takes 4.
+- The credits of the next write-back wait until every beat of the previous
+  page has arrived, so beats of two lanes never meet in the buffer. This
+  leaves a gap of about 8 cycles between pages, never inside one.
+- Each pair of lanes shares one write-data receive register, multiplexed on
+  the lanes' pins, since only the lane that holds the credits sends beats.
+  The south pair's register is in the south half of the spine.
+- W beats may leave before their AW has been accepted. Beats of a page's
+  second burst wait until its AW has been raised.
+- The north lanes take read data from the input register, and the south
+  lanes get one more register, so the north lanes see a read beat one cycle
+  before the south lanes.
+- In a drain, every W beat not yet presented goes out with its strobes low,
+  the LSN beat of a started LSN burst included. A page's second burst is not
+  issued if its AW had not been raised when the drain started.
+- The crossing bus data is not clock-gated.
 
 Lane units
 ~~~~~~~~~~
@@ -83,11 +170,12 @@ unit             function
 ================ ==================================================================
 record queue     128 entries of 256 bits in four 128x64 register files, both
                  ports on ``clk``. A ring of delta chunks, freed in order
-in-flight window ``WINDOW_DEPTH`` entries (16 planned, 12 to 20 accepted),
-                 allocated in log order in the cycle a header arrives. Each holds
-                 LSN, page ID, index, offset, length, queue pointer, chunk count,
-                 chunks arrived and state (checking, waiting, ready, applying,
-                 done)
+in-flight window ``WINDOW_DEPTH`` entries (12, see above), allocated in log
+                 order in the cycle a header arrives and retired in order. Each
+                 holds LSN, page ID, index, offset, length, queue pointer, chunk
+                 count, an all-chunks-arrived flag and state (checking, waiting,
+                 ready, applying, done). One chunk counter is shared by the
+                 window
 slot registers   valid, page ID, page LSN, dirty and swapping for each of the two
                  slots. They are the only record of residency, and every window
                  entry's page ID is compared with both slots every cycle
@@ -105,21 +193,101 @@ MBIST            March C- on the lane's 13 macros while ``bist_start`` is high
 The scheduler starts the oldest window entry that meets all of these:
 
 - its page is resident in a slot that is not swapping,
-- no older entry of the same page is still not done,
+- no older entry of the same page is still not done, apart from entries
+  already handed to the apply unit,
 - all of its chunks are already in the record queue.
 
-It starts a swap for the oldest waiting entry when the other slot holds no
-page with entries not done and no record of that page is in the check. A clean
-victim is dropped without a write-back, and a dirty one is written back.
-Either way the victim's page-table entry is written with its page ID and page
-LSN when it leaves the slot. The new page is read only after the write-back's last response has
-returned.
+The exception in the second rule departs from the plan. The apply unit keeps
+its records in order and forwards the one beat still in flight, so a younger
+record of the same page can follow at once. Without it, back-to-back records
+of one page lose 2 cycles each and the hotpage goal could be missed. The
+protocol models do not cover this rule, because the pipeline model's scheduler
+waits for every older entry of the page and leaves out the forwarding.
+
+The scheduler starts a swap for the oldest waiting entry whose page is in
+neither slot. The victim is a slot that holds no open entry and is not
+swapping, taken in this order: an empty slot, a clean one, then slot 0. A
+clean victim is dropped without a write-back and a dirty one is written back.
+Either way the eviction writes the victim's page ID and page LSN to its
+page-table entry. The new page is read only after the write-back's last
+response has returned.
 
 Records of one page apply in log order. Records of different pages in one lane
 can complete out of order, and the window is what lets younger records pass a
 page that waits for a swap. Scattered-page replay therefore scales with
-``WINDOW_DEPTH``, which is set from the first placed instance count so that
-the total, with clock-tree and repair buffers, comes nearest 122,000.
+``WINDOW_DEPTH``. With 12 entries instead of the planned 16 it is expected to
+run at about three quarters of the planned rate, since the requirements state
+that a shallower window slows it in proportion.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Every lane input is registered once at the pin, and ``rst_n`` is retimed by
+one more flip-flop inside the lane. For a header on ``disp_*`` in cycle ``d``:
+
+====== ====================================================================
+cycle  step
+====== ====================================================================
+d+2    window entry visible, check entry selected and registered one-hot
+d+3    look-up: the entry's fields picked, the page-table macro read, the
+       page ID compared with both slots
+d+4    the record is in the lane's ``wm_*`` report
+d+4    compare: tag, table LSN and both slot LSNs in parallel, then the
+       skip select, decision registered
+d+5    decision visible
+d+6    window state and ``sts_skipped`` updated
+====== ====================================================================
+
+The path from the macro to the decision register holds only the compares and
+the select. A table hit whose LSN says that the record applies still fetches
+the page when the page is not resident. Once a page is resident, every entry
+waiting for it is checked again against the slot LSN and skipped then if it
+is not newer.
+
+A ready entry whose chunks have all arrived is picked in cycle ``p``, the pick
+is registered at ``p+1``, the next-record register is loaded at ``p+2`` and
+the current-record register at ``p+3``. The apply unit reads one beat on each
+even cycle, reads it out and does the coarse rotation in the next cycle, does
+the fine rotation and the merge in the cycle after, and writes the beat 3
+cycles after its read. A record of ``C`` beats issues its reads at ``t0`` to
+``t0 + 2(C - 1)``, is done at ``t0 + 2C + 2`` and leaves the lane's ``wm_*``
+2 cycles later. Only one beat is in flight between a read and its write, and
+that beat is forwarded to a later read of the same beat. In simulation of the
+RTL with resident pages, a 9-beat record took 17.9 to 18.0 cycles.
+
+The slot LSN and the dirty bit are set when a record is picked, not when it
+completes. A skipped record retires only after all of its chunks have
+arrived, so that the queue space it returns is really free.
+
+The swap engine takes a slot's new page ID when the swap starts. This departs
+from the protocol models, which keep the victim's ID until ``pp_wdone``. It is
+safe because the lane has a single swap engine that runs the write-back and
+then the read to completion, so a victim page cannot be read back before its
+write-back is done. The protocol models do not cover this rule. Write beats
+and read beats are timed as follows:
+
+- a ``pp_wcredit`` pulse in cycle ``x`` gives its beat on ``pp_wvalid`` at
+  ``x + 4``,
+- a read beat at the pin in cycle ``x`` is written to the macro at ``x + 1``
+  (``pp_rdata`` passes a 2:1 multiplexer straight into each slot's write
+  register),
+- after ``pp_rlast`` in cycle ``x`` the slot is resident at ``x + 2`` and
+  ``sts_swapin`` is seen at ``x + 3``.
+
+The eviction writes the page-table entry for clean and dirty victims alike. A
+pending eviction write holds off new checks for one cycle, so that the write
+gets the single port of the macro. A check that reads the table just before
+that write can only see an older LSN of the same page, and that gives the
+same decision. The protocol models arbitrate the port differently, by starting
+a swap only in a cycle with no record in the check.
+
+``disp_wcredit`` pulses 2 cycles after an entry retires, and the entry's
+queue credits follow on ``disp_qcredit`` at one a cycle. After a core reset
+the lane sweeps its page table for 256 cycles and then returns
+``WINDOW_DEPTH`` window credits on consecutive cycles. ``sts_idle`` is low
+during the sweep, and ``sts_idle`` and ``sts_clean`` lag the lane state by
+about 2 cycles. The lane's memory test sets ``bist_done`` 2,565 cycles after
+``bist_start`` rises. ``test_mode`` is not used inside the lane.
 
 Credits and the hang they prevent
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,7 +341,9 @@ Per-page log order, skipping of old records, slot ownership between apply and
 swap, write-before-read on a swap, aliased pages and the watermark are the
 block's main job. They are model-checked by the message-level and cycle-level
 protocol models (``make model``). What the models cover, what they leave out
-and what they found are written up in *Aegir-LRE protocol models*.
+and what they found are written up in *Aegir-LRE protocol models*. Two rules
+of the RTL are not covered by the models: the same-page pass in the scheduler
+and the slot taking the new page ID when its swap starts (Lane pipeline).
 
 Throughput
 ----------
@@ -231,7 +401,9 @@ Watermark
 The watermark is the minimum of five values: the four lanes' oldest LSN not
 done and the oldest LSN in transit between dispatch and a lane's report. The
 customer's requirements allow eight cycles from a lane's apply
-(*Aegir-LRE partition hand-off sheet*, Targets).
+(*Aegir-LRE partition hand-off sheet*, Targets). The RTL takes 6, and the
+spine's part of 4 cycles from a lane's ``wm_*`` pins to ``wmark_*`` is
+asserted exactly.
 
 ====================================================== ==========
 step                                                   cycles
@@ -239,12 +411,15 @@ step                                                   cycles
 window entry marked done (last beat written or skip)   0
 find-first-not-done over the window, LSN registered    1
 lane output register                                   1
-spine receive register, one more for the south lanes   1 to 2
+spine receive register                                 1
 all-pairs compare of the five values, registered       1
 select, registered                                     1
 output register at the west edge                       1
-total                                                  6 to 7
+total                                                  6
 ====================================================== ==========
+
+The plan allowed a second receive register for the south lanes. The RTL has
+none on the watermark path.
 
 A tree over the four lane LSNs and every in-transit LSN would take four
 levels of 64-bit compare and select, about 1.9 ns at the slow corner. The all-pairs compare
@@ -273,10 +448,10 @@ constant (``lre_pkg``)       value   reason
 
 LSNs enter the set in increasing order, because the parser emits records in
 log order. The oldest valid entry of the set is therefore its minimum, and no
-compare tree is needed over the set. A header needs at least two words of a
-FIFO and two cycles of a lane bus, so with eight-word FIFOs each lane has at
-most four headers waiting and four in the seven-cycle tail. The set holds 32
-LSNs at most.
+compare tree is needed over the set. The set has 16 entries
+(``TRANSIT_DEPTH`` in ``lre_frontend_pkg``), freed in the order they were
+filled. The parser holds one credit per entry and takes a new header only
+when an entry is free.
 
 The watermark never moves backwards between resets. ``wmark_valid`` is low only
 when nothing is in flight anywhere.
@@ -344,7 +519,7 @@ crossing                               scheme
 ``presetn`` to pclk                    two-flop reset synchronizer
 APB request to clk, acknowledge back   four-phase handshake, two-flop synchronizers,
                                        address and data held until the acknowledge
-MBIST start, tck to clk                two-flop synchronizer
+MBIST start, tck to clk                four-phase handshake
 MBIST result, clk to tck               DONE synchronized, result held stable while read
 ====================================== =================================================
 
@@ -372,22 +547,30 @@ source             internal sequence
                    page port, drain control, crossing bus, memory-test controller and
                    result, and the core. No drain takes place. This is the power-on
                    reset, and the only reset of the crossing bus and the memory-test
-                   result.
+                   result. The core stays in reset for 8 cycles after it is released.
 ``rst_n``          The synchronized request stops ingest at once. The drain sequencer
                    lets the page port finish every started burst (remaining write beats
                    with all strobes low), issue nothing new and take every read beat and
-                   write response still owed. Then the core reset is asserted and held
-                   until ``rst_n`` has been high for two cycles.
-memory test        Started from the TAP, it drains exactly as ``rst_n`` does, holds the
-                   core in reset, raises ``bist_start`` to the staging buffer and the
-                   lanes, and stores the 56 result bits when every ``bist_done`` is
-                   high. It then lowers ``bist_start`` and releases the core.
+                   write response still owed. The core reset reaches the lanes at most 2
+                   cycles after the last owed response or ready handshake. It then lasts
+                   at least 8 cycles, and until ``rst_n`` has been high for two cycles.
+memory test        An Update-DR of ``MBIST_CTRL`` with 1 crosses to ``clk`` over a
+                   four-phase handshake. The engine drains exactly as for ``rst_n``, the
+                   core is held in reset and ``bist_start`` rises to the front end and
+                   the lanes. A unit's ``bist_done`` counts only once it has been seen
+                   low in this test. When all are done the result register (DONE, FAIL,
+                   56 macro bits) is written, ``bist_start`` falls, the core is released
+                   a cycle later and the lanes sweep.
 ``presetn``        APB side of the bridge only.
 ``trst_n``         TAP only. A running memory test goes on.
 ================== ======================================================================
 
 The core reset reaches each lane on its ``rst_n`` pin from a flip-flop in the
-spine. The page port's AXI state, the drain sequencer, the top's memory-test
+spine. The minimum of 8 cycles departs from the plan, which held the core
+only until ``rst_n`` had risen. A reset released just as its drain ended left
+``wmark_valid`` high at an LSN from before the reset, because the lanes'
+retimed reset and registered reports had not yet cleared when the spine's
+watermark left reset (*Aegir-LRE design review*, R22). The page port's AXI state, the drain sequencer, the top's memory-test
 controller and the crossing bus are outside the core reset, because they must
 keep running through a drain or a memory test, and the fabric must not be
 disturbed. A lane's memory-test controller is cleared by ``bist_start`` low,
@@ -413,14 +596,21 @@ Flush
 
 A write of ``CTRL.FLUSH`` runs the following sequence:
 
-#. ingest stops (``log_tready`` low),
-#. the sequencer waits until staging, parser, dispatch and every lane are
-   idle,
-#. the last accepted LSN is stored in ``FLUSH_LSN``,
+#. ingest stops (``log_tready`` low one cycle later),
+#. the sequencer waits until staging, parser and dispatch are idle, no record
+   is in transit, no lane reports ``wm_valid`` and every lane is idle,
 #. every lane gets a ``disp_flush`` pulse and writes back each dirty slot,
-   keeping the page resident and clean,
-#. when every lane reports ``sts_clean``, ``FLUSH_DONE`` is set,
-   ``FLUSH_BUSY`` falls and ingest resumes.
+   slot 0 first and one at a time, keeping the page resident and clean. The
+   lane holds off swaps while the flush is pending, and the flush does not
+   write the page table,
+#. ``sts_clean`` is ignored for 6 cycles after the pulse, because a lane may
+   still show its state from before it. When every lane then reports
+   ``sts_clean``, the last accepted LSN is stored in ``FLUSH_LSN``,
+   ``FLUSH_DONE`` is set, ``FLUSH_BUSY`` falls and ingest resumes.
+
+``FLUSH_LSN`` is written only when the flush completes, so an abandoned flush
+never overwrites the last good restart point. Ingest is stopped throughout,
+so the value is the same as when the engine emptied.
 
 With all eight slots dirty the port carries 2,048 write beats, so a flush
 takes at least 2,048 cycles plus the interconnect's response time. A page
@@ -446,15 +636,20 @@ synchronizer.
 
 The memory test is March C-, ten accesses per word, so a 256-word macro takes
 2,560 cycles. It covers all 56 SRAMs. The staging buffer is tested by the
-top's controller and each lane's 13 macros by the lane's own. Access to the
-macros is through the test port of the SRAM wrappers.
+top's controller in 643 cycles and each lane's 13 macros by the lane's own
+controller in 2,565 cycles. The lane's register files run the same sequence
+over their 128 words and sit out the upper half of every element. Access to
+the macros is through the test port of the SRAM wrappers. The order of the
+fail bits is given in *Aegir-LRE interfaces*, JTAG TAP and MBIST.
 
 Floorplan
 ---------
 
 All sizes here are first estimates from the macro abstracts and the planned
 instance counts. They are replaced by the figures of the first placed runs,
-which are kept in ``runs/``.
+which are kept in ``runs/``. The cell counts are already known to be higher:
+the first lane placement had 33,543 cells with a window of 16, and the front
+end alone synthesized at 59,281 cells.
 
 Lane
 ~~~~
@@ -646,7 +841,8 @@ lane utilization                54% at RTL freeze                        our pla
 apply rate                      at least 1,900 beats per 1,000 cycles    ``FIGURE apply_beats_per_kcycle``,
                                                                          ``+test=hotpage``
 page transfer                   at most 256 cycles                       ``FIGURE swap_page_cycles``, ``+test=workload``
-placed instances                about 122,000                            placed count, trimmed by ``WINDOW_DEPTH``
+placed instances                about 122,000                            placed count, with ``WINDOW_DEPTH`` already
+                                                                         at its smallest accepted value (12)
 =============================== ======================================== ==============================================
 
 Results against these targets are kept with the runs in ``runs/``. None is
