@@ -77,10 +77,6 @@ package lre_model_pkg;
     function int unsigned log_bytes();
       return 16 + ((length + 7) / 8) * 8;
     endfunction
-
-    function string describe();
-      return $sformatf("lsn %0d page %08h offset %0d length %0d type %0d", lsn, page, offset, length, kind);
-    endfunction
   endclass
 
   // MODEL
@@ -289,11 +285,6 @@ package lre_model_pkg;
       beat[63:0] = record.lsn;
       image[key] = beat;
       applied++;
-    endfunction
-
-    // An accepted LSN that the watermark may show now.
-    function bit wmark_allowed(bit [63:0] lsn);
-      return taken_lsn.exists(lsn) && lsn <= wmark_ceiling();
     endfunction
   endclass
 

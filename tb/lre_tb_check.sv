@@ -19,7 +19,6 @@ module lre_tb_check (
   bit enabled = 1'b0;                 // set once the power-on reset has acted
   bit wmark_seen = 1'b0;              // a valid watermark since the last core reset
   logic [63:0] wmark_last = '0;
-  logic [63:0] wmark_highest = '0;
   int unsigned reset_age = 0;         // cycles of rst_n low
   int unsigned power_age = 0;         // cycles of dram_aresetn low
   int unsigned alive_age = 0;         // cycles of dram_aresetn high
@@ -107,8 +106,6 @@ module lre_tb_check (
         fail("wmark", $sformatf("WMARK_LSN moved back from %0d to %0d", wmark_last, wmark_lsn));
       wmark_seen = 1'b1;
       wmark_last = wmark_lsn;
-      if (wmark_lsn > wmark_highest)
-        wmark_highest = wmark_lsn;
     end
   end
 

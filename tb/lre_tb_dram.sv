@@ -90,7 +90,6 @@ module lre_tb_dram (
   bit [31:0]   back_page [4];
   int unsigned back_bursts [4];
   int unsigned back_responses [4];
-  bit          back_lsn [4];
   longint unsigned back_start [4];
   bit          ar_pair_due = 1'b0;      // the second read burst of a page is next on AR
   bit [31:0]   ar_pair_page;
@@ -193,7 +192,6 @@ module lre_tb_dram (
       back_page[lane] = '0;
       back_bursts[lane] = 0;
       back_responses[lane] = 0;
-      back_lsn[lane] = 1'b0;
       back_start[lane] = 0;
     end
     ar_pair_due = 1'b0;
@@ -325,7 +323,6 @@ module lre_tb_dram (
       back_page[lane] = page;
       back_bursts[lane] = 1;
       back_responses[lane] = 0;
-      back_lsn[lane] = 1'b0;
       back_starts++;
       aw_pair_due = 1'b1;
       aw_pair_page = page;
@@ -337,7 +334,6 @@ module lre_tb_dram (
       if (!back_busy[lane] || back_page[lane] != page || back_bursts[lane] != 2 || back_responses[lane] != 2)
         fail("AW", $sformatf("LSN beat of page %h before both data responses (bursts %0d, responses %0d)",
                              page, back_bursts[lane], back_responses[lane]));
-      back_lsn[lane] = 1'b1;
     end else
       fail("AW", $sformatf("write of %0d beats at page offset %0d", int'(dram_awlen) + 1, offset));
 

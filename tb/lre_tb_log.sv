@@ -19,7 +19,6 @@ module lre_tb_log (
   bit gap_drawn = 1'b0;
   longint unsigned beats_taken = 0;
   longint unsigned records_taken = 0;
-  longint unsigned last_take_cycle = 0;
   bit taken = 1'b0;                  // the beat on offer goes at the coming edge
 
   initial begin
@@ -105,7 +104,6 @@ module lre_tb_log (
       model.push_beat(log_tdata);
       beats_taken++;
       records_taken += model.parsed.size();
-      last_take_cycle = cycle;
       taken = 1'b1;
     end
   end
