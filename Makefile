@@ -1,10 +1,9 @@
 # Aegir-LRE replay engine
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-THREADS ?= 8
 
 help:
-	@echo "targets: sim model synth place flow signoff ci"
+	@echo "targets: ci sim sim-all model lane-place lane-report top-place top-groute doc-images"
 
 include $(sort $(wildcard mk/*.mk))
 

@@ -16,6 +16,64 @@ sdc = ["flow/lre_top/func.sdc"]
 name = "shift"
 sdc = ["flow/lre_top/shift.sdc"]
 
+# PORTS
+# The locked budgets name the functional interfaces in func mode. Shift mode
+# keeps the same budgets. Scan pins leave most of the cycle to the route from
+# the west edge to the far lanes, and JTAG pins take a fifth of the tck period.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "log_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "xbus_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "xbus_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "dram_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "wmark_*"
+modes = ["shift"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.00]
+output_ns = [0.0, 5.00]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
@@ -37,7 +95,7 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "lre_lane"
 lef = "build/flow/lre_lane/views/lre_lane.lef"
 gds = "build/flow/lre_lane/results/asap7/lre_lane/base/6_final.gds"
-lib = { slow = "build/flow/lre_lane/views/lre_lane_slow.lib", fast = "build/flow/lre_lane/views/lre_lane_fast.lib" }
+lib = { slow = "build/flow/lre_lane/views/lre_lane_slow.lib", typical = "build/flow/lre_lane/views/lre_lane_typical.lib", fast = "build/flow/lre_lane/views/lre_lane_fast.lib" }
 
 # TEST
 [[inserted]]

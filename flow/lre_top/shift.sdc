@@ -51,7 +51,7 @@ set_output_delay {*}$core -min 0 [get_ports xbus_out_*]
 set dram_inputs [get_ports {dram_awready dram_wready dram_bvalid dram_bid[*] dram_bresp[*] dram_arready dram_rvalid dram_rid[*] dram_rdata[*] dram_rresp[*] dram_rlast}]
 set_input_delay {*}$core -max 550 $dram_inputs
 set_input_delay {*}$core -min 0 $dram_inputs
-set dram_outputs [get_ports {dram_aw* dram_w* dram_bready dram_ar* dram_rready}]
+set dram_outputs [get_ports {dram_awvalid dram_awid[*] dram_awaddr[*] dram_awlen[*] dram_awsize[*] dram_awburst[*] dram_wvalid dram_wdata[*] dram_wstrb[*] dram_wlast dram_bready dram_arvalid dram_arid[*] dram_araddr[*] dram_arlen[*] dram_arsize[*] dram_arburst[*] dram_rready}]
 set_output_delay {*}$core -max 550 $dram_outputs
 set_output_delay {*}$core -min 0 $dram_outputs
 
@@ -60,8 +60,9 @@ set_output_delay {*}$core -max 500 [get_ports wmark_*]
 set_output_delay {*}$core -min 0 [get_ports wmark_*]
 
 # APB
-set_input_delay {*}$apb -max 5000 [get_ports apb_*]
-set_input_delay {*}$apb -min 0 [get_ports apb_*]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb -max 5000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 

@@ -1,0 +1,6 @@
+run,level,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,std_area_um2,utilization_pct,record
+lane-1,lre_lane,274068a,place,+48.1,0,-6.7,,,34875,4350,,lane_placement.rst
+lane-2,lre_lane,ce37a6c,global route,+69.3,0,-7.0,24587,,33543,4173,58.1,lane_placement.rst
+lane-3,lre_lane,494e2e9,global route,+92.5,0,-4.8,88,,30420,3698,55.8,lane_placement.rst
+top-1,lre_top,018b709,synthesis,,,,,,113482,,,top_size.rst
+top-2,lre_top,1be01d6,global route,-30.6,-1163,-3.9,867,,94858,16093,83.6,top_placement.rst
