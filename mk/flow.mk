@@ -26,7 +26,9 @@ $(shell mkdir -p $(FLOW_SRC_NEW) && git archive $(FLOW_RTL_REV) rtl | tar -x -C 
 endif
 
 # orfs LEVEL TARGETS...
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The targets name the flow's steps in order, so they run one at a time even
+# when the calling make runs with -j.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   LRE_ROOT=$(CURDIR) LRE_RTL=$(FLOW_RTL) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   $(2)
