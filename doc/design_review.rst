@@ -150,8 +150,8 @@ protocol models are the message-level and cycle-level models run by
      - ``+test=flush``
    * - R16
      - A partly received record occupies the apply unit. The queue space its
-       last chunks need is held by younger records behind it, and the lane
-       stops.
+       last chunks need is held behind an older record that waits for a swap,
+       because the queue frees its space in order, and the lane stops.
      - serious
      - Dispatch reserves the record's queue credits and one window credit
        before it sends the header. The scheduler starts a record only when
