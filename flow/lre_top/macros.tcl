@@ -45,12 +45,14 @@ set spine_west [expr {$west_x + $lane_width}]
 set spine_east $east_x
 
 # STAGING BUFFER
-# One column of four from the south edge, in the middle of the spine, with
-# the pins (west edge, R0) toward ingest and the parser. Logic stays on both
-# sides of the column, so neither south lane is reached over the macros.
+# One column of four from the south edge, at the east side of the spine, with
+# the pins (west edge, R0) toward the spine centre, where ingest and the parser
+# are placed. In the middle of the spine the column left 45 um of logic on
+# either side, and the 2,048 data pins on its west edge then overflowed M4 and
+# M6 sixteen times more than here.
 set staging_width 33.25
 set staging_height 46.8
-set column_x [snap [expr {($spine_west + $spine_east - $staging_width) / 2}] 0.432 down]
+set column_x [snap [expr {$spine_east - 4.0 - $staging_width}] 0.432 down]
 set y [snap [expr {$core_y0 + 1.2}] 0.048 up]
 foreach name $staging {
   place_macro -macro_name $name -location [list $column_x $y] -orientation R0
