@@ -47,9 +47,9 @@ set spine_east $east_x
 # STAGING BUFFER
 # One column of four from the south edge, at the east side of the spine, with
 # the pins (west edge, R0) toward the spine centre, where ingest and the parser
-# are placed. In the middle of the spine the column left 45 um of logic on
-# either side, and the 2,048 data pins on its west edge then overflowed M4 and
-# M6 sixteen times more than here.
+# are placed. A column in the middle of the spine left about 45 um of logic
+# on either side, and global route overflowed at its west pin edge (14,046
+# against 867 here, on a newer front end).
 set staging_width 33.25
 set staging_height 46.8
 set column_x [snap [expr {$spine_east - 4.0 - $staging_width}] 0.432 down]
