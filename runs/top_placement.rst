@@ -16,9 +16,27 @@ the floorplan.
 
 The staging column stood at the east side of the spine, so every wire to the
 south-east lane crossed over the macros, where M1 to M4 are blocked. Run top-3
-moves the column to the middle of the spine. The parser's framing loop is 20
-simple-gate levels deep and still needs an RTL fix. The ``dram_wready`` paths
-fan out from the port into the write buffer's counters.
+moved the column to the middle of the spine. That made it worse: the column's
+west pin edge then faced the densest logic, and global route overflowed by
+14,046 (7,582 on M6 and 6,078 on M4). The parser's cells spread around the
+column and its framing loop missed setup by 91.3 ps. The column went back to
+the east side of the spine, which is the committed floorplan.
+
+================ ========== ==========
+figure           top-2      top-3
+================ ========== ==========
+staging column   east       middle
+placed cells     94,858     96,272
+setup WNS (ps)   -30.6      -91.3
+setup TNS (ps)   -1,163     -9,898
+GR overflow      867        14,046
+================ ========== ==========
+
+The parser's framing loop is 18 to 22 simple-gate levels deep in both runs and
+needs an RTL fix before the top can close at 1.0 GHz. The ``dram_wready``
+paths fan out from the port into the write buffer's counters. The remaining
+overflow of top-2 is on M6 beside the staging column and is the next
+floorplan item.
 
 .. image:: ../doc/images/lre_top_congestion.png
    :width: 400
