@@ -674,15 +674,20 @@ edge is left for the power straps and for wires that pass to the record queue.
 
 The lane is drawn for R0 with the spine to the east.
 
-- The record-queue macros lie along the spine edge where ``disp_`` enters.
 - Page-buffer slot 0 is a row of two macro pairs along the north edge and slot
   1 a matching row along the south edge. A pair is 16.72 + 10 + 16.72 = 43.4 um
   wide, so a row is about 87 um wide and 42 um tall.
 - The band between the rows is 156 - 2 x 42 = 72 um tall and holds the apply
-  and swap logic. The page table is 84 um tall, more than that band, so it is
-  placed east of the rows' ends near the lane centre, with the window and check
-  logic at its pin edge.
-- The page-port path runs along the middle band to the spine edge.
+  and swap logic. The page-port path runs along this band to the spine edge.
+- The page table lies against the north edge east of the slot 0 row, and the
+  two record-queue pairs lie in the north-east corner by the spine edge, with
+  6 um channels. The ``disp_`` pins sit on M6 over the queue.
+
+The plan had the record queue along the spine edge and the page table near
+the centre. Together they walled the middle band off from the spine edge, so
+the page-port bus crossed them on M6 alone, and the first lane's global route
+overflowed by 24,587 (run lane-2). With the page table and queue at the north
+end the overflow was 88 (run lane-3, which also had the smaller window).
 
 Macros are placed as MY and R0 pairs whose pin edges face a shared channel of
 about 10 um, because every macro has its pins on its west edge. Channels get
