@@ -689,6 +689,11 @@ the page-port bus crossed them on M6 alone, and the first lane's global route
 overflowed by 24,587 (run lane-2). With the page table and queue at the north
 end the overflow was 88 (run lane-3, which also had the smaller window).
 
+The flow draws the lane at 139.968 x 156.06 um, on the placement grid
+nearest the planned outline, and the top at 406.944 x 326.16 um. Between the
+lanes the spine is 122.7 um wide, and the channel between stacked lanes is
+10.02 um.
+
 Macros are placed as MY and R0 pairs whose pin edges face a shared channel of
 about 10 um, because every macro has its pins on its west edge. Channels get
 placement blockages. The lane routes on M1 to M6.
