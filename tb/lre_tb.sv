@@ -746,6 +746,7 @@ module lre_tb;
     lre_record waiting;
     bit rested;
     longint unsigned limit;
+    longint unsigned first_byte;
     deadline = 50_000;
     u_dram.stalls = 1'b1;
     u_dram.ready_percent = 60;
@@ -771,6 +772,23 @@ module lre_tb;
       void'(log.add(page_a, unaligned_offset(256), 256));
     for (int r = 0; r < 30; r++)
       void'(log.add(r % 4 == 3 ? page_b : others[r % 3], unaligned_offset(128), 128));
+
+    // late beats
+    // The log is held before every later beat of a 256-byte record, which the front end must take
+    // whole. LSNs now have bit 55 set and low bits below the page LSNs so far, so the skip compare
+    // depends on the upper bits.
+    log.next_lsn = 64'h0080_0000_0000_0010;
+    for (int r = 0; r < 16; r++) begin
+      first_byte = log.position;
+      void'(log.add(r % 4 == 0 ? page_a : others[r % 4 - 1], unaligned_offset(256), 256));
+      u_log.hold_before[first_byte / LOG_BEAT_BYTES] = 200;
+      for (longint unsigned beat = (first_byte + 16) / LOG_BEAT_BYTES + 1; beat <= (log.position - 1) / LOG_BEAT_BYTES; beat++)
+        u_log.hold_before[beat] = 60;
+    end
+
+    // sixteen short records a lane, so every window entry takes such an LSN
+    for (int r = 0; r < 64; r++)
+      void'(log.add(r % 4 == 0 ? page_a : others[r % 4 - 1], rng.range(8, 4000), rng.range(8, 64)));
 
     power_up();
     program_base(48'h0000_0880_0000);

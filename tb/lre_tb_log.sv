@@ -20,6 +20,8 @@ module lre_tb_log (
   longint unsigned beats_taken = 0;
   longint unsigned records_taken = 0;
   bit taken = 1'b0;                  // the beat on offer goes at the coming edge
+  int unsigned hold_before [longint unsigned];   // idle cycles ahead of beat n after the start, n > 0
+  longint unsigned start_beat = 0;
 
   initial begin
     log_tvalid = 1'b0;
@@ -83,11 +85,14 @@ module lre_tb_log (
       pausing = 1'b0;
       idle_left = 0;
       gap_drawn = 1'b1;
+      start_beat = beats_taken;
       start_request = 1'b0;
     end
     if (!log_tvalid && running && !(pausing && model.stream.size() == 0) && queue.size() > 0) begin
       if (!gap_drawn) begin
         idle_left = (idle_percent > 0 && rng.chance(idle_percent)) ? rng.range(1, idle_max) : 0;
+        if (hold_before.exists(beats_taken - start_beat))
+          idle_left = hold_before[beats_taken - start_beat];
         gap_drawn = 1'b1;
       end
       if (idle_left > 0)
