@@ -34,8 +34,11 @@ uncertainty, with ideal clocks.
 | placed instances | about 122,000 | 4 x 30,420 + 94,858 = 216,538 | lane-3, top-2 |
 | top cells of its own | 54,000 at synthesis (1.5 x the 36,000 ceiling) | 84,334 | top-3 |
 
-"bench" is `signoff run --only lock,design,bench` at both levels on the RTL;
-both levels pass all eleven runs.
+"bench" is `signoff run --only lock,design,bench,mutants` at both levels on
+the RTL (the CI run of commit d786ec5): all eleven runs pass, and the mutant
+check passes at both levels (lane 26 of 30 and 18 of 20 in control logic, top
+27 of 30 and 18 of 20). The mutants that survive are listed with the reason in
+`runs/bench_and_mutants.rst`. `make model` passes both protocol models.
 
 ## What is open
 
