@@ -220,8 +220,8 @@ module lre_parser
 
   // RECORD STARTS
   // Every word of the next window is tried as the first header word, so that only a select on
-  // the cursor remains in the framing loop. The positions of chunks 0 and 1 and the end of the
-  // delta are also worked out for every word, ahead of that select.
+  // the cursor remains in the framing loop. The positions of chunks 1 and 2, the end of the delta
+  // and their limit flags are also worked out for every word, ahead of that select.
   logic [7:0]              avail;         // beats of the log that have arrived, from the next window on
   logic [5:0]              avail_above;   // avail > k
   word_meta_t [15:0]       words;
@@ -251,8 +251,7 @@ module lre_parser
     assign rs_first_in[first] = valid_next[first / 8];
     assign rs_zero[first] = words[first].zero;
 
-    // The cursor select wraps at 16 words, and so do these, so that the fields of a word that
-    // cannot start a record match those of the plain select.
+    // Positions wrap at 16 words like the cursor select. Words 14 and 15 never start a record.
     localparam int DATA_BYTE = 8 * ((first + 2) % 16);
     localparam int FIELDS = (first + 1) % 16;
 
@@ -342,14 +341,10 @@ module lre_parser
   logic [3:0]              active_left;
   logic [7:0]              active_pos;    // first byte of its next chunk
   logic [8:0]              active_end;    // byte after its delta
-  logic [7:0]              pos_moved;
-  logic [8:0]              end_moved;
 
-  assign pos_moved = active_pos_q - 8'd64;
-  assign end_moved = active_end_q - 9'd64;
   assign cursor = shift_q ? cursor_q - 6'd8 : cursor_q;
-  assign active_pos = shift_q ? pos_moved : active_pos_q;
-  assign active_end = shift_q ? end_moved : active_end_q;
+  assign active_pos = shift_q ? active_pos_q - 8'd64 : active_pos_q;
+  assign active_end = shift_q ? active_end_q - 9'd64 : active_end_q;
 
   logic [4:0]              end_below_q;       // active_end_q <= 64 * (k + 1)
   logic [7:1]              pos_above_q;       // active_pos_q >= 32 * k
