@@ -1,8 +1,7 @@
-// Credit counters, each with a registered flag that at least one credit is left.
+// Credit counters, each kept as a thermometer code whose lowest bit is the flag that a credit is left.
 module lre_credit #(
   parameter int INITIAL = 4,
-  parameter int COUNT = 1,
-  localparam int BITS = $clog2(INITIAL + 1)
+  parameter int COUNT = 1
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -11,33 +10,55 @@ module lre_credit #(
   output logic [COUNT-1:0]      available
 );
 
-  logic [COUNT-1:0][BITS-1:0] count;
-  logic [COUNT-1:0][BITS-1:0] plus;
+  // Bit k is set while more than k credits are left, so a take or a give only shifts the code and
+  // the late take selects between two values made from the early give.
+  logic [COUNT-1:0][INITIAL-1:0] level;
 
-  always_comb begin
-    for (int i = 0; i < COUNT; i++) begin
-      plus[i] = count[i] + BITS'(give[i]);
+  for (genvar i = 0; i < COUNT; i++) begin : g_counter
+    logic [INITIAL-1:0] up_one;
+    logic [INITIAL-1:0] up_two;
+    logic [INITIAL-1:0] down_one;
+    logic [INITIAL-1:0] kept;
+    logic [INITIAL-1:0] spent;
+
+    // The moves are wiring only, so that synthesis does not merge them into one shifter whose
+    // amount would wait for the take.
+    assign up_one = INITIAL'({level[i], 1'b1});
+    assign up_two = INITIAL'({level[i], 2'b11});
+    assign down_one = {1'b0, level[i][INITIAL-1:1]};
+
+    always_comb begin
+      case (give[i])
+        2'd0: begin
+          kept = level[i];
+          spent = down_one;
+        end
+        2'd1: begin
+          kept = up_one;
+          spent = level[i];
+        end
+        default: begin
+          kept = up_two;
+          spent = up_one;
+        end
+      endcase
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNT; i++) begin
+    always_ff @(posedge clk) begin
       if (reset) begin
-        count[i] <= BITS'(INITIAL);
-        available[i] <= INITIAL != 0;
+        level[i] <= '1;
       end else begin
-        count[i] <= plus[i] - BITS'(take[i]);
-        available[i] <= take[i] ? plus[i] != BITS'(1) : plus[i] != BITS'(0);
+        level[i] <= take[i] ? spent : kept;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      for (int i = 0; i < COUNT; i++) begin
+    assign available[i] = level[i][0];
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
         assert (!take[i] || available[i])
           else $error("credit taken while none left");
-        assert ({1'b0, count[i]} + {{BITS-1{1'b0}}, give[i]} <= (BITS+1)'(INITIAL))
+        assert ($countones(level[i]) + int'(give[i]) <= INITIAL)
           else $error("credit returned twice");
       end
     end
