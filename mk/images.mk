@@ -5,6 +5,7 @@ IMAGE_SIZE_TOP := 540x
 
 doc-images:
 	convert $(LANE_REPORTS)/lre_lane_place_placement.png -resize $(IMAGE_SIZE_LANE) -colors 64 PNG8:doc/images/lre_lane_place.png
+	convert $(TOP_REPORTS)/lre_top_place_placement.png -resize $(IMAGE_SIZE_TOP) -colors 64 PNG8:doc/images/lre_top_place.png
 	convert $(TOP_REPORTS)/lre_top_congestion.png -resize $(IMAGE_SIZE_TOP) -colors 64 PNG8:doc/images/lre_top_congestion.png
 
 .PHONY: doc-images

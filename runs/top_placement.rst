@@ -22,15 +22,27 @@ west pin edge then faced the densest logic, and global route overflowed by
 column and its framing loop missed setup by 91.3 ps. The column went back to
 the east side of the spine, which is the committed floorplan.
 
-================ ========== ==========
-figure           top-2      top-3
-================ ========== ==========
-staging column   east       middle
-placed cells     94,858     96,272
-setup WNS (ps)   -30.6      -91.3
-setup TNS (ps)   -1,163     -9,898
-GR overflow      867        14,046
-================ ========== ==========
+Run top-4 placed the committed floorplan (column at the east side again) with
+the RTL of top-3.
+
+================ ========== ========== ==========
+figure           top-2      top-3      top-4
+================ ========== ========== ==========
+RTL              1be01d6    c366219    c366219
+staging column   east       middle     east
+placed cells     94,858     96,272     94,258
+setup WNS (ps)   -30.6      -91.3      -61.9
+setup TNS (ps)   -1,163     -9,898     -3,688
+hold at FF (ps)  -3.9       -1.6       +2.2
+GR overflow      867        14,046     1,030
+================ ========== ========== ==========
+
+::
+
+   top-4  -61.9 ps  depth 20  u_frontend.u_parser/take_parity -> u_frontend.u_parser/u_bank.count[14]
+          -61.7 ps  depth 11  u_frontend.u_parser/take_parity -> u_frontend.u_parser/first_data[278]
+          -59.0 ps  depth 22  u_frontend.u_parser/take_parity -> u_frontend.u_parser/avail[2]
+   overflow 1,030: M6 750, M4 191, M2 81, the rest on M3, M5 and M7
 
 The parser's framing loop is 18 to 22 simple-gate levels deep in both runs and
 needs an RTL fix before the top can close at 1.0 GHz. The ``dram_wready``
@@ -40,3 +52,10 @@ floorplan item.
 
 .. image:: ../doc/images/lre_top_congestion.png
    :width: 400
+
+The congestion map is that of run top-4. In every top run the worst paths
+start at the parser's pair select ``take_parity``, which drives about 640
+loads, and run through its framing loop of 18 to 22 gate levels. The RTL was
+then changed to keep four copies of the select, one for each 128-bit slice,
+and to precompute the record limits ahead of the cursor select (worst parser
+path 27 to 21 levels in Yosys's mapping, hotpage unchanged at 1,928).

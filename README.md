@@ -8,7 +8,7 @@ lanes and DRAM over one 256-bit AXI4 port, and a watermark output gives the
 oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 (`lre_top`) with four hardened lanes (`lre_lane`) and 56 SRAMs.
 
-![lre_top after placement and global route, congestion map, run top-2](doc/images/lre_top_congestion.png)
+![lre_top placed, run top-4](doc/images/lre_top_place.png)
 
 **Status: not signed off.** Both levels are placed on their own floorplans at
 1.0 GHz. Clock trees, routing, GDS and the full sign-off run have not been
