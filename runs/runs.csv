@@ -6,3 +6,4 @@ top-1,lre_top,018b709,synthesis,,,,,,113482,,,top_size.rst
 top-2,lre_top,1be01d6,global route,-30.6,-1163,-3.9,867,,94858,16093,83.6,top_placement.rst
 top-3,lre_top,c366219,global route,-91.3,-9898,-1.6,14046,,96272,16161,83.7,top_placement.rst
 top-4,lre_top,c366219,global route,-61.9,-3688,+2.2,1030,,94258,16038,,top_placement.rst
+top-5,lre_top,92c3dbe,place,-30.4,-840,-5.2,,,95380,16124,,top_placement.rst

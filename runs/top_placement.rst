@@ -25,17 +25,17 @@ the east side of the spine, which is the committed floorplan.
 Run top-4 placed the committed floorplan (column at the east side again) with
 the RTL of top-3.
 
-================ ========== ========== ==========
-figure           top-2      top-3      top-4
-================ ========== ========== ==========
-RTL              1be01d6    c366219    c366219
-staging column   east       middle     east
-placed cells     94,858     96,272     94,258
-setup WNS (ps)   -30.6      -91.3      -61.9
-setup TNS (ps)   -1,163     -9,898     -3,688
-hold at FF (ps)  -3.9       -1.6       +2.2
-GR overflow      867        14,046     1,030
-================ ========== ========== ==========
+================ ========== ========== ========== ==========
+figure           top-2      top-3      top-4      top-5
+================ ========== ========== ========== ==========
+RTL              1be01d6    c366219    c366219    92c3dbe
+staging column   east       middle     east       east
+placed cells     94,858     96,272     94,258     95,380
+setup WNS (ps)   -30.6      -91.3      -61.9      -30.4
+setup TNS (ps)   -1,163     -9,898     -3,688     -840
+hold at FF (ps)  -3.9       -1.6       +2.2       -5.2
+GR overflow      867        14,046     1,030      not run
+================ ========== ========== ========== ==========
 
 ::
 
@@ -58,4 +58,8 @@ start at the parser's pair select ``take_parity``, which drives about 640
 loads, and run through its framing loop of 18 to 22 gate levels. The RTL was
 then changed to keep four copies of the select, one for each 128-bit slice,
 and to precompute the record limits ahead of the cursor select (worst parser
-path 27 to 21 levels in Yosys's mapping, hotpage unchanged at 1,928).
+path 27 to 21 levels in Yosys's mapping, hotpage unchanged at 1,928). Run
+top-5 placed that RTL on the same floorplan: WNS -30.4 ps, TNS -840 ps. The
+worst paths now start at the registered shift decision ``shift_q`` and end in
+the cursor, the record limits and the front end's idle flag, 19 to 20 levels.
+Hold is not repaired before the clock tree.

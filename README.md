@@ -8,10 +8,11 @@ lanes and DRAM over one 256-bit AXI4 port, and a watermark output gives the
 oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 (`lre_top`) with four hardened lanes (`lre_lane`) and 56 SRAMs.
 
-![lre_top placed, run top-4](doc/images/lre_top_place.png)
+![lre_top placed, run top-5](doc/images/lre_top_place.png)
 
 **Status: not signed off.** Both levels are placed on their own floorplans at
-1.0 GHz. Clock trees, routing, GDS and the full sign-off run have not been
+1.0 GHz. The lane meets timing at placement, and the top misses it by 30.4 ps
+in the record parser (run top-5). Clock trees, routing, GDS and the full sign-off run have not been
 done yet. The open items are listed in `signoff/pending` and below.
 
 ## Targets
@@ -22,8 +23,8 @@ uncertainty, with ideal clocks.
 
 | target (customer's requirements) | bound | measured | run |
 |---|---|---|---|
-| setup and hold, func and shift, SS and FF | met | not measured at sign-off. Placement, func, SS: lane WNS +92.5 ps, top WNS -30.6 ps | lane-3, top-2 |
-| SLVT share of instances | at most 28% | 0% at synthesis (LVT and RVT only) | lane-3, top-3 |
+| setup and hold, func and shift, SS and FF | met | not measured at sign-off. Placement, func, SS: lane WNS +92.5 ps, top WNS -30.4 ps | lane-3, top-5 |
+| SLVT share of instances | at most 28% | 0% at synthesis (LVT and RVT only) | lane-3, top-5 |
 | static IR per rail at 1.25 x peak | at most 3% | not measured (needs the routed database) | |
 | page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +261 ps at lane placement | bench, lane-3 |
 | watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench |
@@ -31,11 +32,11 @@ uncertainty, with ideal clocks.
 | applied beats per 1,000 cycles (hotpage) | at least 1,900 | 1,928 | bench |
 | cycles per 8 KB page transfer | at most 256 | 256 | bench |
 | lane utilization at RTL freeze | 54% | 55.8% at placement (RTL not frozen) | lane-3 |
-| placed instances | about 122,000 | 4 x 30,420 + 94,858 = 216,538 | lane-3, top-2 |
-| top cells of its own | 54,000 at synthesis (1.5 x the 36,000 ceiling) | 84,334 | top-3 |
+| placed instances | about 122,000 | 4 x 30,420 + 95,380 = 217,100 | lane-3, top-5 |
+| top cells of its own | 54,000 at synthesis (1.5 x the 36,000 ceiling) | 86,086 | top-5 |
 
 "bench" is `signoff run --only lock,design,bench,mutants` at both levels on
-the RTL (the CI run of commit d786ec5): all eleven runs pass, and the mutant
+the RTL (CI runs of commits d786ec5, 67a412f and 92c3dbe): all eleven runs pass, and the mutant
 check passes at both levels (lane 26 of 30 and 18 of 20 in control logic, top
 27 of 30 and 18 of 20). The mutants that survive are listed with the reason in
 `runs/bench_and_mutants.rst`. `make model` passes both protocol models.
