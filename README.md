@@ -32,7 +32,7 @@ uncertainty, with ideal clocks.
 | applied beats per 1,000 cycles (hotpage) | at least 1,900 | 1,928 | bench |
 | cycles per 8 KB page transfer | at most 256 | 256 | bench |
 | lane utilization at RTL freeze | 54% | 55.8% at placement (RTL not frozen) | lane-3 |
-| placed instances | about 122,000 | 4 x 30,420 + 95,380 = 217,100 | lane-3, top-5 |
+| placed instances | about 122,000 | 4 x 30,420 + 95,380 = 217,060 | lane-3, top-5 |
 | top cells of its own | 54,000 at synthesis (1.5 x the 36,000 ceiling) | 86,086 | top-5 |
 
 "bench" is `signoff run --only lock,design,bench,mutants` at both levels on
