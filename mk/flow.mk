@@ -4,7 +4,10 @@
 # build/flow/LEVEL/stamps, so a stage reruns only when the content of its
 # inputs changes.
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 6
+# Threads a level's runs use, pinned so that runs repeat exactly: the lane
+# and the top run side by side on the 15 cores.
+lre_lane_CORES := 6
+lre_top_CORES := 8
 FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 STAGE := scripts/flow_stage.sh
@@ -30,7 +33,7 @@ endif
 # when the calling make runs with -j.
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-  LRE_ROOT=$(CURDIR) LRE_RTL=$(FLOW_RTL) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  LRE_ROOT=$(CURDIR) LRE_RTL=$(FLOW_RTL) NUM_CORES=$(or $($(1)_CORES),4) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   $(2)
 
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
@@ -38,7 +41,7 @@ stamps = $(FLOW_BUILD)/$(1)/stamps
 
 # LANE
 LANE_SOURCES = $(FLOW_RTL)/pkg/lre_pkg.sv $(sort $(wildcard $(FLOW_RTL)/common/*.sv)) $(sort $(wildcard $(FLOW_RTL)/lane/*.sv))
-LANE_SETTINGS = $(NUM_CORES) $(FLOW_DONT_USE) $(OPENROAD_VERSION)
+LANE_SETTINGS = $(lre_lane_CORES) $(FLOW_DONT_USE) $(OPENROAD_VERSION)
 LANE_RESULTS = $(call results,lre_lane)
 LANE_STAMPS = $(call stamps,lre_lane)
 
@@ -138,7 +141,7 @@ lane-check-floorplan-bad: lane-place
 
 # TOP
 TOP_SOURCES = $(sort $(wildcard $(FLOW_RTL)/pkg/*.sv)) $(sort $(wildcard $(FLOW_RTL)/common/*.sv)) $(sort $(wildcard $(FLOW_RTL)/top/*.sv))
-TOP_SETTINGS = $(NUM_CORES) $(FLOW_DONT_USE) $(OPENROAD_VERSION)
+TOP_SETTINGS = $(lre_top_CORES) $(FLOW_DONT_USE) $(OPENROAD_VERSION)
 TOP_RESULTS = $(call results,lre_top)
 TOP_REPORTS = $(FLOW_BUILD)/lre_top/reports/asap7/lre_top/base
 TOP_STAMPS = $(call stamps,lre_top)
@@ -204,7 +207,7 @@ $(1)-cts: $(1)-place $(3)
 
 $(1)-groute: $(1)-cts
 	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS)" $$(STAGE) $$($(2)_STAMPS)/groute.sha $$($(2)_STAMPS)/cts.sha $$($(2)_RESULTS)/5_1_grt.odb \
-	  flow/$(4)/config.mk -- \
+	  flow/$(4)/config.mk flow/$(4)/fastroute.tcl -- \
 	  $$(call orfs,$(4),do-5_1_grt $(6))
 
 $(1)-route: $(1)-groute

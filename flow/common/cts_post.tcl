@@ -62,10 +62,11 @@ proc lre_arrival {pin_name} {
 }
 
 # Copies the tree buffer whose output sees the clock nearest to target (ps),
-# counting the wire to the pin at 0.25 ps/um, places the copy at the pin and
-# feeds it from that buffer's input net. With internal_only, buffers fed
-# straight from the clock port are passed over, so that no long wire is hung
-# on the port's net.
+# counting the wire to the pin at 0.25 ps/um, places the copy beside that
+# buffer and feeds it from the same input net, so that the copy's input wire
+# is as short as the buffer's own and only its output wire runs to the pin,
+# as counted. With internal_only, buffers fed straight from the clock port
+# are passed over, so that no long wire is hung on the port's net.
 proc lre_hang {iterm root_net target {internal_only 0}} {
   set block [ord::get_db_block]
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -105,7 +106,8 @@ proc lre_hang {iterm root_net target {internal_only 0}} {
   [$buffer findITerm $input_name] connect $input_net
   [$buffer findITerm [[$best getMTerm] getName]] connect $net
   $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
+  lassign [$leaf getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
   $buffer setPlacementStatus PLACED
   utl::info FLW 914 "clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a copy of [$leaf getName] ([format %.1f $best_arrival] ps), wanted at [format %.1f $target] ps"
 }

@@ -78,8 +78,5 @@ export FASTROUTE_TCL = $(LRE_FLOW)/lre_lane/fastroute.tcl
 # queue. The flow's incremental routes after repair stop on any overflow, so
 # the first route must end with none.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 5 -verbose
-# Repair after global route is left out for now: its hold repair met -338 ps
-# on the record queue's write data and did not converge (run lane-6).
-export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

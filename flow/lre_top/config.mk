@@ -73,7 +73,10 @@ export PRE_CTS_TCL = $(LRE_FLOW)/common/cts_pre.tcl
 export POST_CTS_TCL = $(LRE_FLOW)/common/cts_post.tcl
 export LRE_SDC = $(LRE_FLOW)/lre_top/func.sdc
 export LRE_BLOCK_INSERTION ?= $(shell cat $(LRE_LANE_VIEWS)/lre_lane_insertion_ps.txt 2>/dev/null)
-export HOLD_SLACK_MARGIN = 12
+# Most hold buffers sit on scan hops, which have no logic. In the lane a
+# margin of 6 ps in place of 12 took a third fewer of them (runs lane-4 and
+# lane-5); the top's tree with 12 took 27,086 (run top-7).
+export HOLD_SLACK_MARGIN = 6
 
 # ROUTING
 # Horizontal wires from the east lanes cross the staging column on M6 alone,
@@ -82,6 +85,9 @@ export HOLD_SLACK_MARGIN = 12
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(LRE_FLOW)/lre_top/fastroute.tcl
+# Repair after global route is left out: in run top-7 it spent over an hour
+# on hold endpoints within the margin, after the repair that follows the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -24,6 +24,7 @@ if {![info exists ::env(LRE_SCAN_FREE)]} {
   set_false_path -setup -from [get_ports test_mode]
 }
 
+
 # DRIVERS AND LOADS
 # Timing views are written without a driving cell, because write_timing_model
 # would count it into every arc.
@@ -132,3 +133,13 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks jtag_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks jtag_clk]
+
+# In the flow's own runs scan_en (timed against core_clk) also reaches the
+# scan enables of the pclk chain, which the 1 ns crossing bound above would
+# cover and which take precedence over the multicycle. Those flops shift
+# under the 10 ns shift clock, so the flow gives that one port ten core
+# cycles too, as its own paths to core_clk have. Sign-off holds scan_en by
+# case analysis in func mode and times the pclk chain in shift mode.
+if {[info exists ::env(LRE_SCAN_FREE)]} {
+  set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks apb_clk]
+}

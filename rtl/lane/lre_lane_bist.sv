@@ -95,11 +95,20 @@ module lre_lane_bist (
   assign regfile_ren = sram_ce && !sram_we && !sram_address[7];
 
   // COMPARE
+  // The read data is compared a byte at a time, and each byte's mismatch is
+  // registered; the bytes of a macro are ORed into the result one cycle
+  // later. The whole 64-bit compare and the OR tree after the macros' read
+  // data did not fit in one cycle.
+  logic         compare_late;
+  logic [111:0] byte_mismatch;
+
   always_ff @(posedge clk) begin
     if (!start) begin
       compare_valid <= 1'b0;
+      compare_late <= 1'b0;
     end else begin
       compare_valid <= sram_ce && !sram_we;
+      compare_late <= compare_valid;
     end
   end
 
@@ -108,13 +117,27 @@ module lre_lane_bist (
     compare_value <= sram_data;
   end
 
-  for (genvar m = 0; m < 4; m++) begin : g_queue
-    assign mismatch[m] = compare_regfile && queue_rdata[64*m +: 64] != {64{compare_value}};
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 32; b++) begin
+      byte_mismatch[b] <= compare_regfile && queue_rdata[8*b +: 8] != {8{compare_value}};
+    end
+    for (int b = 0; b < 16; b++) begin
+      byte_mismatch[32 + b] <= table_rdata[8*b +: 8] != {8{compare_value}};
+    end
+    for (int s = 0; s < 2; s++) begin
+      for (int b = 0; b < 32; b++) begin
+        byte_mismatch[48 + 32*s + b] <= buffer_rdata[s][8*b +: 8] != {8{compare_value}};
+      end
+    end
   end
-  assign mismatch[4] = table_rdata != {128{compare_value}};
+
+  for (genvar m = 0; m < 4; m++) begin : g_queue
+    assign mismatch[m] = |byte_mismatch[8*m +: 8];
+  end
+  assign mismatch[4] = |byte_mismatch[32 +: 16];
   for (genvar s = 0; s < 2; s++) begin : g_slot
     for (genvar m = 0; m < 4; m++) begin : g_macro
-      assign mismatch[5 + 4*s + m] = buffer_rdata[s][64*m +: 64] != {64{compare_value}};
+      assign mismatch[5 + 4*s + m] = |byte_mismatch[48 + 32*s + 8*m +: 8];
     end
   end
 
@@ -124,10 +147,10 @@ module lre_lane_bist (
       fail <= '0;
       done <= 1'b0;
     end else begin
-      if (compare_valid) begin
+      if (compare_late) begin
         fail <= fail | mismatch;
       end
-      done <= started && !running && !sram_ce && !compare_valid;
+      done <= started && !running && !sram_ce && !compare_valid && !compare_late;
     end
   end
 
