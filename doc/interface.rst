@@ -297,7 +297,7 @@ BYPASS      1111   1       all other codes select BYPASS too
 
 A memory test drains the engine as for ``rst_n``, holds the core logic in
 reset, runs March C- on all 56 SRAMs, keeps the result, releases the core and
-sweeps the page tables. The lanes' test is the longest, at 2,565 ``clk``
+sweeps the page tables. The lanes' test is the longest, at 2,566 ``clk``
 cycles. With the drain and the JTAG polling, a test took about 3,780 ``clk``
 cycles in simulation of the RTL. DONE stays set and the result stays valid
 until the next test starts or ``dram_aresetn`` falls. While the test runs,
@@ -421,7 +421,7 @@ state by about 2 cycles.
 
 During a memory test the lane's ``rst_n`` stays low. The memory-test
 controller is cleared by ``bist_start`` being low, not by ``rst_n``.
-``bist_done`` rises 2,565 cycles after ``bist_start``. The bits of
+``bist_done`` rises 2,566 cycles after ``bist_start``. The bits of
 ``bist_fail`` are numbered as follows.
 
 ======= ==========================================

@@ -286,7 +286,7 @@ queue credits follow on ``disp_qcredit`` at one a cycle. After a core reset
 the lane sweeps its page table for 256 cycles and then returns
 ``WINDOW_DEPTH`` window credits on consecutive cycles. ``sts_idle`` is low
 during the sweep, and ``sts_idle`` and ``sts_clean`` lag the lane state by
-about 2 cycles. The lane's memory test sets ``bist_done`` 2,565 cycles after
+about 2 cycles. The lane's memory test sets ``bist_done`` 2,566 cycles after
 ``bist_start`` rises. ``test_mode`` is not used inside the lane.
 
 Credits and the hang they prevent
@@ -659,7 +659,7 @@ synchronizer.
 The memory test is March C-, ten accesses per word, so a 256-word macro takes
 2,560 cycles. It covers all 56 SRAMs. The staging buffer is tested by the
 top's controller in 643 cycles and each lane's 13 macros by the lane's own
-controller in 2,565 cycles. The lane's register files run the same sequence
+controller in 2,566 cycles. The lane's register files run the same sequence
 over their 128 words and sit out the upper half of every element. Access to
 the macros is through the test port of the SRAM wrappers. The order of the
 fail bits is given in *Aegir-LRE interfaces*, JTAG TAP and MBIST.

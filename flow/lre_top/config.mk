@@ -89,7 +89,9 @@ export FASTROUTE_TCL = $(LRE_FLOW)/lre_top/fastroute.tcl
 # on hold endpoints within the margin, after the repair that follows the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Each round of antenna repair after detailed routing routes again; the
+# first pass allows two.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.
