@@ -162,7 +162,7 @@ IR_MACRO_MW := fakeram_256x64 1.2 fakeregfile_128x64 1.2 fakeram_256x128 2.0 fak
 IR_UNITS_LIB = $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_SRAM_SS_nldm_211120.lib.gz
 IR_IMAGE_WIDTH := 560
 IR_LANE_ODB = $(CHECK_LANE_ODB)
-IR_TOP_LIBS = $(CHECK_SLOW_LIBS) $(CHECK_LIB_DIR)/fakeram7_64x256.lib $(FLOW_BUILD)/lre_lane/views/lre_lane_slow.lib
+IR_TOP_LIBS = $(CHECK_SLOW_LIBS) $(CHECK_LIB_DIR)/fakeram7_64x256.lib $(FLOW_BUILD)/lre_lane/final_views/lre_lane_slow.lib
 
 ir_power = LRE_IR_STEP=power LRE_IR_LEVEL=$(1) LRE_IR_ODB=$(2) LRE_IR_POWER=$(CHECKS_OUT)/ir_$(1).power \
   LRE_IR_LIBS="$(3)" LRE_IR_SDC=flow/$(1)/func.sdc LRE_IR_MACRO_MW="$(IR_MACRO_MW)" \

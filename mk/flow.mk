@@ -9,11 +9,17 @@ FLOW_HOME ?= /opt/orfs/flow
 lre_lane_CORES := 6
 lre_top_CORES := 8
 
-# Iterations of detailed routing at most (the flow's own bound is 64). The
-# top's first pass is bounded so that its GDS comes within a working day of
-# its start; what is left shows at sign-off as DRC.
-lre_lane_ROUTE_ITERATIONS := 64
-lre_top_ROUTE_ITERATIONS := 10
+# Iterations of detailed routing at most (the flow's own bound is 64), and
+# whether antenna repair follows it. In the first pass each level routes in
+# a bounded time: the lane's first iterations took 36 and about 55 minutes
+# and left 17,393 and then about 13,000 violations (run lane-7), and each
+# round of antenna repair routes again. The top's global route has about
+# four times the lane's wire, so it gets one iteration. What is left shows
+# at sign-off.
+lre_lane_ROUTE_ITERATIONS := 2
+lre_top_ROUTE_ITERATIONS := 1
+lre_lane_ANTENNA_AFTER_ROUTE := 0
+lre_top_ANTENNA_AFTER_ROUTE := 0
 FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 STAGE := scripts/flow_stage.sh
@@ -217,9 +223,10 @@ $(1)-groute: $(1)-cts
 	  $$(call orfs,$(4),do-5_1_grt $(6))
 
 $(1)-route: $(1)-groute
-	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ROUTE_ITERATIONS)" $$(STAGE) $$($(2)_STAMPS)/route.sha $$($(2)_STAMPS)/groute.sha $$($(2)_RESULTS)/5_route.odb \
+	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ROUTE_ITERATIONS) $$($(4)_ANTENNA_AFTER_ROUTE)" $$(STAGE) $$($(2)_STAMPS)/route.sha $$($(2)_STAMPS)/groute.sha $$($(2)_RESULTS)/5_route.odb \
 	  flow/$(4)/config.mk -- \
-	  $$(call orfs,$(4),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$$($(4)_ROUTE_ITERATIONS) $(6))
+	  $$(call orfs,$(4),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$$($(4)_ROUTE_ITERATIONS) \
+	    SKIP_ANTENNA_REPAIR_POST_DRT=$$(if $$(filter 1,$$($(4)_ANTENNA_AFTER_ROUTE)),0,1) $(6))
 
 $(1)-final: $(1)-route $(8)
 	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS)" $$(STAGE) $$($(2)_STAMPS)/final.sha $$($(2)_STAMPS)/route.sha $$($(2)_RESULTS)/6_final.gds \

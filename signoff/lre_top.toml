@@ -93,9 +93,9 @@ model = ["sim/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "lre_lane"
-lef = "build/flow/lre_lane/views/lre_lane.lef"
+lef = "build/flow/lre_lane/final_views/lre_lane.lef"
 gds = "build/flow/lre_lane/results/asap7/lre_lane/base/6_final.gds"
-lib = { slow = "build/flow/lre_lane/views/lre_lane_slow.lib", typical = "build/flow/lre_lane/views/lre_lane_typical.lib", fast = "build/flow/lre_lane/views/lre_lane_fast.lib" }
+lib = { slow = "build/flow/lre_lane/final_views/lre_lane_slow.lib", typical = "build/flow/lre_lane/final_views/lre_lane_typical.lib", fast = "build/flow/lre_lane/final_views/lre_lane_fast.lib" }
 
 # TEST
 [[inserted]]

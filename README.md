@@ -18,22 +18,24 @@ made. The open items are listed in `signoff/pending` and below.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1d7f42f (the last commit that touches `rtl/`).
-Runs lane-4 to lane-6, top-6 and top-7 are of this RTL. The lane outline is
-139.968 x 156.06 um, its utilization at placement 55.81% (cells, taps and
-macros over the core, run lane-6, by `make lane-utilization
-CHECK_STAGE=3_place`), and the die 406.944 x 326.16 um (132,729 um2). Later RTL changes need a reason from a report, a
-review or a failing test. Three are already known, each with its report:
+The RTL was frozen at commit 1d7f42f. Runs lane-4 to lane-6, top-6 and top-7
+are of that RTL. The lane outline is 139.968 x 156.06 um, its utilization at
+placement 55.81% (cells, taps and macros over the core, run lane-6, by `make
+lane-utilization CHECK_STAGE=3_place`), and the die 406.944 x 326.16 um
+(132,729 um2). Later RTL changes need a reason from a report, a review or a
+failing test. These are made or known, each with its report:
 
-- The lane's memory-test compare (`u_bist/fail`) takes the SRAM read data
-  through a 64-bit compare and an OR tree in one cycle, and misses setup by
-  166.5 ps after global route (run lane-6, `runs/clock_tree.rst`). The
-  compare needs a register stage for partial results.
-- The dispatch path from the record check's header to each lane queue's
-  bank counter is 18 to 20 gate levels and misses setup by 58.3 ps at the
-  top's placement (run top-6, `runs/top_layout.rst`).
-- Immediate assertions in `rtl/top/lre_dispatch_lane.sv` print errors while
-  the front-end reset is still unknown in a four-state simulation
+- Made in 8929d9b: the lane's memory-test compare (`u_bist/fail`) took the
+  SRAM read data through a 64-bit compare and an OR tree in one cycle, and
+  missed setup by 166.5 ps after global route (run lane-6,
+  `runs/clock_tree.rst`). Each byte's mismatch is now registered, and
+  `bist_done` rises one cycle later (`runs/first_pass.rst`). Runs lane-7 and
+  top-8 are of this RTL.
+- Known: the dispatch path from the record check's header to each lane
+  queue's bank counter is 18 to 20 gate levels and misses setup by 58.3 ps
+  at the top's placement (run top-6, `runs/top_layout.rst`).
+- Known: immediate assertions in `rtl/top/lre_dispatch_lane.sv` print errors
+  while the front-end reset is still unknown in a four-state simulation
   (`runs/fourstate.rst`). No output is affected.
 
 ## Targets
