@@ -521,7 +521,9 @@ Both levels build their trees the same way (``flow/common/cts_pre.tcl`` and
   75 ps early at FF.
 - Each SRAM clock pin gets its own copy of the tree buffer whose output sees
   the clock nearest to the mean latency of the registers that write the SRAM,
-  placed at the pin. Most of these registers are behind clock gates, so the
+  counting the wire from that buffer to the pin. The copy stands beside the
+  buffer that it copies and shares its input net, so that only its output
+  wire is long. Most of these registers are behind clock gates, so the
   SRAMs are clocked with the gated branches. This keeps the 50 ps hold time
   of the SRAM inputs at every corner within reach of the hold repair.
 - Each lane clock pin at the top gets a copy of the tree buffer whose output

@@ -18,6 +18,6 @@ ci-physical: ci-flow lane-check-floorplan ci-early
 
 ci-early: lane-global-place lane-view-typical top-synth
 	signoff run signoff/lre_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(CI_CORES) --out $(CI_OUT)/lre_lane.early
-	signoff run signoff/lre_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_CORES) --out $(CI_OUT)/lre_top.early
+	signoff run signoff/lre_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D lane_views=views -j $(CI_CORES) --out $(CI_OUT)/lre_top.early
 
 .PHONY: ci ci-function-lane ci-function-top ci-physical ci-early

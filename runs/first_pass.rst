@@ -47,3 +47,69 @@ hold after repair (ps)                       +6.0, 893 buffers
 With the copies beside their buffers, the record queue's write data, which
 missed hold by 337.7 ps in lane-6, met it after repair; the worst hold
 endpoints before repair were scan inputs and page-buffer write data.
+
+Top-8
+-----
+
+The top read the lane-7 views written after the lane's tree (insertion
+251 ps). Its registers see the clock at 423.5 ps at SS.
+
+============================================ ==============
+figure                                       top-8
+============================================ ==============
+hold buffers from the tree's repair          24,483 (27,086 in top-7)
+hold endpoints before repair                 19,255, worst -123.2 ps
+hold after repair (ps)                       -82.3, TNS -92,599
+setup after the tree's repair (ps)           -29.8 (page port write-back state)
+global route                                 no overflow, 13 extra rounds, 26 minutes
+usage M2 / M3 / M4 / M5 / M6 / M7            39 / 52 / 41 / 50 / 38 / 37%
+============================================ ==============
+
+::
+
+   final |  0 | 24483 |  0 | +1.6% | -82.312 | -92599.445 | u_page_port/u_buffer/g_entry[6].value[195]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+With the scan enable's paths to the pclk chain given ten cycles, the worst
+setup after the tree is a functional path (-29.8 ps, against -369.1 ps in
+top-7). Hold repair stopped with 19,000 endpoints still inside the margin.
+
+Hold at the top's tree
+----------------------
+
+The tree's database of top-8 was taken apart on a scratch copy: the hold
+buffers removed (which gave back the repair's start, -122.7 ps and 19,248
+endpoints), every scan hop traced, and other chain orders tried and timed
+at FF. None of these orders has been run in the flow yet.
+
+- 64% of the hold buffers sit on scan hops. A hop can absorb about 12 ps of
+  skew (31 ps of data delay less 8 ps of uncertainty, 5.3 ps of hold time
+  and the 6 ps margin).
+- Hops that stay under one clock gate fail 1% of the time, and hops under
+  one leaf buffer never. Hops from one gated branch to another are 67% of
+  all hops, and 77% of them fail, with 23 ps of skew on average. The tree
+  builder puts the 104 clock gates on its macro tree, four to a leaf over up
+  to 312 um, so the gates' mean latency at FF spreads from 222 to 293 ps,
+  while inside one gate the spread is 2.7 ps.
+- ``cts_post.tcl`` removes the tree builder's delay buffers by
+  ``delaybuf_*``, which misses the hierarchical names: 12 of 29 are left.
+- The SRAM clock copies stand 93 to 158 um from their pins, and the lane
+  clock copies of u_lane1 and u_lane3 182 um. That unrepeated wire costs up
+  to about 130 ps, well above the 0.25 ps/um counted, and the east lanes'
+  clocks arrive about 70 ps after the west lanes' at FF.
+
+================================================= ================= ===========
+chain order (same placement and tree)              SI pins in margin  setup (ps)
+================================================= ================= ===========
+flow's order (by location)                        14,493            -30.3
+grouped by clock gate at placement                508               -61.1
+then ordered again after the tree, leaves by place 111               -69.5
+then a BUFx2 at the launch of hops over 20 um     108               -30.3
+================================================= ================= ===========
+
+Hold repair on the last order met hold (+6.0 ps) with about 4,900 buffers,
+against 24,483 and -82.3 ps in top-8. Shift mode was not timed and no shift
+simulation was run on these orders. The next pass stitches by clock gate,
+orders the chains again after the tree, repeats long scan hops, matches the
+delay buffers by their full names, and checks each clock copy's arrival at
+its pin after placing it.

@@ -2,6 +2,11 @@ include = ["signoff/lre_top.limits.toml", "signoff/lre_top.sources.toml"]
 design = "design.json"
 patience = 4
 
+# The lane's views: sign-off reads those of the routed lane, and CI's early
+# run, which has only the placed lane, reads those (-D lane_views=views).
+[vars]
+lane_views = "final_views"
+
 [files]
 synth = "build/flow/lre_top/results/asap7/lre_top/base/1_2_yosys.v"
 odb = "build/flow/lre_top/results/asap7/lre_top/base/6_final.odb"
@@ -93,9 +98,9 @@ model = ["sim/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "lre_lane"
-lef = "build/flow/lre_lane/final_views/lre_lane.lef"
+lef = "build/flow/lre_lane/$lane_views/lre_lane.lef"
 gds = "build/flow/lre_lane/results/asap7/lre_lane/base/6_final.gds"
-lib = { slow = "build/flow/lre_lane/final_views/lre_lane_slow.lib", typical = "build/flow/lre_lane/final_views/lre_lane_typical.lib", fast = "build/flow/lre_lane/final_views/lre_lane_fast.lib" }
+lib = { slow = "build/flow/lre_lane/$lane_views/lre_lane_slow.lib", typical = "build/flow/lre_lane/$lane_views/lre_lane_typical.lib", fast = "build/flow/lre_lane/$lane_views/lre_lane_fast.lib" }
 
 # TEST
 [[inserted]]
