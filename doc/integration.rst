@@ -209,8 +209,8 @@ The block is full scan with 40 chains at the top ports.
 ================== ====================== ======== ======== ==========
 chains             pins                   clock    length   scan_out
 ================== ====================== ======== ======== ==========
-lane ``k``, 0-6    ``scan_in[8k+6:8k]``   ``clk``  529      inverted
-lane ``k``, 7      ``scan_in[8k+7]``      ``clk``  526      true
+lane ``k``, 0-6    ``scan_in[8k+6:8k]``   ``clk``  543      inverted
+lane ``k``, 7      ``scan_in[8k+7]``      ``clk``  541      inverted
 top, 32-37         ``scan_in[37:32]``     ``clk``  3,746    true
 top, 38            ``scan_in[38]``        ``clk``  3,741    inverted
 top, 39            ``scan_in[39]``        ``pclk`` 89       inverted
@@ -219,8 +219,9 @@ top, 39            ``scan_in[39]``        ``pclk`` 89       inverted
 Lane ``k`` is 0 to 3. ``scan_out`` uses the same bit numbers. A chain is
 inverted when ``scan_out`` gives the complement of the bit shifted in, because
 the scan flops have an inverting output. The lengths are those traced and
-shifted by ``make scan-shift`` on the placed netlists (runs/scan_shift.rst),
-and are set by the flop count, so the routed netlists keep them. The top's
+shifted by ``make scan-shift``, the lane's on its final netlist (run lane-7)
+and the top's on its placed netlist (runs/scan_shift.rst). They are set by
+the flop count. The top's
 chains are seven times longer than the lanes', so a full scan load takes
 3,746 shift cycles.
 

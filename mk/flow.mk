@@ -9,13 +9,13 @@ FLOW_HOME ?= /opt/orfs/flow
 lre_lane_CORES := 6
 lre_top_CORES := 8
 
-# Iterations of detailed routing at most (the flow's own bound is 64), and
-# whether antenna repair follows it. In the first pass each level routes in
-# a bounded time: the lane's first iterations took 36 and about 55 minutes
-# and left 17,393 and then about 13,000 violations (run lane-7), and each
-# round of antenna repair routes again. The top's global route has about
-# four times the lane's wire, so it gets one iteration. What is left shows
-# at sign-off.
+# Last iteration of detailed routing (counted from 0; the flow's own bound
+# is 64), and whether antenna repair follows it. In the first pass each
+# level routes in a bounded time: the lane's iterations took 36, 75 and
+# about 45 minutes on 6 threads and left 17,393, 3,841 and then fewer
+# violations (run lane-7), and each round of antenna repair routes again.
+# The top's first iteration took about 95 minutes on 8 threads. What is left
+# shows at sign-off.
 lre_lane_ROUTE_ITERATIONS := 2
 lre_top_ROUTE_ITERATIONS := 1
 lre_lane_ANTENNA_AFTER_ROUTE := 0

@@ -48,6 +48,31 @@ With the copies beside their buffers, the record queue's write data, which
 missed hold by 337.7 ps in lane-6, met it after repair; the worst hold
 endpoints before repair were scan inputs and page-buffer write data.
 
+Detailed routing ran three iterations on 6 threads (pin access about 5
+minutes, then 36, 75 and 45 minutes) and left 3,480 violations, which the
+final picture marks in the middle band of logic between the SRAM columns
+(``doc/images/lre_lane_final.png``). Antenna repair after routing was left
+out. Fill, the final report and the GDS took about 4 minutes.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 3480.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     97      0     50      0     17      0
+   EOL                  0    207      0     74      0     73      0     15      0      4
+   Metal Spacing        6     62      0    450      0     82      0     28      0      5
+   Recheck              4     76      0     64      0     12      0      1      0      0
+   Short                0    190     13    152      2    117      5     17      2      6
+   eolKeepOut           0    954      0    248      0    345      0     81      0     21
+
+============================================ ==============
+figure                                       lane-7
+============================================ ==============
+violations after iterations 0, 1, 2          17,393, 3,841, 3,480
+instances (fill left out)                    41,909 (12,667 repair and hold buffers, 3,740 taps)
+utilization, placed / final                  56.07% / 61.13% (``make lane-utilization``)
+============================================ ==============
+
 Top-8
 -----
 
@@ -113,3 +138,14 @@ simulation was run on these orders. The next pass stitches by clock gate,
 orders the chains again after the tree, repeats long scan hops, matches the
 delay buffers by their full names, and checks each clock copy's arrival at
 its pin after placing it.
+
+Top-8 detailed route (stopped)
+------------------------------
+
+Detailed routing of top-8 began at 06:16 on 8 threads. Pin access took 22
+minutes, and the first iteration had reached 80% after 95 minutes with
+41,913 violations when the run was stopped, so the top has no GDS and no
+whole sign-off run yet. The bound of ``DETAILED_ROUTE_END_ITERATION`` is the
+index of the last iteration, so the bound of 1 would have run a second
+iteration as long as the first. The lane ran three (0 to 2) for its bound
+of 2.

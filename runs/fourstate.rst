@@ -180,3 +180,15 @@ Tool notes
   the same function. Icarus warns that ``ifnone`` with an edge-sensitive path
   is not supported in the sequential cell models. Those are timing paths,
   and the runs use no delays.
+
+Lane final netlist
+------------------
+
+``make fourstate-lane-netlist`` on the final netlist of run lane-7 passed:
+
+::
+
+   FOURSTATE lre_lane: 0 unknown samples of 13 control outputs in 809 cycles after reset (14 in the reset cycles before), 24 window credits
+
+The top's final netlist does not exist yet, so ``fourstate-top-netlist`` has
+not run on it.

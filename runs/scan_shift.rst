@@ -135,3 +135,12 @@ What was not checked
   or ``DHL``) where a chain changes clock. That was tried only on a
   four-cell netlist written for the purpose and not kept, and the latch's
   clock phase is not checked.
+
+Results on the lane's final netlist
+-----------------------------------
+
+``make scan-shift-lane`` on the final netlist of run lane-7 (RTL 8929d9b, 112
+more flops in the memory test's compare) passed in 111 s. Chains 0 to 6 are
+543 flops long and chain 7 is 541, all inverted, and the four chain rules
+hold for 4,342 of 4,342 scan flops. The top's final netlist does not exist
+yet, so ``make scan-shift-top`` has not run on it.

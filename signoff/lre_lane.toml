@@ -50,3 +50,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the port is part of the lane's interface for its scan ports, but the lane's resets come from the top, which bypasses the synchronizers in test, so nothing inside the lane reads it"

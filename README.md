@@ -10,11 +10,14 @@ oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 
 ![lre_top placed, run top-5](doc/images/lre_top_place.png)
 
-**Status: not signed off.** Both levels have clock trees and have been
-globally routed at 1.0 GHz without overflow. The lane's first detailed route
-left 15,443 violations after one iteration and was stopped (run lane-6).
-Neither level has reached its GDS yet, so no whole `signoff run` has been
-made. The open items are listed in `signoff/pending` and below.
+![lre_lane routed, run lane-7, with its remaining routing violations marked](doc/images/lre_lane_final.png)
+
+**Status: not signed off.** The lane has reached its GDS (run lane-7) with
+detailed routing bounded to three iterations, which left 3,480 routing
+violations, and its first whole `signoff run` has been made
+(`runs/signoff.csv`). The top's detailed route was stopped in its first
+iteration (run top-8), so the top has no GDS and no whole `signoff run` yet.
+The open items are listed in `signoff/pending` and below.
 
 ## RTL freeze
 
