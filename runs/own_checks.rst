@@ -317,3 +317,26 @@ Not checked
   VDD straps (38.88 um). ``ir_maps`` therefore places its feed points itself
   from the bump array in ``flow/lre_top/bumps.tcl``, one a bump on the
   nearest node of the bump's net.
+
+Lane final (run lane-7)
+-----------------------
+
+The checks that read the lane ran on its final database (RTL 8929d9b). The
+SLVT share and watermark latency also read a top database, which was the
+global-route database of run top-8, since the top has no final one yet.
+
+================== ================================================ =======
+check              figure                                           verdict
+================== ================================================ =======
+lane utilization   56.07% placed, 61.13% final (shown only)         FAIL
+SLVT share         0.00% at each level and in all                   PASS
+page-table path    +370.6 ps in one cycle, no exception             PASS
+watermark latency  6 cycles, limit 8                                PASS
+IR map of the lane 0.898% (VSS) at 1.25 times peak, limit 0.625%    FAIL
+================== ================================================ =======
+
+The page-table path was timed on the final database with the script's own
+extraction (``rcx_patterns.rules``) and propagated clocks, since sign-off's
+slow-corner SPEF was not where ``table-path`` looks for it. The lane's
+utilization moved from 55.81% (run lane-6) to 56.07% with the 112 flops of
+the memory test's two-cycle compare, just outside the band of 2 points.

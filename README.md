@@ -50,20 +50,20 @@ global-route parasitics.
 
 | target (customer's requirements) | bound | measured | run |
 |---|---|---|---|
-| setup and hold, func and shift, SS and FF | met | not measured at sign-off. Lane, global route, func, SS: setup -166.5 ps in the memory-test compare. Top placement: setup -58.3 ps | lane-6, top-6 |
-| SLVT share of instances | at most 28% | 0% (LVT and RVT only), placed databases | `make slvt-share`, lane-6, top-7 |
-| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | not measured on a routed database. Lane after its tree 0.82%, top placed 4.75% (one feed point a bump) | `make ir-maps`, `runs/own_checks.rst` |
-| page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +254.3 ps after the lane's tree, no exception on the path | bench, `make table-path` |
+| setup and hold, func and shift, SS and FF | met | lane at sign-off: setup -40.1 ps (func, SS, reset to a clock gate's enable), hold -6.0 ps (FF, an input port). Top not at sign-off: after its tree setup -29.8 ps, hold -82.3 ps | lane-7, top-8 |
+| SLVT share of instances | at most 28% | 0% (LVT and RVT only): final lane, top after global route | `make slvt-share`, lane-7, top-8 |
+| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.898% (VSS); top placed 4.75% (one feed point a bump) | `make ir-maps`, lane-7, top-6 |
+| page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +370.6 ps on the routed lane with its own extraction, no exception on the path | bench, `make table-path`, lane-7 |
 | watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency` |
-| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL; final netlist not yet simulated | bench |
+| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL; see the lane's gate-level runs in `runs/signoff.csv`; the top has no final netlist | bench, lane-7 |
 | applied beats per 1,000 cycles (hotpage) | at least 1,900 | 1,928 | bench |
 | cycles per 8 KB page transfer | at most 256 | 256 | bench |
-| lane utilization at RTL freeze | 54% | 55.81% at placement | lane-6 |
-| placed instances | about 122,000 | 4 x 30,420 + 95,380 = 217,060 at placement, before the trees and hold repair | lane-3, top-5 |
+| lane utilization at RTL freeze | 54% | 56.07% at placement (61.13% routed) | lane-7 |
+| placed instances | about 122,000 | 4 x 30,420 + 95,380 = 217,060 at placement, before the trees and hold repair; the routed lane holds 41,909 without fill | lane-3, top-5, lane-7 |
 | top cells of its own | 54,000 at synthesis (1.5 x the 36,000 ceiling) | 86,086 | top-5 |
 
 "bench" is `signoff run --only lock,design,bench,coverage,mutants` at both
-levels on the RTL, as CI runs it: all eleven runs pass, coverage is 100% of
+levels on the RTL of 8929d9b, as CI runs it: all eleven runs pass, coverage is 100% of
 lines and branches in the lane and 99.49% of lines and 99.37% of branches at
 the top (`runs/coverage.rst`), and the mutant check passes at both levels
 (lane 27 of 30 and 18 of 20 in control logic, top 27 of 30 and 17 of 20). The
