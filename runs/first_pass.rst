@@ -149,3 +149,40 @@ whole sign-off run yet. The bound of ``DETAILED_ROUTE_END_ITERATION`` is the
 index of the last iteration, so the bound of 1 would have run a second
 iteration as long as the first. The lane ran three (0 to 2) for its bound
 of 2.
+
+Lane-7 sign-off
+---------------
+
+``signoff run signoff/lre_lane.toml -j 6 --record`` on the GDS of lane-7 took
+49 minutes and ended in SIGNOFF FAIL: 18 checks passed and 9 failed. Its
+figures are in ``signoff.csv`` and each miss is in the pending list.
+
+=========== ===================================================================
+check       result
+=========== ===================================================================
+slack       setup -40.1 ps (func, SS; the synchronized reset to a clock gate's
+            enable in the page swap), hold -6.0 ps (FF, ``disp_data[10]`` to
+            its input register)
+electrical  116 pins over the 0.32 ns slew limit at SS (input buffers driving
+            long wires), 8 scan ports without a buffer
+clocks      9 clock pins over 60 ps of slew at TT, worst 243.4 ps
+routing     the 3,480 violations of the bounded route, 438 shorts
+lvs         183 shorts
+drc         8 rules on M4 to M6 and V3 to V5, 271 markers in all
+ir          0.774% (VDD) and 0.799% (VSS) against 0.5%
+gatesim     all 22 runs stop at the first clock edges (below)
+structure   ``test_mode`` unread (the lane does not use it)
+=========== ===================================================================
+
+Every gate-level run, from the synthesized and the final netlist, stops in
+its first cycles on an assertion of the top's RTL, which the lane's bench is
+built around: ``lre_watermark`` a_hold from the random starts and
+``lre_apb_bridge`` a_no_early_ready from all ones. The reset synchronizers
+come up released in those starts, so the assertions are armed before the
+first reset, while the RTL runs start from zeros with reset asserted. The
+assertions need to wait for the first reset. ``equiv`` (the netlist against
+the RTL with the scan pins held) passed.
+
+The structure check failed only on ``test_mode``. The lane's configuration
+now allows that input with its reason, and ``--only structure`` on the same
+netlist then passed. The whole run has not been repeated.
