@@ -33,7 +33,8 @@ failing test. These are made or known, each with its report:
   missed setup by 166.5 ps after global route (run lane-6,
   `runs/clock_tree.rst`). Each byte's mismatch is now registered, and
   `bist_done` rises one cycle later (`runs/first_pass.rst`). Runs lane-7 and
-  top-8 are of this RTL.
+  top-8 are of this RTL, at which the placed lane's utilization is 56.07%;
+  the outline and the die are unchanged.
 - Known: the dispatch path from the record check's header to each lane
   queue's bank counter is 18 to 20 gate levels and misses setup by 58.3 ps
   at the top's placement (run top-6, `runs/top_layout.rst`).
@@ -55,7 +56,7 @@ global-route parasitics.
 | static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.898% (VSS); top placed 4.75% (one feed point a bump) | `make ir-maps`, lane-7, top-6 |
 | page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +370.6 ps on the routed lane with its own extraction, no exception on the path | bench, `make table-path`, lane-7 |
 | watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency` |
-| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL; see the lane's gate-level runs in `runs/signoff.csv`; the top has no final netlist | bench, lane-7 |
+| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL; on the lane's netlists every gate-level run stops in its first cycles on top assertions armed before reset (`runs/first_pass.rst`); the top has no final netlist | bench, lane-7 |
 | applied beats per 1,000 cycles (hotpage) | at least 1,900 | 1,928 | bench |
 | cycles per 8 KB page transfer | at most 256 | 256 | bench |
 | lane utilization at RTL freeze | 54% | 56.07% at placement (61.13% routed) | lane-7 |
@@ -70,32 +71,43 @@ the top (`runs/coverage.rst`), and the mutant check passes at both levels
 mutants that survive are listed with the reason in `runs/coverage.rst` and
 `runs/bench_and_mutants.rst`. `make model` passes both protocol models.
 
-The project's own checks have run on the placed and clock-tree databases
-only: the scan shift through all 8 lane chains and all 40 top chains
+The project's own checks ran on the placed and clock-tree databases of both
+levels and on the lane's final database (run lane-7): the scan shift through
+all 8 lane chains (placed and final) and all 40 top chains (placed)
 (`runs/scan_shift.rst`), the four-state reset simulation on RTL, synthesized,
-placed and clock-tree netlists (`runs/fourstate.rst`), and SLVT share,
-utilization, page-table path, watermark latency and IR maps
-(`runs/own_checks.rst`). Each is seen to fail on its bad input
-(`make scan-shift-bad fourstate-bad checks-bad flat-timing-bad`). Flat timing
-of the top with four lanes (`make flat-timing`) needs both final netlists and
-has not run.
+placed and clock-tree netlists and the lane's final netlist
+(`runs/fourstate.rst`), and SLVT share, utilization, page-table path,
+watermark latency and IR maps (`runs/own_checks.rst`). Each is seen to fail
+on its bad input (`make scan-shift-bad fourstate-bad checks-bad
+flat-timing-bad`). Flat timing of the top with four lanes (`make
+flat-timing`) needs both final netlists and has not run.
 
 ## What is open
 
-- Detailed routing, fill and GDS at both levels, the hand-off views, the
-  first whole `signoff run` of each level and `runs/signoff.csv`.
-- Timing: the lane's memory-test compare and the top's dispatch path above;
-  hold on the record-queue write data after global route, where the copied
-  SRAM clock buffers arrive later than the placement estimate (run lane-6);
-  in shift mode, `scan_en` into the `pclk` chain is bounded as a crossing of
+- The top's detailed route, GDS, final views and first whole `signoff run`,
+  flat timing, the own checks on its final netlist and `make handoff`. Its
+  first detailed-route iteration reached 80% in 95 minutes on 8 threads with
+  41,913 violations and was stopped (run top-8).
+- The lane's sign-off misses (run lane-7, `signoff/pending`): 3,480 routing
+  violations left by the bounded detailed route, with their DRC, LVS shorts
+  and routing items; setup -40.1 ps and hold -6.0 ps; input slew and scan
+  port buffers; clock slew at 9 pins; IR 0.77 to 0.80% against 0.5%; and
+  gate-level runs that stop on assertions armed before the first reset.
+- Hold at the top's tree: 24,483 buffers and -82.3 ps left (run top-8). The
+  causes found are scan hops between clock-gate branches, delay buffers
+  with hierarchical names left in the tree, and SRAM and lane clock copies
+  far from their pins (`runs/first_pass.rst`).
+- Timing: the top's dispatch path (-58.3 ps at placement, run top-6); in
+  shift mode, `scan_en` into the `pclk` chain is bounded as a crossing of
   1 ns from a 3 ns tester budget.
 - The top is far above its planned size. The front end's lane queues, parser
   and chunk cut need about 59,000 cells for the throughput bound, against a
-  planned 18,000 for the whole top (`doc/spec.rst`, Size). Hold repair adds
-  about 5,400 buffers a lane, mostly on scan hops.
+  planned 18,000 for the whole top (`doc/spec.rst`, Size). The routed lane
+  holds 12,667 repair and hold buffers (run lane-7), mostly on scan hops.
 - Static IR at the top: 4.75% at 1.25 times peak on the placed top, against
   2.375%. The M8 and M9 straps (1.6 um at 25 um) are too thin for the bump
   currents.
+- Lane utilization 56.07% at placement against 54% +- 2 (run lane-7).
 
 ## Layout of the repository
 
