@@ -14,10 +14,11 @@ lre_top_CORES := 8
 # level routes in a bounded time: the lane's iterations took 36, 75 and
 # about 45 minutes on 6 threads and left 17,393, 3,841 and then fewer
 # violations (run lane-7), and each round of antenna repair routes again.
-# The top's first iteration took about 95 minutes on 8 threads. What is left
-# shows at sign-off.
+# The top's first iteration had reached 80% after 95 minutes on 8 threads
+# (run top-8), so the top routes one iteration. What is left shows at
+# sign-off.
 lre_lane_ROUTE_ITERATIONS := 2
-lre_top_ROUTE_ITERATIONS := 1
+lre_top_ROUTE_ITERATIONS := 0
 lre_lane_ANTENNA_AFTER_ROUTE := 0
 lre_top_ANTENNA_AFTER_ROUTE := 0
 FLOW_BUILD := $(CURDIR)/build/flow

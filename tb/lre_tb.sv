@@ -284,12 +284,17 @@ module lre_tb;
     u_check.new_epoch();
   endtask
 
+  // A gate-level run starts from random or all-ones state, in which the
+  // reset synchronizers can come up released. Assertions are held off until
+  // every reset has been asserted for 20 cycles.
   task automatic power_up();
+    $assertoff;
     rst_n = 1'b0;
     dram_aresetn = 1'b0;
     presetn = 1'b0;
     trst_n = 1'b0;
     tick(20);
+    $asserton;
     trst_n = 1'b1;
     presetn = 1'b1;
     tick(3);

@@ -67,6 +67,9 @@ proc lre_arrival {pin_name} {
 # is as short as the buffer's own and only its output wire runs to the pin,
 # as counted. With internal_only, buffers fed straight from the clock port
 # are passed over, so that no long wire is hung on the port's net.
+# Buffers within 60 um of the pin are preferred: copies 93 to 182 um away
+# arrived later than the wire's count, and a far one is taken only where
+# no near buffer is within 10 ps of the target.
 proc lre_hang {iterm root_net target {internal_only 0}} {
   set block [ord::get_db_block]
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -81,6 +84,9 @@ proc lre_hang {iterm root_net target {internal_only 0}} {
     lassign [$driver getAvgXY] found x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
     set error [expr {abs($arrival + 0.25 * $distance - $target)}]
+    if {$distance > 60.0} {
+      set error [expr {$error + 10.0}]
+    }
     if {$best eq "" || $error < $best_error} {
       set best $driver
       set best_error $error
@@ -117,7 +123,15 @@ proc lre_hang {iterm root_net target {internal_only 0}} {
 # clock gates' inputs, not of the registers behind the gates, which left the
 # gated branches 75 ps early at FF and cost 6,000 hold buffers. Its delay
 # buffers are taken out.
-set delay_buffers [get_cells -quiet delaybuf_*]
+# Their names carry the module's path in a hierarchical netlist, so they are
+# found by the database's full names.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)delaybuf_[0-9]+} [$inst getName]]} {
+    lappend delay_buffers [sta::find_instance [$inst getName]]
+  }
+}
+utl::info FLW 915 "clock tree: [llength $delay_buffers] delay buffers taken out"
 if {[llength $delay_buffers] > 0} {
   remove_buffers {*}$delay_buffers
 }

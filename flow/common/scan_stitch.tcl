@@ -13,8 +13,29 @@ proc flop_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The clock gate that drives a flop, or an empty string for a free-running
+# flop.
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set gate [$driver getInst]
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    return [$gate getName]
+  }
+  return ""
+}
+
 # Serpentine order inside one band: an even number of tracks, so the walk
-# returns to the side where it began.
+# returns to the side where it began. In a track the flops of one clock gate
+# follow each other, placed at their mean x among the free-running flops.
+# A hop between two gates' branches needs hold buffers for the spread of
+# their latencies, and a chain in plain x order crossed branches at most hops.
 proc band_order {flops tracks from_east} {
   set by_y {}
   foreach inst $flops {
@@ -26,10 +47,30 @@ proc band_order {flops tracks from_east} {
   set order {}
   for {set track 0} {$track < $tracks} {incr track} {
     set slice [lrange $by_y [expr {$track * $per_track}] [expr {($track + 1) * $per_track - 1}]]
-    set westward [expr {($track % 2 == 0) == $from_east}]
-    set slice [lsort -integer [expr {$westward ? "-decreasing" : "-increasing"}] -index 1 $slice]
+    set direction [expr {($track % 2 == 0) == $from_east ? "-decreasing" : "-increasing"}]
+
+    set pieces {}
+    set gated [dict create]
     foreach item $slice {
-      lappend order [lindex $item 0]
+      set gate [clock_gate [lindex $item 0]]
+      if {$gate eq ""} {
+        lappend pieces [list [lindex $item 1] [list $item]]
+      } else {
+        dict lappend gated $gate $item
+      }
+    }
+    dict for {gate members} $gated {
+      set sum 0.0
+      foreach item $members {
+        set sum [expr {$sum + [lindex $item 1]}]
+      }
+      lappend pieces [list [expr {$sum / [llength $members]}] $members]
+    }
+
+    foreach piece [lsort -real $direction -index 0 $pieces] {
+      foreach item [lsort -integer $direction -index 1 [lindex $piece 1]] {
+        lappend order [lindex $item 0]
+      }
     }
   }
   return $order

@@ -49,6 +49,10 @@ export SKIP_REPORT_METRICS = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Repair aims 20% under the slew limit, since the routed wires are slower
+# than the estimates: run lane-7 left 116 input-buffer pins over 0.32 ns at
+# sign-off.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW)/common/scan_stitch.tcl
 export LRE_SCAN_DOMAINS = core_clk 8
 export LRE_SCAN_SPINE = east
