@@ -1,0 +1,164 @@
+Second pass: chains by clock gate (lane-8, top-9)
+=================================================
+
+Runs lane-8 and top-9 rebuild both levels from synthesis with the changes
+that the hold analysis of top-8 called for (*First pass to GDS* in this
+folder). The RTL is that of 8929d9b, the flow that of 89c5ccb. Figures are
+from the flow's own logs unless a line says otherwise.
+
+Changes
+-------
+
+- Scan chains (``flow/common/scan_stitch.tcl``): inside each track of a
+  band, the flops of one clock gate follow each other, placed at their mean
+  x among the free-running flops. Before, the chain ran in plain x order and
+  crossed from one gate's branch to another at most hops.
+- Delay buffers (``flow/common/cts_post.tcl``) are found by their full names,
+  so that those with a module path are taken out too: 7 in the lane and 33
+  at the top.
+- Clock copies for SRAM and lane pins prefer a tree buffer within 60 um of
+  the pin.
+- Repair aims 20% under the slew limit (``SLEW_MARGIN``), since lane-7 left
+  116 input-buffer pins over 0.32 ns at sign-off.
+- The top's detailed route runs one iteration.
+- The bench holds assertions off until every reset has been asserted for 20
+  cycles, so that gate-level runs from random and all-ones starts are not
+  judged before reset has acted.
+
+Scan hops
+---------
+
+Counted on the placed databases of this pass. A hop crosses when its two
+flops sit under different clock gates (or one under a gate and one free).
+The first-pass order is computed on the same placement.
+
+============================ ============ ============ ============ ============
+figure                       lane, before lane-8       top, before  top-9
+============================ ============ ============ ============ ============
+hops                         4,334        4,334        26,299       26,298
+hops that cross branches     2,668        490          19,116       863
+scan wire (sum of hops)      7.7 mm       22.6 mm      91.1 mm      128.0 mm
+hops over 20 um              26           249          77           583
+============================ ============ ============ ============ ============
+
+Lane-8
+------
+
+============================================ ============== ==============
+figure                                       lane-7         lane-8
+============================================ ============== ==============
+utilization at placement                     56.07%         56.09%
+hold endpoints after the tree                                1,543
+hold buffers from the tree's repair          5,906          4,436
+slack after the tree, setup / hold (ps)      +16.95 / +5.70 +47.27 / +4.70
+global route                                 no overflow,   no overflow,
+                                             17 rounds      17 rounds
+usage M2 / M3 / M4 / M5 / M6                 35/49/33/29/26 36/48/34/29/27%
+slew repair after global route                              243 nets, 518
+                                                            buffers
+setup after global-route repair (ps)         +2.6           +4.1
+hold after repair (ps), buffers              +6.0, 893      +6.0, 1,093
+============================================ ============== ==============
+
+The repair log's count of hold buffers restarts in mid-run, so the database
+holds more than it says: 5,748 cells named ``hold<N>`` after the lane-8
+tree, against the 4,436 of the log.
+
+Top-9
+-----
+
+============================================ ============== ==============
+figure                                       top-8          top-9
+============================================ ============== ==============
+register clock latency, lane insertion (ps)  423.5, 251     432.3, 245
+hold endpoints before repair                 19,255         4,995
+worst hold before repair (ps)                -123.2         -168.5 (staging
+                                                            SRAM address)
+hold buffers from the tree's repair          24,483         17,486
+hold after repair (ps)                       -82.3          +0.35
+setup after the tree (ps)                    -29.8          -72.1
+global route                                 no overflow,   no overflow,
+                                             13 rounds      18 rounds
+usage M2 / M3 / M4 / M5 / M6 / M7            39/52/41/50/   42/53/44/51/
+                                             38/37%         41/38%
+============================================ ============== ==============
+
+With the chains grouped by clock gate, hold met after the tree's repair,
+with 7,000 fewer buffers. The worst hold endpoints before repair moved from
+scan inputs to the staging SRAMs' inputs. The top repairs nothing after
+global route, and at global route (``estimate_parasitics -global_routing``,
+all corners, run from a scratch script) its worst setup is -273.1 ps (TNS
+-56,662 ps) at the crossing bus's south register ``u_xbus/south_data[479]``,
+and its worst hold -49.9 ps at a parser scan input.
+
+Lane-8 detailed route
+---------------------
+
+Detailed routing ran three iterations on 6 threads, as in lane-7: pin access
+5 minutes, then 33, 49 and 38 minutes, 2 hours and 6 minutes in all. It left
+3,754 violations, against 3,480 in lane-7, so the fewer hold buffers did not
+make the lane easier to route. The violations sit in the middle band and
+around the page table (``doc/images/lre_lane_final.png``), and M2 holds most
+of them, as in every iteration:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 3754.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    106      0     50      0      6      0
+   EOL                  0    242      0     81      0     83      0     17      0      1
+   Metal Spacing        2     75      0    526      0     97      0     20      0      1
+   Recheck              3     86      0     57      0      8      0      0      0      0
+   Short                0    199      7    163      1    124      5     18      1      4
+   eolKeepOut           0   1059      0    270      0    367      0     69      0      6
+
+====================================== ========================
+iteration                              violations (lane-7, lane-8)
+====================================== ========================
+0                                      17,393, 18,310
+1                                      3,841, 4,197
+2                                      3,480, 3,754
+====================================== ========================
+
+Global route reserves only 25% of M2 and M3, where most cell pins are, and
+its usage there (36% and 48%) leaves the detailed router too little room in
+the middle band. The next pass raises the reserve on M2 and M3 and judges it
+at global route.
+
+Lane-8 sign-off
+---------------
+
+``signoff run signoff/lre_lane.toml -j 5 --record`` on the GDS of lane-8 took
+50 minutes and ended in SIGNOFF FAIL, with 19 checks passed. Every miss but
+one is open under a pending row. The one failure is the pending row of
+``gatesim`` itself: with the bench's assertions held off until every reset
+has acted, all 22 gate-level runs pass, so the row is removed.
+
+=========== ============================================ ============================================
+check       lane-7                                       lane-8
+=========== ============================================ ============================================
+slack       setup -40.1 ps, 10 endpoints; hold -6.0 ps,  setup -20.2 ps, 7 endpoints (``in_valid`` to
+            9 endpoints                                  the clock gate of window entry 6); hold
+                                                         -14.5 ps, 16 endpoints (``disp_data[104]``
+                                                         to its input register), both modes
+electrical  116 slew pins, worst 0.550 ns; 8 scan ports  1 slew pin, 0.363 ns at ``input734/A``;
+            without a buffer                             4 scan ports without a buffer
+clocks      9 pins over 60 ps at TT, worst 243.4 ps      6 pins, worst 192.6 ps
+routing     3,480 violations, 29 classes failing         3,754 violations, 29 classes failing
+lvs         183 shorts                                   193 shorts
+drc         271 markers in 8 rules                       254 markers in 9 rules
+ir          0.774% VDD, 0.799% VSS                       1.125% VDD, 1.442% VSS
+gatesim     0 of 22 runs pass                            22 of 22 runs pass
+=========== ============================================ ============================================
+
+The worst drop now sits beside the SRAM clock copies ``clkbuf_macro_1`` and
+``clkbuf_macro_5``. These BUFx24 copies stand beside the tree buffers that
+they copy, several to one spot, so their current meets in one place of the
+grid. The slew margin took the input slews below the limit but for one pin.
+
+The project's own checks on the final lane: the scan shift passes through
+all 8 chains (4,342 flops), the four-state simulation of the final netlist
+passes (0 unknown samples of 13 control outputs in 809 cycles after reset),
+the page-table path has +368.3 ps in one cycle, and utilization is 56.09%
+placed and 60.25% final (39,101 instances with 3,740 taps, against 41,909
+in lane-7).
