@@ -162,3 +162,64 @@ passes (0 unknown samples of 13 control outputs in 809 cycles after reset),
 the page-table path has +368.3 ps in one cycle, and utilization is 56.09%
 placed and 60.25% final (39,101 instances with 3,740 taps, against 41,909
 in lane-7).
+
+Top-9 detailed route and GDS
+----------------------------
+
+Detailed routing of top-9 ran one iteration on 8 threads: pin access 18
+minutes, the iteration 1 hour and 43 minutes (peak memory 29 GB). It left
+77,129 violations, almost all in the spine (``doc/images/lre_top_final.png``),
+where the top's own 111,000 cells sit between the lanes. Fill, the final
+report with its extraction, and the GDS with the four lanes merged took
+about 13 minutes, so the top reached its first GDS at 14:34.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 77129.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1371      0    842      0    203      0    160      0
+   EOL                  0   3174      0   1616      0    831      0    156      0     82      0     10
+   Metal Spacing      339   1748      0   4978      0   1294      0    437      0    192      0     30
+   Recheck             51   8759      0   6462      0   2303      0    805      0    338      0     61
+   Short                0   7196    497   3542     79   1694    118    784     28    484     33    175
+   eolKeepOut           0  15864      0   5252      0   4031      0    798      0    275      0     33
+
+SRAM clock pins
+---------------
+
+The lane-8 tree was taken apart on a copy: with its hold buffers removed,
+1,536 endpoints were under the margin at FF, and 5,146 of the 5,748 hold
+buffers sit on paths into SRAM inputs (``flop QN > INV > AO21 > SRAM pin``,
+the AO21 being the wrapper's test multiplexer). The SRAM clocks arrived 52
+to 160 ps after the flops that write them at FF, because each copy of a tree
+buffer stood beside that tree buffer and drove a long wire into a 25 fF pin
+(172 ps of slew and 76 ps of wire on one pin):
+
+::
+
+     1   41.14   13.32   53.48  180.30 ^ clkbuf_macro_6/Y (BUFx24_ASAP7_75t_L)
+                171.83   75.71  256.01 ^ u_pagebuf/g_slot[1].g_macro[1].u_sram/g_256x64.u_macro/clk (fakeram_256x64)
+
+``cts_post.tcl`` now places each SRAM clock copy just outside the macro
+edge that holds the pin, so that the long wire is the copy's input, aims
+the SRAM 25 ps ahead of its write registers (its inputs need 50 ps of hold
+and its read paths gain the time), and in two passes moves a copy whose pin
+misses its target by more than 5 ps to another tree net. The tree stage was
+rerun with it from the placed databases of this pass, on copies, with the
+same repair:
+
+============================ ============== ============== ============== ==============
+figure                       lane-8         lane, new      top-9          top, new
+============================ ============== ============== ============== ==============
+hold endpoints before repair 1,543          932            4,995          4,485
+hold buffers                 5,748          1,185          17,486         10,290
+setup after repair (ps)      +47.3          +44.9          -72.1          -118.8
+hold after repair (ps)       +4.7           +6.0           +0.35          +0.35
+============================ ============== ============== ============== ==============
+
+The corrections do not settle. In the lane the copies end 38 ps early to
+43 ps late. At the top two staging SRAM clocks end 100 and 123 ps early and
+one 50 ps late. The top's setup repair ended better (-39.6 ps against
+-51.4 ps, ``u_page_port/wb_state``), but after hold repair and legalization
+the worst setup is 47 ps worse. Neither database went
+through routing, and runs lane-8 and top-9 were built before this change.

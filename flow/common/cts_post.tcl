@@ -160,7 +160,7 @@ if {[llength $::lre_block_entries] > 0} {
 }
 
 # SRAMS
-# An SRAM is clocked with the registers that write it: at the mean latency of
+# An SRAM is clocked against the registers that write it: the mean latency of
 # the registers in the fan-in of its inputs. Most of these sit behind clock
 # gates, whose branches come out of the tree earlier than the free registers.
 proc lre_launch_latency {inst_name} {
@@ -180,13 +180,116 @@ proc lre_launch_latency {inst_name} {
   return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 }
 
+# Each SRAM is clocked 25 ps ahead of its write registers, since its inputs
+# need 50 ps of hold at the pin and its read paths gain the same time. The
+# copy of the tree buffer stands just outside the macro edge that holds the
+# clock pin, so that the long wire is the copy's input and the 25 fF pin sees
+# a short one. Beside the tree buffer, the wire to the pin cost up to 110 ps
+# more than counted (run lane-8).
+set macro_lead 25.0
+
+proc lre_pick {pin_x pin_y root_net target offset} {
+  set best ""
+  set best_error 0
+  foreach net [lre_tree_nets $root_net] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![lre_is_tree_buffer [$driver getInst]]} continue
+    if {[string match clkbuf_macro_* [[$driver getInst] getName]]} continue
+    set arrival [lre_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$arrival eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    set estimate [expr {$arrival + 0.25 * $distance + $offset}]
+    set error [expr {abs($estimate - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $driver
+      set best_error $error
+      set best_estimate $estimate
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no tree buffer for a macro clock pin"
+  }
+  return [list $best [expr {$best_estimate - $offset}]]
+}
+
+proc lre_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [list [$iterm getNet] [[$iterm getMTerm] getName]]
+    }
+  }
+}
+
+set hung {}
 foreach entry $macro_entries {
   lassign $entry inst_name pin_name net_name
   set target [lre_launch_latency $inst_name]
   if {$target eq ""} {
     error "clock tree: no register writes $inst_name"
   }
-  lre_hang [[$block findInst $inst_name] findITerm $pin_name] [$block findNet $net_name] $target
+  set target [expr {$target - $macro_lead}]
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set root_net [$block findNet $net_name]
+  lassign [lre_pick $pin_x $pin_y $root_net $target 0] driver estimate
+  set leaf [$driver getInst]
+  lassign [lre_input_net $leaf] input_net input_name
+  set name "clkbuf_macro_$::lre_hung"
+  incr ::lre_hung
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm $input_name] connect $input_net
+  [$buffer findITerm [[$driver getMTerm] getName]] connect $net
+  $iterm connect $net
+
+  set box [$macro getBBox]
+  set gap 2700
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set x [expr {[$box xMin] - $gap - [[$leaf getMaster] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend hung [list $iterm $buffer $input_name $root_net $target $estimate $pin_x $pin_y [$leaf getName]]
+}
+estimate_parasitics -placement
+
+# MEASURED CORRECTION
+# A copy whose pin misses its target by more than 5 ps is fed from another
+# tree net, with the miss added to the estimate. Two passes do not settle
+# every copy (38 ps early to 43 ps late in the lane).
+foreach pass {1 2} {
+  set moved 0
+  set next {}
+  foreach item $hung {
+    lassign $item iterm buffer input_name root_net target estimate pin_x pin_y leaf_name
+    set actual [lre_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {abs($actual - $target) > 5.0} {
+      lassign [lre_pick $pin_x $pin_y $root_net $target [expr {$actual - $estimate}]] driver new_estimate
+      if {[[$driver getInst] getName] ne $leaf_name} {
+        lassign [lre_input_net [$driver getInst]] input_net name
+        set input [$buffer findITerm $input_name]
+        $input disconnect
+        $input connect $input_net
+        set leaf_name [[$driver getInst] getName]
+        set estimate $new_estimate
+        incr moved
+      }
+    }
+    lappend next [list $iterm $buffer $input_name $root_net $target $estimate $pin_x $pin_y $leaf_name]
+  }
+  set hung $next
+  estimate_parasitics -placement
+  utl::info FLW 916 "clock tree: correction pass $pass moved $moved macro clock copies"
+}
+foreach item $hung {
+  lassign $item iterm buffer input_name root_net target estimate pin_x pin_y leaf_name
+  set pin_full "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  utl::info FLW 914 "clock tree: $pin_full fed beside the pin from the input of $leaf_name, [format %.1f [lre_arrival $pin_full]] ps, wanted at [format %.1f $target] ps"
 }
 utl::info FLW 911 "clock tree: $::lre_hung macro clock pins on their own buffers"
 global_connect
