@@ -115,3 +115,65 @@ scheme = "reset"
 from = ["rst_n", "dram_aresetn", "presetn"]
 modes = ["func"]
 reason = "outside reset pins, each through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "dram_aresetn", "presetn"]
+modes = ["shift"]
+reason = "in test mode each reset synchronizer is bypassed by its mux (lre_reset_sync), so the pin drives its registers directly and the tester holds it inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_regs.acknowledge", "u_regs.response_error", "u_tap.mbist_request", "u_mbist_ctrl.tap_acknowledge", "u_mbist_ctrl.result_done"]
+reason = "four-phase handshake levels between pclk and clk (APB bridge) and between tck and clk (memory-test request), each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_address", "u_apb_bridge.request_write", "u_apb_bridge.request_wdata"]
+reason = "held while request is high; the register file reads them only once its synchronizer has seen request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_rdata"]
+reason = "held while acknowledge is high; the bridge takes it into prdata only after its synchronizer has seen acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.result_fail", "u_mbist_ctrl.result_macros"]
+reason = "held while result_done is high; the TAP captures them into MBIST_STATUS only once its synchronizer has seen result_done"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the IEEE 1149.1 test reset clears the TAP controller asynchronously, as the standard requires; the TAP is the only logic on an asynchronous reset and is kept off the scan chains"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["dram_araddr[0]", "dram_araddr[1]", "dram_araddr[2]", "dram_araddr[3]", "dram_araddr[4]", "dram_araddr[5]", "dram_araddr[6]", "dram_araddr[7]", "dram_araddr[8]", "dram_araddr[9]", "dram_araddr[10]", "dram_araddr[11]", "dram_awaddr[0]", "dram_awaddr[1]", "dram_awaddr[2]", "dram_awaddr[3]", "dram_awaddr[4]", "dram_awaddr[5]", "dram_awaddr[6]", "dram_awaddr[7]", "dram_awaddr[8]", "dram_awaddr[9]", "dram_awaddr[10]", "dram_awaddr[11]"]
+reason = "every burst starts on a 4 KB boundary (a page is two bursts of 4 KB, and its LSN is written at byte 0), so the low 12 address bits are always zero"
+
+[[allow]]
+what = "constant_output"
+names = ["dram_arburst[0]", "dram_arburst[1]", "dram_awburst[0]", "dram_awburst[1]", "dram_arsize[0]", "dram_arsize[1]", "dram_arsize[2]", "dram_awsize[0]", "dram_awsize[1]", "dram_awsize[2]"]
+reason = "every burst is INCR with 32-byte beats"
+
+[[allow]]
+what = "constant_output"
+names = ["dram_arlen[0]", "dram_arlen[1]", "dram_arlen[2]", "dram_arlen[3]", "dram_arlen[4]", "dram_arlen[5]", "dram_arlen[6]", "dram_arlen[7]", "dram_awlen[7]"]
+reason = "every read burst is 128 beats (arlen 127), and a write burst is 128 beats or the one-beat LSN write (awlen 127 or 0), so awlen[7] is always zero"
+
+[[allow]]
+what = "constant_output"
+names = ["dram_arid[2]", "dram_arid[3]", "dram_awid[2]", "dram_awid[3]"]
+reason = "the transaction ID is the lane number, two bits of the four-bit AXI ID"
+
+[[allow]]
+what = "unread_input"
+names = ["dram_rid[2]", "dram_rid[3]", "dram_bid[2]", "dram_bid[3]"]
+reason = "responses carry the ID of their request, whose upper two bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts a request when psel rises and raises pready no earlier than two pclk cycles later, which is always in the access phase of a compliant manager; penable is read only by the assertion that checks this"
