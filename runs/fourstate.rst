@@ -192,3 +192,15 @@ Lane final netlist
 
 The top's final netlist does not exist yet, so ``fourstate-top-netlist`` has
 not run on it.
+
+Final netlists of lane-8 and top-9
+----------------------------------
+
+``make fourstate-lane-netlist`` and ``make fourstate-top-netlist`` passed on
+the final netlists of runs lane-8 and top-9, the top with the lane-8 netlist
+linked in for all four lanes:
+
+::
+
+   FOURSTATE lre_lane: 0 unknown samples of 13 control outputs in 809 cycles after reset (14 in the reset cycles before), 24 window credits
+   FOURSTATE lre_top: 0 unknown samples of 12 top and 52 lane control outputs in 809 cycles after reset (271 in the reset cycles before), window credits 24 24 24 24

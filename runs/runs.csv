@@ -15,3 +15,4 @@ top-7,lre_top,1d7f42f,global route,-369.1,-13140,-133.2,0,,,,,top_layout.rst
 lane-7,lre_lane,8929d9b,GDS (detailed route bounded to 3 iterations),-40.1,-173.1,-6.0,0,3480,41909,4818,61.13,first_pass.rst
 top-8,lre_top,8929d9b,detailed route (stopped in iteration 0),-29.8,-1181,-82.3,0,,,,,first_pass.rst
 lane-8,lre_lane,8929d9b,GDS (detailed route bounded to 3 iterations),-20.2,-76.7,-14.5,0,3754,39101,4523,60.25,second_pass.rst
+top-9,lre_top,8929d9b,GDS (detailed route bounded to 1 iteration),-301.7,-84800,-57.0,0,77129,111643,,,second_pass.rst

@@ -144,3 +144,18 @@ more flops in the memory test's compare) passed in 111 s. Chains 0 to 6 are
 543 flops long and chain 7 is 541, all inverted, and the four chain rules
 hold for 4,342 of 4,342 scan flops. The top's final netlist does not exist
 yet, so ``make scan-shift-top`` has not run on it.
+
+Results on the final netlists of lane-8 and top-9
+-------------------------------------------------
+
+The chains of this pass are ordered by clock gate inside each track
+(``runs/second_pass.rst``), with the same lengths. ``make scan-shift-lane``
+on the final lane of run lane-8 passed in 110 s: chains 0 to 6 are 543 flops
+long and chain 7 is 541, all inverted, and the four rules hold for 4,342 of
+4,342 scan flops. ``make scan-shift-top`` on the final top of run top-9, with
+the lane-8 netlist linked in for the four lanes, passed in 920 s: the 32
+lane chains as in the lane, the top's seven ``clk`` chains 3,746 flops long
+(3,741 for the last), and the ``pclk`` chain 89. The rules hold for 43,674
+of 43,674 scan flops, with no lockup latch, since no chain changes clock,
+and no chain ends on any of the 7 synchronizer first stages on chains. The
+88 TAP flops on ``tck`` are kept off the chains.

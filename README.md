@@ -8,16 +8,17 @@ lanes and DRAM over one 256-bit AXI4 port, and a watermark output gives the
 oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 (`lre_top`) with four hardened lanes (`lre_lane`) and 56 SRAMs.
 
-![lre_top placed, run top-5](doc/images/lre_top_place.png)
+![lre_top routed, run top-9, with its remaining routing violations marked](doc/images/lre_top_final.png)
 
-![lre_lane routed, run lane-7, with its remaining routing violations marked](doc/images/lre_lane_final.png)
+![lre_lane routed, run lane-8, with its remaining routing violations marked](doc/images/lre_lane_final.png)
 
-**Status: not signed off.** The lane has reached its GDS (run lane-7) with
-detailed routing bounded to three iterations, which left 3,480 routing
-violations, and its first whole `signoff run` has been made
-(`runs/signoff.csv`). The top's detailed route was stopped in its first
-iteration (run top-8), so the top has no GDS and no whole `signoff run` yet.
-The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** Both levels have reached their GDS (runs lane-8
+and top-9) with detailed routing bounded, to three iterations in the lane
+and one at the top, which left 3,754 and 77,129 routing violations. The
+lane's whole `signoff run` has been made on lane-8 and the top's on top-9
+(`runs/signoff.csv`, `runs/second_pass.rst`), and flat timing of the top
+with its four lanes has run. Every miss is listed in `signoff/pending` and
+below.
 
 ## RTL freeze
 
@@ -32,9 +33,10 @@ failing test. These are made or known, each with its report:
   SRAM read data through a 64-bit compare and an OR tree in one cycle, and
   missed setup by 166.5 ps after global route (run lane-6,
   `runs/clock_tree.rst`). Each byte's mismatch is now registered, and
-  `bist_done` rises one cycle later (`runs/first_pass.rst`). Runs lane-7 and
-  top-8 are of this RTL, at which the placed lane's utilization is 56.07%;
-  the outline and the die are unchanged.
+  `bist_done` rises one cycle later (`runs/first_pass.rst`). Runs lane-7,
+  lane-8, top-8 and top-9 are of this RTL, at which the placed lane's
+  utilization is 56.07% (56.09% in lane-8); the outline and the die are
+  unchanged.
 - Known: the dispatch path from the record check's header to each lane
   queue's bank counter is 18 to 20 gate levels and misses setup by 58.3 ps
   at the top's placement (run top-6, `runs/top_layout.rst`).
@@ -44,70 +46,67 @@ failing test. These are made or known, each with its report:
 
 ## Targets
 
-Figures name the run that made them (records in `runs/`). "Placement" timing
-is at the slow corner with scan flops, clock gates, 5% OCV and 30 ps of setup
-uncertainty, with ideal clocks. "Global route" timing has the built tree and
-global-route parasitics.
+Figures name the run that made them (records in `runs/`). Sign-off figures
+are from the whole `signoff run` of runs lane-8 and top-9, with extracted
+parasitics and 5% OCV.
 
 | target (customer's requirements) | bound | measured | run |
 |---|---|---|---|
-| setup and hold, func and shift, SS and FF | met | lane at sign-off: setup -40.1 ps (func, SS, reset to a clock gate's enable), hold -6.0 ps (FF, an input port). Top not at sign-off: after its tree setup -29.8 ps, hold -82.3 ps | lane-7, top-8 |
-| SLVT share of instances | at most 28% | 0% (LVT and RVT only): final lane, top after global route | `make slvt-share`, lane-7, top-8 |
-| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.898% (VSS); top placed 4.75% (one feed point a bump) | `make ir-maps`, lane-7, top-6 |
-| page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +370.6 ps on the routed lane with its own extraction, no exception on the path | bench, `make table-path`, lane-7 |
-| watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency` |
-| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL; on the lane's netlists every gate-level run stops in its first cycles on top assertions armed before reset (`runs/first_pass.rst`); the top has no final netlist | bench, lane-7 |
+| setup and hold, func and shift, SS and FF | met | lane: setup -20.2 ps (func, SS, to a clock gate's enable), hold -14.5 ps (FF, an input port). Top: setup -301.7 ps (func, SS, crossing-bus input), hold -57.0 ps (FF, a scan input), shift setup -3.44 ns (`scan_en` to the pclk chain). Flat: func -302.3 / -57.0 ps | lane-8, top-9 |
+| SLVT share of instances | at most 28% | 0% of 253,087 (LVT and RVT only) | `make slvt-share`, lane-8, top-9 |
+| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 1.503% (VSS); top placed 4.75% | `make ir-maps`, lane-8, top-6 |
+| page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +368.3 ps on the routed lane, no exception on the path | bench, `make table-path`, lane-8 |
+| watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency`, lane-8, top-9 |
+| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each) | bench, lane-8, top-9 |
 | applied beats per 1,000 cycles (hotpage) | at least 1,900 | 1,928 | bench |
 | cycles per 8 KB page transfer | at most 256 | 256 | bench |
-| lane utilization at RTL freeze | 54% | 56.07% at placement (61.13% routed) | lane-7 |
-| placed instances | about 122,000 | 4 x 30,420 + 95,380 = 217,060 at placement, before the trees and hold repair; the routed lane holds 41,909 without fill | lane-3, top-5, lane-7 |
-| top cells of its own | 54,000 at synthesis (1.5 x the 36,000 ceiling) | 86,086 | top-5 |
+| lane utilization at RTL freeze | 54% | 56.09% at placement (60.25% routed) | lane-8 |
+| placed instances | about 122,000 | 4 x 35,361 + 111,643 = 253,087 routed, fill and taps left out | lane-8, top-9 |
+| top cells of its own | 54,000 (1.5 x the 36,000 ceiling) | 78,425 at sign-off, buffers and ties aside | top-9 |
 
 "bench" is `signoff run --only lock,design,bench,coverage,mutants` at both
-levels on the RTL of 8929d9b, as CI runs it: all eleven runs pass, coverage is 100% of
-lines and branches in the lane and 99.49% of lines and 99.37% of branches at
-the top (`runs/coverage.rst`), and the mutant check passes at both levels
-(lane 27 of 30 and 18 of 20 in control logic, top 27 of 30 and 17 of 20). The
-mutants that survive are listed with the reason in `runs/coverage.rst` and
-`runs/bench_and_mutants.rst`. `make model` passes both protocol models.
+levels on the RTL of 8929d9b, as CI runs it: all eleven runs pass, coverage
+is 100% of lines and branches in the lane and 99.49% of lines and 99.37% of
+branches at the top (`runs/coverage.rst`), and the mutant check passes at
+both levels (lane 27 of 30 and 18 of 20 in control logic, top 27 of 30 and
+17 of 20). The mutants that survive are listed with the reason in
+`runs/coverage.rst` and `runs/bench_and_mutants.rst`. `make model` passes
+both protocol models.
 
-The project's own checks ran on the placed and clock-tree databases of both
-levels and on the lane's final database (run lane-7): the scan shift through
-all 8 lane chains (placed and final) and all 40 top chains (placed)
-(`runs/scan_shift.rst`), the four-state reset simulation on RTL, synthesized,
-placed and clock-tree netlists and the lane's final netlist
-(`runs/fourstate.rst`), and SLVT share, utilization, page-table path,
-watermark latency and IR maps (`runs/own_checks.rst`). Each is seen to fail
-on its bad input (`make scan-shift-bad fourstate-bad checks-bad
-flat-timing-bad`). Flat timing of the top with four lanes (`make
-flat-timing`) needs both final netlists and has not run.
+The project's own checks ran on the final databases of lane-8 and top-9:
+the scan shift through all 8 lane chains and all 40 top chains
+(`runs/scan_shift.rst`), the four-state reset simulation on both final
+netlists (`runs/fourstate.rst`), flat timing in both modes at SS and FF,
+and SLVT share, utilization, page-table path, watermark latency and the
+lane's IR map (`runs/own_checks.rst`, `runs/second_pass.rst`). Each is seen
+to fail on its bad input (`make scan-shift-bad fourstate-bad checks-bad
+flat-timing-bad`).
 
 ## What is open
 
-- The top's detailed route, GDS, final views and first whole `signoff run`,
-  flat timing, the own checks on its final netlist and `make handoff`. Its
-  first detailed-route iteration reached 80% in 95 minutes on 8 threads with
-  41,913 violations and was stopped (run top-8).
-- The lane's sign-off misses (run lane-7, `signoff/pending`): 3,480 routing
-  violations left by the bounded detailed route, with their DRC, LVS shorts
-  and routing items; setup -40.1 ps and hold -6.0 ps; input slew and scan
-  port buffers; clock slew at 9 pins; IR 0.77 to 0.80% against 0.5%; and
-  gate-level runs that stop on assertions armed before the first reset.
-- Hold at the top's tree: 24,483 buffers and -82.3 ps left (run top-8). The
-  causes found are scan hops between clock-gate branches, delay buffers
-  with hierarchical names left in the tree, and SRAM and lane clock copies
-  far from their pins (`runs/first_pass.rst`).
-- Timing: the top's dispatch path (-58.3 ps at placement, run top-6); in
-  shift mode, `scan_en` into the `pclk` chain is bounded as a crossing of
-  1 ns from a 3 ns tester budget.
+- Routing at both levels: 3,754 violations in the lane after three
+  iterations, mostly on M2 in its middle band, and 77,129 at the top after
+  one, almost all in the spine, with their LVS shorts (193 and 3,251), DRC
+  and routing items. The top's own 111,643 cells fill the spine.
+- Timing at the top: the crossing bus's south registers (-301.7 ps and 669
+  slew pins, since the top repairs nothing after global route), hold at
+  scan inputs (-57.0 ps), and in shift mode `scan_en` into the pclk chain.
+  In the lane: setup -20.2 ps and hold -14.5 ps, one slew pin, four scan
+  ports without a buffer and six clock pins over the slew limit.
+- The top was routed with the lane's abstract written after its tree, whose
+  obstructions differ from the routed lane's (`macros`).
+- Static IR: the lane 1.44% at sign-off (1.50% in the project's map)
+  against 0.5%, worst where the SRAM clock copies stand together; the top
+  4.75% on its placed database.
+- Hold buffers: the SRAM clock copies' long wires made the lane's tree need
+  5,748 hold buffers and the top's 17,486. `flow/common/cts_post.tcl` now
+  places the copies at the SRAM pins (1,185 in the lane's tree on a copy),
+  which no routed run has used yet (`runs/second_pass.rst`).
 - The top is far above its planned size. The front end's lane queues, parser
   and chunk cut need about 59,000 cells for the throughput bound, against a
-  planned 18,000 for the whole top (`doc/spec.rst`, Size). The routed lane
-  holds 12,667 repair and hold buffers (run lane-7), mostly on scan hops.
-- Static IR at the top: 4.75% at 1.25 times peak on the placed top, against
-  2.375%. The M8 and M9 straps (1.6 um at 25 um) are too thin for the bump
-  currents.
-- Lane utilization 56.07% at placement against 54% +- 2 (run lane-7).
+  planned 18,000 for the whole top (`doc/spec.rst`, Size).
+- Lane utilization 56.09% at placement against 54% +- 2.
+- `make handoff` has not run on these databases.
 
 ## Layout of the repository
 
