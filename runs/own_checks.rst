@@ -340,3 +340,29 @@ extraction (``rcx_patterns.rules``) and propagated clocks, since sign-off's
 slow-corner SPEF was not where ``table-path`` looks for it. The lane's
 utilization moved from 55.81% (run lane-6) to 56.07% with the 112 flops of
 the memory test's two-cycle compare, just outside the band of 2 points.
+
+Final databases of lane-8 and top-9
+-----------------------------------
+
+The checks ran on the final databases of runs lane-8 and top-9 (RTL
+8929d9b), the top's with the lane-8 views.
+
+================== ================================================ =======
+check              figure                                           verdict
+================== ================================================ =======
+lane utilization   56.09% placed, 60.25% final (shown only)         FAIL
+SLVT share         0.00% of 253,087 instances (lane 35,361, top     PASS
+                   111,643)
+page-table path    +368.3 ps in one cycle, no exception             PASS
+watermark latency  6 cycles, limit 8                                PASS
+IR map of the lane 1.503% (VSS), 1.154% (VDD), limit 0.625%         FAIL
+IR map of the top  6.825% (VSS), 6.429% (VDD), limit 2.375%         FAIL
+================== ================================================ =======
+
+The lane's worst drop moved from 0.898% (lane-7) to 1.503%, in the channel
+beside the page table where the SRAM clock copies (BUFx24) stand together
+beside their tree buffers. The routed top drops 6.8% at 1.25 times peak,
+against 4.75% on the placed top of run top-6: its logic now carries about
+17,000 hold buffers and the routed clock tree, and the spine's current
+reaches the bumps only through M7 straps at 10.8 um and the 1.6 um M8 and
+M9 straps at 25 um.
