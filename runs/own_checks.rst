@@ -362,7 +362,7 @@ IR map of the top  6.825% (VSS), 6.429% (VDD), limit 2.375%         FAIL
 The lane's worst drop moved from 0.898% (lane-7) to 1.503%, in the channel
 beside the page table where the SRAM clock copies (BUFx24) stand together
 beside their tree buffers. The routed top drops 6.8% at 1.25 times peak,
-against 4.75% on the placed top of run top-6: its logic now carries about
-17,000 hold buffers and the routed clock tree, and the spine's current
-reaches the bumps only through M7 straps at 10.8 um and the 1.6 um M8 and
-M9 straps at 25 um.
+against 4.75% on the placed top of run top-6, which had neither the clock
+tree nor its 17,486 hold buffers nor routed wire loads. The spine's current
+reaches the bumps only through M7 straps at 10.8 um and the 1.6 um M8 and M9
+straps at 25 um.
