@@ -10,8 +10,6 @@ oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 
 ![lre_top routed, run top-9, with its remaining routing violations marked](doc/images/lre_top_final.png)
 
-![lre_lane routed, run lane-8, with its remaining routing violations marked](doc/images/lre_lane_final.png)
-
 **Status: not signed off.** Both levels have reached their GDS (runs lane-8
 and top-9) with detailed routing bounded, to three iterations in the lane
 and one at the top, which left 3,754 and 77,129 routing violations. The
