@@ -61,6 +61,31 @@ proc lre_arrival {pin_name} {
   return $latest
 }
 
+# A copy of the tree buffer that drives the output pin driver, fed from the
+# buffer's own input net, driving the clock pin iterm on a net of its own.
+proc lre_copy_buffer {driver iterm} {
+  set block [ord::get_db_block]
+  set leaf [$driver getInst]
+  lassign [lre_input_net $leaf] input_net input_name
+  set name "clkbuf_macro_$::lre_hung"
+  incr ::lre_hung
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm $input_name] connect $input_net
+  [$buffer findITerm [[$driver getMTerm] getName]] connect $net
+  $iterm connect $net
+  return $buffer
+}
+
+proc lre_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [list [$iterm getNet] [[$iterm getMTerm] getName]]
+    }
+  }
+}
+
 # Copies the tree buffer whose output sees the clock nearest to target (ps),
 # counting the wire to the pin at 0.25 ps/um, places the copy beside that
 # buffer and feeds it from the same input net, so that the copy's input wire
@@ -71,7 +96,6 @@ proc lre_arrival {pin_name} {
 # arrived later than the wire's count, and a far one is taken only where
 # no near buffer is within 10 ps of the target.
 proc lre_hang {iterm root_net target {internal_only 0}} {
-  set block [ord::get_db_block]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_error 0
@@ -98,20 +122,7 @@ proc lre_hang {iterm root_net target {internal_only 0}} {
   }
 
   set leaf [$best getInst]
-  foreach leaf_pin [$leaf getITerms] {
-    if {[$leaf_pin isInputSignal] && [$leaf_pin getNet] ne "NULL"} {
-      set input_net [$leaf_pin getNet]
-      set input_name [[$leaf_pin getMTerm] getName]
-    }
-  }
-  set name "clkbuf_macro_$::lre_hung"
-  incr ::lre_hung
-  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm $input_name] connect $input_net
-  [$buffer findITerm [[$best getMTerm] getName]] connect $net
-  $iterm connect $net
+  set buffer [lre_copy_buffer $best $iterm]
   lassign [$leaf getLocation] leaf_x leaf_y
   $buffer setLocation $leaf_x $leaf_y
   $buffer setPlacementStatus PLACED
@@ -213,14 +224,6 @@ proc lre_pick {pin_x pin_y root_net target offset} {
   return [list $best [expr {$best_estimate - $offset}]]
 }
 
-proc lre_input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [list [$iterm getNet] [[$iterm getMTerm] getName]]
-    }
-  }
-}
-
 set hung {}
 foreach entry $macro_entries {
   lassign $entry inst_name pin_name net_name
@@ -235,15 +238,8 @@ foreach entry $macro_entries {
   set root_net [$block findNet $net_name]
   lassign [lre_pick $pin_x $pin_y $root_net $target 0] driver estimate
   set leaf [$driver getInst]
-  lassign [lre_input_net $leaf] input_net input_name
-  set name "clkbuf_macro_$::lre_hung"
-  incr ::lre_hung
-  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm $input_name] connect $input_net
-  [$buffer findITerm [[$driver getMTerm] getName]] connect $net
-  $iterm connect $net
+  set buffer [lre_copy_buffer $driver $iterm]
+  set input_name [lindex [lre_input_net $leaf] 1]
 
   set box [$macro getBBox]
   set gap 2700
