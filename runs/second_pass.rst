@@ -223,3 +223,54 @@ one 50 ps late. The top's setup repair ended better (-39.6 ps against
 -51.4 ps, ``u_page_port/wb_state``), but after hold repair and legalization
 the worst setup is 47 ps worse. Neither database went
 through routing, and runs lane-8 and top-9 were built before this change.
+
+Top-9 sign-off (not finished)
+-----------------------------
+
+``signoff run signoff/lre_top.toml -j 9 --record`` started on the GDS of
+top-9 at 14:37. When this record was written, 93 minutes later, 20 checks
+had been judged and seven were still running. The run was then stopped, so
+it wrote no figures to ``signoff.csv``.
+
+- Passed: lock, placement, design, grid, equiv, bench (16 of 16), coverage,
+  parasitics, corners, power, gatesim (22 of 22) and rtl.
+- Open under a pending row: size (78,425 cells of the top's own against
+  54,000).
+- Failed, each now under a pending row with its figure: slack (setup
+  -301.7 ps at the crossing bus's south registers, hold -57.0 ps at scan
+  inputs, output hold -7.9 ps, shift setup -3.44 ns from ``scan_en`` to the
+  pclk chain), electrical (669 slew pins, 4 capacitance pins), lvs (3,251
+  shorts), macros (the lane's abstract after its tree against the routed
+  one) and ir (8.757% VDD, 8.921% VSS).
+- Failed for want of configuration, and passed with ``--only`` on the same
+  netlist once the entries were added: structure (47 constant AXI outputs
+  and 5 unread inputs, now allowed with their reasons) and crossings (the
+  APB and memory-test handshakes, the TAP's test reset and the resets in
+  shift mode, now listed).
+- Not finished: drc (139 of 271 windows after 93 minutes), routing, the
+  timing audits behind clocks, sdc, constrained and exceptions, and mutants.
+  The routing and drc checks read the 77,129 routing violations, so both
+  will fail. ``sdc``, ``constrained`` and ``exceptions`` passed in the
+  ``--early`` run on the top's synthesized netlist.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final netlists and SPEF of top-9 and lane-8
+(four sessions, about 6 minutes each, 3.5 GB each):
+
+================ ============= ============= ==========================
+run              setup (ps)    hold (ps)     clock latency, top / lane
+================ ============= ============= ==========================
+func, slow       -302.3        -8.7          473.7 / 480.5 ps (mean)
+func, fast       -124.1        -57.0         315.8 / 323.3 ps
+shift, slow      -3,437.2      -8.7          473.7 / 480.5 ps
+shift, fast      -2,875.5      -57.0         315.8 / 323.3 ps
+================ ============= ============= ==========================
+
+The top drives each lane's clock pin early by the insertion that the lane's
+views after its tree gave (245 ps). The routed lane's is 227 ps, but the
+registers of both levels still see the clock within 7 ps of each other on
+average, and the spread over both levels is 194.5 ps at SS. Flat hold
+equals the top's own sign-off figures, so the lanes add no hold miss of
+their own.

@@ -13,10 +13,11 @@ oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 **Status: not signed off.** Both levels have reached their GDS (runs lane-8
 and top-9) with detailed routing bounded, to three iterations in the lane
 and one at the top, which left 3,754 and 77,129 routing violations. The
-lane's whole `signoff run` has been made on lane-8 and the top's on top-9
-(`runs/signoff.csv`, `runs/second_pass.rst`), and flat timing of the top
-with its four lanes has run. Every miss is listed in `signoff/pending` and
-below.
+lane's whole `signoff run` has been made on lane-8 (`runs/signoff.csv`).
+The top's whole run on top-9 judged 20 checks and was stopped before drc,
+routing, mutants and the timing audits had finished
+(`runs/second_pass.rst`). Flat timing of the top with its four lanes has
+run. Every miss found is listed in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -104,6 +105,7 @@ flat-timing-bad`).
   and chunk cut need about 59,000 cells for the throughput bound, against a
   planned 18,000 for the whole top (`doc/spec.rst`, Size).
 - Lane utilization 56.09% at placement against 54% +- 2.
+- The top's whole `signoff run` to its end, with `--record`.
 - `make handoff` has not run on these databases.
 
 ## Layout of the repository
