@@ -271,6 +271,7 @@ shift, fast      -2,875.5      -57.0         315.8 / 323.3 ps
 The top drives each lane's clock pin early by the insertion that the lane's
 views after its tree gave (245 ps). The routed lane's is 227 ps, but the
 registers of both levels still see the clock within 7 ps of each other on
-average, and the spread over both levels is 194.5 ps at SS. Flat hold
-equals the top's own sign-off figures, so the lanes add no hold miss of
-their own.
+average, and the spread over both levels is 194.5 ps at SS. The worst
+flat setup and hold are the top's own paths, with the figures of the top's
+sign-off. The runs report only the worst path of each kind, so misses
+inside the lanes behind them are not shown.
