@@ -1,6 +1,7 @@
 # FOUR-STATE RESET SIMULATION
 # Icarus runs of the lane and the top from reset with every data input unknown.
-# A run passes when its last FOURSTATE line is FOURSTATE PASS and vvp exits 0.
+# A run passes when its last FOURSTATE line is FOURSTATE PASS, vvp exits 0 and
+# no assertion printed an error.
 FOURSTATE_DIR := build/fourstate
 FOURSTATE_TIMEOUT ?= 3600
 FOURSTATE_LANE_NETLIST ?= build/flow/lre_lane/results/asap7/lre_lane/base/6_final.v
@@ -32,8 +33,9 @@ define fourstate_run
 	status=$$?; \
 	grep -E '^FOURSTATE (summary|lre_|u_lane|lane|log_)' $(FOURSTATE_DIR)/$(1)/run.log; \
 	verdict=$$(grep -E '^FOURSTATE (PASS|FAIL)$$' $(FOURSTATE_DIR)/$(1)/run.log | tail -1); \
-	echo "$(1): exit $$status, $${verdict:-no verdict} (log in $(FOURSTATE_DIR)/$(1)/run.log)"; \
-	[ $$status -eq 0 ] && [ "$$verdict" = "FOURSTATE PASS" ]
+	errors=$$(grep -c '^ERROR' $(FOURSTATE_DIR)/$(1)/run.log); \
+	echo "$(1): exit $$status, $${verdict:-no verdict}, $$errors assertion errors (log in $(FOURSTATE_DIR)/$(1)/run.log)"; \
+	[ $$status -eq 0 ] && [ "$$verdict" = "FOURSTATE PASS" ] && [ $$errors -eq 0 ]
 endef
 
 fourstate: fourstate-rtl fourstate-lane-netlist fourstate-top-netlist

@@ -231,30 +231,34 @@ module lre_dispatch_lane
         owed_chunks <= owed_chunks - 4'd1;
       end
 
-      if (disp_valid && disp_head) begin
-        assert (seen_window != '0 && seen_queue >= (QUEUE_BITS+1)'(bus_chunks))
-          else $error("header sent without its credits");
-        assert (disp_data[63:0] > seen_lsn)
-          else $error("lane LSNs not increasing");
-        assert (owed_chunks == 4'd0)
-          else $error("header before the last record's chunks were all sent");
-        assert (disp_data[255:125] == '0)
-          else $error("header word has bits set above the index");
+      // The checks wait for a known reset, because the front end's reset
+      // is unknown until its synchronizer has been clocked.
+      if (reset === 1'b0) begin
+        if (disp_valid && disp_head) begin
+          assert (seen_window != '0 && seen_queue >= (QUEUE_BITS+1)'(bus_chunks))
+            else $error("header sent without its credits");
+          assert (disp_data[63:0] > seen_lsn)
+            else $error("lane LSNs not increasing");
+          assert (owed_chunks == 4'd0)
+            else $error("header before the last record's chunks were all sent");
+          assert (disp_data[255:125] == '0)
+            else $error("header word has bits set above the index");
+        end
+        if (disp_valid && !disp_head) begin
+          assert (owed_chunks != 4'd0)
+            else $error("chunk sent with no record open");
+        end
+        assert (!head_push || head_count <= (HEAD_BITS+1)'(HEAD_DEPTH - 1))
+          else $error("header FIFO overflow");
+        assert (!chunk_push[0] || bank_count[0] <= (BANK_BITS+1)'(BANK_DEPTH - 1))
+          else $error("bank 0 overflow");
+        assert (!chunk_push[1] || bank_count[1] <= (BANK_BITS+1)'(BANK_DEPTH - 1))
+          else $error("bank 1 overflow");
+        assert (window_credit <= WINDOW_BITS'(lre_pkg::WINDOW_DEPTH))
+          else $error("more window credits than window entries");
+        assert (queue_credit <= QUEUE_BITS'(lre_pkg::QUEUE_DEPTH))
+          else $error("more queue credits than queue entries");
       end
-      if (disp_valid && !disp_head) begin
-        assert (owed_chunks != 4'd0)
-          else $error("chunk sent with no record open");
-      end
-      assert (!head_push || head_count <= (HEAD_BITS+1)'(HEAD_DEPTH - 1))
-        else $error("header FIFO overflow");
-      assert (!chunk_push[0] || bank_count[0] <= (BANK_BITS+1)'(BANK_DEPTH - 1))
-        else $error("bank 0 overflow");
-      assert (!chunk_push[1] || bank_count[1] <= (BANK_BITS+1)'(BANK_DEPTH - 1))
-        else $error("bank 1 overflow");
-      assert (window_credit <= WINDOW_BITS'(lre_pkg::WINDOW_DEPTH))
-        else $error("more window credits than window entries");
-      assert (queue_credit <= QUEUE_BITS'(lre_pkg::QUEUE_DEPTH))
-        else $error("more queue credits than queue entries");
     end
   end
 
