@@ -53,7 +53,7 @@ slvt-share-bad:
 # the planned 16, and four entries moved the placed lane by 2.3 points (58.1%
 # at 16, 55.8% at 12).
 UTIL_TARGET := 54
-UTIL_TOLERANCE := 2
+UTIL_TOLERANCE := 1
 util_run = LRE_UTIL_ODB="$(1)" LRE_UTIL_SHOWN="$(2)" LRE_UTIL_TARGET=$(UTIL_TARGET) LRE_UTIL_TOLERANCE=$(UTIL_TOLERANCE) \
   $(CHECK_OPENROAD) scripts/lane_utilization.tcl
 

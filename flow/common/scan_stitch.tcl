@@ -124,10 +124,26 @@ proc drive_scan_output {block port source_net} {
     }
     $iterm disconnect
   }
+
+  # Where the flow left the port without a buffer (its tie was shared with
+  # other ports), one is added beside the pin, so that no port meets a flop.
   set bterm [$block findBTerm $port]
   $bterm disconnect
-  $bterm connect $source_net
+  regsub -all {[^0-9]} $port {} index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+  set output [odb::dbNet_create $block "scan_out_net_$index"]
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $output
+  $bterm connect $output
+  set pin [$bterm getBBox]
+  lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
+  set x [expr {min(max([ord::dbu_to_microns [$pin xMin]], $core_x0), $core_x1 - 1.0)}]
+  set y [expr {min(max([ord::dbu_to_microns [$pin yMin]], $core_y0), $core_y1 - 1.0)}]
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  incr ::scan_port_buffers
 }
+set ::scan_port_buffers 0
 
 set chain 0
 set first_port [expr {[info exists ::env(LRE_SCAN_FIRST)] ? $::env(LRE_SCAN_FIRST) : 0}]
@@ -201,4 +217,5 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
-utl::info FLW 903 "scan stitch: $chain chains, $removed dangling ties and buffers removed"
+utl::info FLW 903 "scan stitch: $chain chains, $::scan_port_buffers port buffers added, $removed dangling ties and buffers removed"
+global_connect

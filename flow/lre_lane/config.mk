@@ -32,9 +32,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# 2592 sites by 578 rows, so that mirrored copies stay on the top's grid
-export DIE_AREA = 0 0 139.968 156.06
-export CORE_AREA = 1.08 1.08 138.888 154.98
+# The placed lane of run lane-8 held 3,749 um2 of cells and taps and 8,146 um2
+# of macros, which is 54% of a core of 22,028 um2. At a width of 0.9 of the
+# height that is 140.8 x 156.5 um. The die is 2648 sites by 588 rows, its
+# width a multiple of 0.432 um so that mirrored copies stay on the top's
+# tracks.
+export DIE_AREA = 0 0 142.992 158.76
+export CORE_AREA = 1.08 1.08 141.912 157.68
 export FOOTPRINT_TCL = $(LRE_FLOW)/lre_lane/pins.tcl
 export POST_FLOORPLAN_TCL = $(LRE_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LRE_FLOW)/lre_lane/macros.tcl
@@ -48,7 +52,16 @@ export PDN_TCL = $(LRE_FLOW)/lre_lane/pdn.tcl
 export SKIP_REPORT_METRICS = 1
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+# Outside its macros, halos and channels the core leaves about 10,700 um2, and
+# the placed cells of run lane-8 (3,860 um2 with the pin allowance) fill 36%
+# of it. At a density of 0.62 global placement packed them into 60% of that
+# area, and detailed routing stalled over the apply unit. Each cell is padded
+# by one site a side (22% on an average width of 9.2 sites), and the density
+# is set near the padded cells' share of the free area, so that the logic is
+# spread over all of it.
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Repair aims 20% under the slew limit, since the routed wires are slower
 # than the estimates: run lane-7 left 116 input-buffer pins over 0.32 ns at
 # sign-off.

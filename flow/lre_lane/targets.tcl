@@ -1,5 +1,5 @@
 # FLOORPLAN TARGETS
-set utilization_range {0.51 0.57}
+set utilization_range {0.53 0.55}
 set max_layer M6
 set supply_layer M6
 set pin_sides {* east}

@@ -42,9 +42,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(LRE_LANE_VIEWS)/lre_lane_fast.lib
 
 # FLOORPLAN
-# 7536 sites by 1208 rows, about 5:4
-export DIE_AREA = 0 0 406.944 326.16
-export CORE_AREA = 1.08 1.08 405.864 325.08
+# Two lanes of 158.76 um stacked with a 10 um channel set the height, 1228
+# rows. The width, 982 times 0.432 um, leaves a spine of 133.9 um between the
+# lanes, so that the top's own cells after the tree fill at most half of its
+# placeable area. The die is 1.28:1.
+export DIE_AREA = 0 0 424.224 331.56
+export CORE_AREA = 1.08 1.08 423.144 330.48
+export LRE_LANE_CHANNEL = 10.0
 export FOOTPRINT_TCL = $(LRE_FLOW)/lre_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(LRE_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LRE_FLOW)/lre_top/macros.tcl

@@ -26,14 +26,16 @@ if {[llength $lanes] != 4 || [llength $staging] != 4} {
 }
 
 # LANES
-# Two lanes either side of the spine, 10 um apart. The west pair is R0 and
+# Two lanes either side of the spine, one channel apart. The west pair is R0 and
 # the east pair MY, so every lane has its pins on the spine edge.
-set lane_width 139.968
-set lane_height 156.06
+set lane_master [[ord::get_db] findMaster lre_lane]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+set channel $::env(LRE_LANE_CHANNEL)
 set west_x [snap [expr {$core_x0 + 1.08}] 0.054 up]
 set east_x [snap [expr {$core_x1 - 1.08 - $lane_width}] 0.054 down]
 set south_y [snap [expr {$core_y0 + 1.2}] 0.192 up]
-set north_y [snap [expr {$south_y + $lane_height + 10.0}] 0.192 up]
+set north_y [snap [expr {$south_y + $lane_height + $channel}] 0.192 up]
 foreach {name x y orientation} [list \
     [lindex $lanes 0] $west_x $south_y R0 \
     [lindex $lanes 1] $west_x $north_y R0 \

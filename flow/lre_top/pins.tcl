@@ -5,13 +5,15 @@
 # along it to the units at the west side of the spine.
 set die [ord::get_die_area]
 lassign $die die_x0 die_y0 die_x1 die_y1
-set lane_width 139.968
-set lane_height 156.06
+set lane_master [[ord::get_db] findMaster lre_lane]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+set channel $::env(LRE_LANE_CHANNEL)
 set spine_west [expr {$die_x0 + 2.16 + $lane_width}]
 set spine_east [expr {$die_x1 - 2.16 - $lane_width}]
 set centre [expr {($spine_west + $spine_east) / 2}]
 set channel_south [expr {2.304 + $lane_height}]
-set channel_north [expr {$channel_south + 10.0}]
+set channel_north [expr {$channel_south + $channel}]
 
 proc top_ports {patterns} {
   set names {}
