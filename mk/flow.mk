@@ -9,18 +9,19 @@ FLOW_HOME ?= /opt/orfs/flow
 lre_lane_CORES := 6
 lre_top_CORES := 8
 
-# Last iteration of detailed routing (counted from 0; the flow's own bound
-# is 64), and whether antenna repair follows it. In the first pass each
-# level routes in a bounded time: the lane's iterations took 36, 75 and
-# about 45 minutes on 6 threads and left 17,393, 3,841 and then fewer
-# violations (run lane-7), and each round of antenna repair routes again.
-# The top's first iteration had reached 80% after 95 minutes on 8 threads
-# (run top-8), so the top routes one iteration. What is left shows at
-# sign-off.
-lre_lane_ROUTE_ITERATIONS := 2
-lre_top_ROUTE_ITERATIONS := 0
-lre_lane_ANTENNA_AFTER_ROUTE := 0
-lre_top_ANTENNA_AFTER_ROUTE := 0
+# The top's repair after global route fixes real hold misses only: with the
+# tree's margin of 6 ps it spent over an hour in run top-7 lifting endpoints
+# that already met hold.
+lre_top_GROUTE_ARGS := HOLD_SLACK_MARGIN=0
+
+# Last iteration of detailed routing (counted from 0), and whether antenna
+# repair follows it. Both levels route to the flow's own bound of 64, which
+# is reached only when the router cannot converge, and antennas are repaired
+# after it.
+lre_lane_ROUTE_ITERATIONS := 64
+lre_top_ROUTE_ITERATIONS := 64
+lre_lane_ANTENNA_AFTER_ROUTE := 1
+lre_top_ANTENNA_AFTER_ROUTE := 1
 FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 STAGE := scripts/flow_stage.sh
@@ -219,9 +220,9 @@ $(1)-cts: $(1)-place $(3)
 	  $$(call orfs,$(4),do-4_1_cts do-4_cts $(6))
 
 $(1)-groute: $(1)-cts
-	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS)" $$(STAGE) $$($(2)_STAMPS)/groute.sha $$($(2)_STAMPS)/cts.sha $$($(2)_RESULTS)/5_1_grt.odb \
+	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_GROUTE_ARGS)" $$(STAGE) $$($(2)_STAMPS)/groute.sha $$($(2)_STAMPS)/cts.sha $$($(2)_RESULTS)/5_1_grt.odb \
 	  flow/$(4)/config.mk flow/$(4)/fastroute.tcl -- \
-	  $$(call orfs,$(4),do-5_1_grt $(6))
+	  $$(call orfs,$(4),do-5_1_grt $(6) $$($(4)_GROUTE_ARGS))
 
 $(1)-route: $(1)-groute
 	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ROUTE_ITERATIONS) $$($(4)_ANTENNA_AFTER_ROUTE)" $$(STAGE) $$($(2)_STAMPS)/route.sha $$($(2)_STAMPS)/groute.sha $$($(2)_RESULTS)/5_route.odb \

@@ -1,7 +1,7 @@
 # POWER SOURCES
 # openroad -exit scripts/bump_sources.tcl with LRE_SOURCES_ODB (the top after
 # its grid is built) and LRE_SOURCES_OUT. Writes the feed points of each bump,
-# on the M9 strap of the bump's own net under its 16 um pad, in the form of
+# on the M9 straps of the bump's own net under its 16 um pad, in the form of
 # the sign-off's [power] sources. A bump with no strap of its net within the
 # pad is an error.
 read_db $::env(LRE_SOURCES_ODB)
@@ -21,32 +21,34 @@ foreach net {VDD VSS} {
 }
 
 set points {VDD {} VSS {}}
+set fed 0
 foreach bump [lre_bumps] {
   lassign $bump x y net
-  set best ""
+  set under {}
   foreach strap [expr {[dict exists $straps $net] ? [dict get $straps $net] : {}}] {
     lassign $strap x0 x1 y0 y1
     set centre [expr {($x0 + $x1) / 2}]
     if {$y < $y0 - $pad || $y > $y1 + $pad || abs($centre - $x) > $pad} continue
-    if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
-      set best $centre
-      set best_strap $strap
-    }
+    lappend under $strap
   }
-  if {$best eq ""} {
+  if {![llength $under]} {
     error "bump at ($x, $y) has no $net strap on M9 within $pad um"
   }
 
-  # The pad covers the strap over its whole width, so the bump feeds it at
-  # five points 4 um apart rather than at one.
-  lassign $best_strap x0 x1 y0 y1
-  set placed {}
-  foreach offset {-8.0 -4.0 0.0 4.0 8.0} {
-    set point_y [format %.3f [expr {min(max($y + $offset, $y0), $y1)}]]
-    if {$point_y in $placed} continue
-    lappend placed $point_y
-    dict lappend points $net [format {["M9", %.3f, %s]} $best $point_y]
+  # The pad covers every strap of its net under it over the strap's whole
+  # width, so the bump feeds each of them at five points 4 um apart.
+  foreach strap $under {
+    lassign $strap x0 x1 y0 y1
+    set centre [format %.3f [expr {($x0 + $x1) / 2}]]
+    set placed {}
+    foreach offset {-8.0 -4.0 0.0 4.0 8.0} {
+      set point_y [format %.3f [expr {min(max($y + $offset, $y0), $y1)}]]
+      if {$point_y in $placed} continue
+      lappend placed $point_y
+      dict lappend points $net [format {["M9", %s, %s]} $centre $point_y]
+    }
   }
+  incr fed
 }
 
 set out [open $::env(LRE_SOURCES_OUT) w]
@@ -56,4 +58,4 @@ foreach net {VDD VSS} {
   puts $out "sources.$net = \[[join [dict get $points $net] {, }]\]"
 }
 close $out
-puts "bump sources: [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS feed points, five for each bump"
+puts "bump sources: $fed bumps, [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS feed points"

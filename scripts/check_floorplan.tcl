@@ -150,6 +150,75 @@ foreach blockage [$block getBlockages] {
 }
 result [expr {$soft >= $soft_channels}] "$soft soft channel blockages, at least $soft_channels expected"
 
+# OUTLINE
+# At a level with hardened lanes: the die's aspect and area, the channel
+# between stacked lanes, and the spine's utilization (its own cells, taps
+# included, over the spine's placeable area between the lanes, outside hard
+# keep-outs).
+if {[info exists aspect_range]} {
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} {
+      lappend lanes $inst
+    }
+  }
+  result [expr {[llength $lanes] == 4}] "[llength $lanes] lanes of $lane_master, 4 expected"
+  set die_w [um [$die dx]]
+  set die_h [um [$die dy]]
+  set aspect [expr {$die_w / $die_h}]
+  lassign $aspect_range low high
+  result [expr {$aspect >= $low && $aspect <= $high}] [format "die %.3f x %.3f um, aspect %.3f within %.2f to %.2f" $die_w $die_h $aspect $low $high]
+  result [expr {$die_w * $die_h <= $max_die_area}] [format "die area %.0f um2, at most %.0f" [expr {$die_w * $die_h}] $max_die_area]
+
+  set channels {}
+  set spine_x0 ""
+  set spine_x1 ""
+  foreach inst $lanes {
+    set box [$inst getBBox]
+    foreach other $lanes {
+      set upper [$other getBBox]
+      if {[$upper xMin] == [$box xMin] && [$upper yMin] > [$box yMax]} {
+        lappend channels [um [expr {[$upper yMin] - [$box yMax]}]]
+      }
+    }
+    if {[$box xMin] < [$die xCenter]} {
+      set spine_x0 [expr {$spine_x0 eq "" ? [$box xMax] : max($spine_x0, [$box xMax])}]
+    } else {
+      set spine_x1 [expr {$spine_x1 eq "" ? [$box xMin] : min($spine_x1, [$box xMin])}]
+    }
+  }
+  set widest [expr {[llength $channels] ? [tcl::mathfunc::max {*}$channels] : -1}]
+  result [expr {[llength $channels] == 2 && $widest <= $max_channel}] "[llength $channels] channels between stacked lanes, widest [format %.3f $widest] um, at most $max_channel"
+
+  if {$spine_x0 eq "" || $spine_x1 eq "" || $spine_x1 <= $spine_x0} {
+    result 0 "no spine between the west and east lanes"
+  } else {
+    set spine_area [expr {[um [expr {$spine_x1 - $spine_x0}]] * [um [$core dy]]}]
+    set kept_out 0.0
+    foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft]} continue
+      set box [$blockage getBBox]
+      set x0 [expr {max([$box xMin], $spine_x0)}]
+      set x1 [expr {min([$box xMax], $spine_x1)}]
+      set y0 [expr {max([$box yMin], [$core yMin])}]
+      set y1 [expr {min([$box yMax], [$core yMax])}]
+      if {$x1 > $x0 && $y1 > $y0} {
+        set kept_out [expr {$kept_out + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+      }
+    }
+    set cells 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} continue
+      set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set placeable [expr {$spine_area - $kept_out}]
+    set spine_utilization [expr {$cells / $placeable}]
+    result [expr {$spine_utilization <= $max_spine_utilization}] [format "spine utilization %.1f%% (%.0f um2 of cells on %.0f um2), at most %.0f%%" \
+      [expr {100 * $spine_utilization}] $cells $placeable [expr {100 * $max_spine_utilization}]]
+  }
+}
+
 # SCAN CHAINS
 # Each chain is followed from its scan_in port through SI pins and QN nets to
 # its scan_out port. Buffers on the way are passed through.

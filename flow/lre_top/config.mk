@@ -43,11 +43,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 
 # FLOORPLAN
 # Two lanes of 158.76 um stacked with a 10 um channel set the height, 1228
-# rows. The width, 982 times 0.432 um, leaves a spine of 133.9 um between the
-# lanes, so that the top's own cells after the tree fill at most half of its
-# placeable area. The die is 1.28:1.
-export DIE_AREA = 0 0 424.224 331.56
-export CORE_AREA = 1.08 1.08 423.144 330.48
+# rows. The spine between the lanes must hold the top's own cells after the
+# tree at no more than half of its placeable area. Their upper figure is run
+# top-9's 18,682 um2 (taps in), whose spine of 122.7 um had 30,939 um2
+# outside the keep-outs. A spine of 140.4 um gives about 37,400 um2, and the
+# die, 997 times 0.432 um wide, is 1.299:1 and 142,804 um2.
+export DIE_AREA = 0 0 430.704 331.56
+export CORE_AREA = 1.08 1.08 429.624 330.48
 export LRE_LANE_CHANNEL = 10.0
 export FOOTPRINT_TCL = $(LRE_FLOW)/lre_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(LRE_FLOW)/common/scan_swap.tcl
@@ -93,9 +95,9 @@ export HOLD_SLACK_MARGIN = 6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(LRE_FLOW)/lre_top/fastroute.tcl
-# Repair after global route is left out: in run top-7 it spent over an hour
-# on hold endpoints within the margin, after the repair that follows the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup, slew and hold are repaired again after global route, on its
+# parasitics. Its hold margin is set in the make file (mk/flow.mk).
+export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Each round of antenna repair after detailed routing routes again; the
 # first pass allows two.

@@ -30,3 +30,55 @@ foreach {south north} [list [lindex $lanes 0] [lindex $lanes 1] [lindex $lanes 2
   set blockage [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
   $blockage setSoft
 }
+
+# CROSSING BUS STAGES
+# Each stage of the crossing bus is fenced at its own edge, the south one
+# west of the staging column, so that the 450 ps budgets at the pins hold the wire to the
+# register short. Left free, the placer put both stages at the north edge,
+# 300 um from the south pins (run top-9, -301.7 ps at south_data[454]).
+proc fence {block name box members} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  return [llength $members]
+}
+
+set south {}
+set north {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set name [$inst getName]
+  if {[string match u_xbus/south_* $name]} {
+    lappend south $inst
+  } elseif {[string match u_xbus/out_data* $name] || [string match u_xbus/north_* $name]} {
+    lappend north $inst
+  }
+}
+if {[llength $south] != 513 || [llength $north] != 513} {
+  error "crossing bus: found [llength $south] south and [llength $north] north registers, expected 513 each"
+}
+set core [$block getCoreArea]
+set depth [ord::microns_to_dbu 24.0]
+set west_lanes_east 0
+set east_lanes_west [$core xMax]
+set column_west [$core xMax]
+foreach name $lanes {
+  set box [[$block findInst $name] getBBox]
+  if {[$box xMin] < [$core xCenter]} {
+    set west_lanes_east [expr {max($west_lanes_east, [$box xMax])}]
+  } else {
+    set east_lanes_west [expr {min($east_lanes_west, [$box xMin])}]
+  }
+}
+foreach name $staging {
+  set column_west [expr {min($column_west, [[[$block findInst $name] getBBox] xMin])}]
+}
+set centre [expr {($west_lanes_east + $column_west) / 2}]
+set halo [ord::microns_to_dbu 2.5]
+fence $block xbus_south [list $centre [$core yMin] [expr {$column_west - $halo}] [expr {[$core yMin] + $depth}]] $south
+fence $block xbus_north [list $centre [expr {[$core yMax] - $depth}] [expr {$east_lanes_west - $halo}] [$core yMax]] $north
+utl::info FLW 920 "crossing bus: [llength $south] south and [llength $north] north registers fenced at their edges"

@@ -14,6 +14,13 @@ set pin_sides {
   * west
 }
 
+# OUTLINE
+set lane_master lre_lane
+set aspect_range {1.20 1.30}
+set max_die_area 146000
+set max_channel 12.0
+set max_spine_utilization 0.50
+
 # MACROS
 set macro_count 8
 set macro_orientations {
