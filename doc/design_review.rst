@@ -7,7 +7,9 @@ rows R15 to R19 from a second review of the plan. Rows R20 to R22 record later
 changes to the architecture, made while the RTL was written, each for a
 failing case shown in simulation of the RTL or worked through from its
 timing. The power-on reset input ``dram_aresetn`` is also such a change, and
-its failing case is R17. Every fix is part of the specification. The last column names the test or run that covers the case.
+its failing case is R17. Rows C1 to C4 come from a review of the corrections
+made after the first full pass (runs lane-8, lane-9 and top-9), worked through
+the budgets. Every fix is part of the specification. The last column names the test or run that covers the case.
 Whether it passes is recorded with the run in ``runs/``, not here.
 
 Bench runs are named by their plusarg (``+test=workload`` and so on). The
@@ -216,3 +218,57 @@ protocol models are the message-level and cycle-level models run by
        ``rst_n`` has been high for two cycles.
      - ``+test=flush``, ``+test=core_reset`` and the watermark assertions in
        every bench run
+   * - C1
+     - The top's corrected planned size is 86,078 cells and the
+       specification's size limit 90,000. Sign-off's size check allows 1.5
+       times that limit, so the top could synthesize to 135,000 cells and
+       pass, while the customer's requirements estimate about 18,000.
+     - minor
+     - Not adopted. The requirements give sizes as estimates, the top's
+       lane queues, parser and chunk cut need their cells for the hotpage
+       rate, and one reduction has been made (113,482 to 84,334 cells). The
+       size check stays as a ceiling against growth, and the README gives
+       the requirements' estimate beside the planned and measured sizes.
+     - the size derivation in *Aegir-LRE specification*, Size, and
+       sign-off's ``size`` check
+   * - C2
+     - In the kit M8 and M9 have the sheet resistance of M7 (0.401 ohm/sq).
+       The first pass's M8 and M9 straps, 1.6 um of each net every 25 um,
+       give about 6.3 ohm/sq per net, and M8 is the only horizontal power
+       layer over the lanes. A heavier M7 alone takes the spreading term
+       from about 5.3 to 2.1 and leaves about 3.5% of drop at the top,
+       against its share of 1.9%.
+     - serious
+     - M8 and M9 are budgeted first and made dense, each bump feeds its
+       straps at several points under its pad, and M7 is heavier over the
+       lanes than over the spine.
+     - an IR run on the placed top before routing, then sign-off's ``ir``
+       check and our IR maps at 1.25 times peak power
+   * - C3
+     - The correction makes ``clk`` and ``pclk`` one synchronous group in
+       shift mode and, as first written, dropped the 1 ns crossing bound in
+       that mode. ``tck`` stays asynchronous to both in shift, so the
+       memory-test handshake between ``tck`` and ``clk`` and the
+       asynchronous resets would be left without the bound that the
+       specification's limits require.
+     - serious
+     - Only ``core_clk`` and ``apb_clk`` are one group, and only in shift
+       mode. The crossings between ``jtag_clk`` and ``core_clk`` and the
+       inputs ``rst_n``, ``dram_aresetn``, ``presetn`` and ``trst_n`` keep
+       their 1 ns bound in both modes.
+     - sign-off's ``constrained``, ``sdc`` and ``exceptions`` checks in
+       shift mode on the routed top of run top-9
+   * - C4
+     - The die's 5:4 aspect holds only for a lane taller than wide. A square
+       lane of 22,690 um2 (150.6 um) gives a die of 446.6 x 315.3 um, an
+       aspect of 1.42.
+     - serious
+     - The lane keeps its width at about 0.9 of its height (about 142.7 x
+       159.1 um), which gives a die of about 424 x 333 um (aspect 1.27).
+     - the floorplan check (die aspect, lane utilization and channel width)
+
+The same review noted with C1 that the top's cell area in run top-9 (18,547
+um2) includes 17,486 hold buffers, which the long wires of the SRAM clock
+copies made the tree need. The spine is therefore sized again from the top's
+cell area once the copies stand at their pins, and 18,547 um2 is taken as
+the upper figure until then.
