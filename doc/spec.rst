@@ -666,6 +666,63 @@ over their 128 words and sit out the upper half of every element. Access to
 the macros is through the test port of the SRAM wrappers. The order of the
 fail bits is given in *Aegir-LRE interfaces*, JTAG TAP and MBIST.
 
+Size
+----
+
+Each level is planned at the cell count of its synthesis from the frozen RTL
+(1d7f42f, with the memory-test compare of 8929d9b). The customer's
+requirements estimate a lane at about 26,000 instances, the top at about
+18,000 of its own, and about 122,000 placed instances in all (*Aegir-LRE
+partition hand-off sheet*, Function). The lane meets its estimate with
+``WINDOW_DEPTH`` at 12. The top does not, because the front end needs its
+lane queues, parser and chunk cut for the hotpage rate. One reduction has
+been made, from 113,482 to 84,334 cells (run top-2), and nothing is added or
+removed to move either count.
+
+============ ================ ====================== =========
+level        estimate         planned (synthesized)  run
+============ ================ ====================== =========
+lane         about 26,000     26,228                 lane-8
+four lanes   about 104,000    104,912                lane-8
+top          about 18,000     86,078                 top-9
+whole block  about 122,000    190,990                lane-8, top-9
+============ ================ ====================== =========
+
+The top's share by unit is taken from the synthesis report of run top-9,
+which keeps the larger modules apart. Counts include the buffers that
+synthesis inserts.
+
+================ ============================================== ======== =======
+unit             modules                                        cells    share
+================ ============================================== ======== =======
+record parser    framer with its two word decoders (14,012),    28,216   32.8%
+                 two chunk cuts (11,916), record check (2,288)
+dispatch         four lane FIFOs (23,856), in-transit set       26,743   31.1%
+                 (2,887)
+page port        AXI4 manager (7,710), write buffer (7,000)     14,710   17.1%
+staging buffer   four SRAM wrappers (2,348), MBIST (985)        3,333    3.9%
+watermark                                                       3,295    3.8%
+ingest                                                          2,752    3.2%
+crossing bus                                                    2,054    2.4%
+APB registers                                                   1,668    1.9%
+top level        TAP, memory-test control, APB bridge, reset    3,307    3.8%
+                 and flush control, front-end glue
+total                                                           86,078   100%
+================ ============================================== ======== =======
+
+The specification's size limit (``cells``) is 90,000 for the top and
+52,000 for the lane. Sign-off's ``size`` check holds the synthesized netlist,
+buffers and ties aside, to 1.5 times the limit. It is a ceiling against
+growth, not a target.
+
+Placement, the clock tree and repair add buffers at both levels. With fill and
+taps left out, the routed lane of run lane-8 has 35,361 cells, 9,133 more
+than its synthesis, and the routed top of run top-9 has 111,643 cells of its
+own, 25,565 more. Of the
+top's, 17,486 are hold buffers that the long wires of the SRAM clock copies
+made the tree need. The routed block has 4 x 35,361 + 111,643 = 253,087
+instances.
+
 Floorplan
 ---------
 

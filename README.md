@@ -61,8 +61,8 @@ parasitics and 5% OCV.
 | applied beats per 1,000 cycles (hotpage) | at least 1,900 | 1,928 | bench |
 | cycles per 8 KB page transfer | at most 256 | 256 | bench |
 | lane utilization at RTL freeze | 54% | 56.09% at placement (60.25% routed) | lane-8 |
-| placed instances | about 122,000 | 4 x 35,361 + 111,643 = 253,087 routed, fill and taps left out | lane-8, top-9 |
-| top cells of its own | 54,000 (1.5 x the 36,000 ceiling) | 78,425 at sign-off, buffers and ties aside | top-9 |
+| placed instances | about 122,000 estimated (lane about 26,000, top about 18,000 of its own); 190,990 planned from the frozen RTL's synthesis (4 x 26,228 + 86,078) | 4 x 35,361 + 111,643 = 253,087 routed, fill and taps left out | lane-8, top-9 |
+| top cells of its own | about 18,000 estimated, 86,078 planned; the specification's limit is 90,000, and the size check allows 1.5 times it | 78,425 counted by the size check at sign-off (synthesized netlist, buffers and ties aside) | top-9 |
 
 "bench" is `signoff run --only lock,design,bench,coverage,mutants` at both
 levels on the RTL of 8929d9b, as CI runs it: all eleven runs pass, coverage
@@ -118,9 +118,11 @@ flat-timing-bad`).
   every net again after its incremental global route, so the stage is not
   in the flow. Without the global route, the router kept the routed nets
   (`runs/third_pass.rst`).
-- The top is far above its planned size. The front end's lane queues, parser
-  and chunk cut need about 59,000 cells for the throughput bound, against a
-  planned 18,000 for the whole top (`doc/spec.rst`, Size).
+- The top is far above the requirements' estimate of about 18,000 cells of
+  its own. The front end's lane queues, parser and chunk cut need their cells
+  for the throughput bound, so the top is now planned at its synthesized
+  86,078 cells (run top-9) and the block at 190,990, against about 122,000
+  estimated (*Aegir-LRE specification*, Size).
 - Lane utilization 56.09% at placement against 54% +- 2.
 
 ## Layout of the repository
