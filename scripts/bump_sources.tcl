@@ -7,46 +7,18 @@
 read_db $::env(LRE_SOURCES_ODB)
 set block [ord::get_db_block]
 source [file dirname [info script]]/../flow/lre_top/bumps.tcl
-set pad 8.0
-
-set straps {}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      dict lappend straps $net [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
-        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
-    }
-  }
-}
+set straps [lre_m9_straps $block]
 
 set points {VDD {} VSS {}}
 set fed 0
 foreach bump [lre_bumps] {
-  lassign $bump x y net
-  set under {}
-  foreach strap [expr {[dict exists $straps $net] ? [dict get $straps $net] : {}}] {
-    lassign $strap x0 x1 y0 y1
-    set centre [expr {($x0 + $x1) / 2}]
-    if {$y < $y0 - $pad || $y > $y1 + $pad || abs($centre - $x) > $pad} continue
-    lappend under $strap
-  }
+  set net [lindex $bump 2]
+  set under [lre_bump_points $bump $straps]
   if {![llength $under]} {
-    error "bump at ($x, $y) has no $net strap on M9 within $pad um"
+    error "bump at ([lindex $bump 0], [lindex $bump 1]) has no $net strap on M9 under its pad"
   }
-
-  # The pad covers every strap of its net under it over the strap's whole
-  # width, so the bump feeds each of them at five points 4 um apart.
-  foreach strap $under {
-    lassign $strap x0 x1 y0 y1
-    set centre [format %.3f [expr {($x0 + $x1) / 2}]]
-    set placed {}
-    foreach offset {-8.0 -4.0 0.0 4.0 8.0} {
-      set point_y [format %.3f [expr {min(max($y + $offset, $y0), $y1)}]]
-      if {$point_y in $placed} continue
-      lappend placed $point_y
-      dict lappend points $net [format {["M9", %s, %s]} $centre $point_y]
-    }
+  foreach point $under {
+    dict lappend points $net [format {["M9", %.3f, %.3f]} {*}$point]
   }
   incr fed
 }

@@ -121,10 +121,11 @@ foreach inst [$block getInsts] {
   }
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-# The platform leaves M8 and M9 without resistance. These are the extraction
-# rules' figures.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+# The platform leaves M8 and M9 without resistance. They take M7's sheet
+# resistance (0.401 ohm a square at the 40 nm minimum width), as the sign-off
+# grid analysis does.
+set_layer_rc -layer M8 -resistance 1.0025e-2 -capacitance 1.5e-1
+set_layer_rc -layer M9 -resistance 1.0025e-2 -capacitance 1.5e-1
 
 # SUPPLY PINS
 # Buffers added by placement repair have no supply connection until the flow's
@@ -221,21 +222,22 @@ if {$lanes > 0} {
 puts [format "%-30s %10.2f %10.2f" "total" [expr {$total * 1e3}] [expr {$scale * $total * 1e3}]]
 
 # SOURCES
-# The lane is fed at its M6 pins. The top is fed at one point a bump, the
-# grid node of the bump's net nearest to the bump's centre.
+# The lane is fed at its M6 pins. The top is fed at each bump's points on the
+# M9 straps of its net under the pad, the sign-off's feed points.
 set vsrc {}
 if {$level eq "lre_top"} {
   need LRE_IR_BUMPS
   readable $::env(LRE_IR_BUMPS)
   source $::env(LRE_IR_BUMPS)
+  set straps [lre_m9_straps $block]
   foreach net {VDD VSS} {
     set file [file rootname $::env(LRE_IR_POWER)]_$net.vsrc
     set out [open $file w]
     set count 0
     foreach bump [lre_bumps] {
-      lassign $bump x y bump_net
-      if {$bump_net eq $net} {
-        puts $out [format "%.3f, %.3f, 0, %s" $x $y [expr {$net eq {VDD} ? $voltage : 0.0}]]
+      if {[lindex $bump 2] ne $net} continue
+      foreach point [lre_bump_points $bump $straps] {
+        puts $out [format "%.3f, %.3f, 0, %s" {*}$point [expr {$net eq {VDD} ? $voltage : 0.0}]]
         incr count
       }
     }

@@ -78,6 +78,14 @@ proc lre_copy_buffer {driver iterm} {
   return $buffer
 }
 
+proc lre_output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list $iterm]
+    }
+  }
+}
+
 proc lre_input_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -174,12 +182,9 @@ if {[llength $::lre_block_entries] > 0} {
 # An SRAM is clocked against the registers that write it: the mean latency of
 # the registers in the fan-in of its inputs, at each corner. Most of these sit
 # behind clock gates, whose branches come out of the tree earlier than the
-# free registers. The registers' centre is returned too.
+# free registers.
 proc lre_launch_latency {inst_name} {
   set latencies {slow {} fast {}}
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
   set inputs [get_pins -quiet $inst_name/* -filter "direction == input"]
   foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
     set cell [get_full_name $cell]
@@ -190,124 +195,119 @@ proc lre_launch_latency {inst_name} {
         dict lappend latencies $corner $arrival
       }
     }
-    lassign [[[ord::get_db_block] findInst $cell] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
-  if {$count == 0 || [llength [dict get $latencies fast]] == 0} {
-    return ""
   }
   set means {}
   foreach corner {slow fast} {
     set values [dict get $latencies $corner]
+    if {![llength $values]} {
+      return ""
+    }
     dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
-  return [list $means [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  return $means
 }
 
 # Each SRAM is clocked 25 ps ahead of its write registers at both corners,
 # since its inputs need 50 ps of hold at the pin and its read paths gain the
 # same time. One copy of a tree buffer serves both clock pins of a macro. It
-# is fed from a tree net near the write registers, so that the clock shares
-# their branch and its wire to the macro runs beside their data, and it
-# stands just outside the macro edge that holds the clock pins, so that the
-# 25 fF pins see a short wire. In run lane-9 copies fed from anywhere in the
-# tree missed their aim by up to 110 ps at SS and 98 ps at FF.
+# is fed from the branch that clocks most of the write registers, from the
+# input of one of the buffers on the way from their leaf to the root, so that
+# the clock shares their branch. Each level is tried and timed at both
+# corners, and the nearest kept. In run lane-9 copies
+# fed from anywhere in the tree missed their aim by up to 110 ps at SS and
+# 98 ps at FF.
 set macro_lead 25.0
-set ::feed_reach 30.0
 
-# The tree buffer whose copy comes nearest both corners' targets, counting
-# the wire to the pin at 0.25 ps/um (SS) and 0.15 ps/um (FF), plus the misses
-# measured so far. Buffers within feed_reach of the write registers' centre
-# are taken first.
-proc lre_pick {pin_x pin_y reg_x reg_y root_net targets offsets} {
-  set best ""
-  set best_error 0
+# The free-running tree buffers on the way from the leaf that clocks most of
+# the write registers up to the root. Clock gates on the way are passed
+# through their clock input, and buffers behind them are left out, so that
+# the copy never sees a gated clock.
+proc lre_write_branch {inst_name root_net} {
+  set free {}
   foreach net [lre_tree_nets $root_net] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![lre_is_tree_buffer [$driver getInst]]} continue
-    if {[string match clkbuf_macro_* [[$driver getInst] getName]]} continue
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-    set reach [expr {(abs($x - $reg_x) + abs($y - $reg_y)) / 1000.0}]
-    set error 0.0
-    set estimates {}
-    foreach {corner per_um} {slow 0.25 fast 0.15} {
-      set arrival [lre_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $corner]
-      if {$arrival eq ""} {
-        set error ""
-        break
-      }
-      set estimate [expr {$arrival + $per_um * $distance}]
-      dict set estimates $corner $estimate
-      set error [expr {max($error, abs($estimate + [dict get $offsets $corner] - [dict get $targets $corner]))}]
-    }
-    if {$error eq ""} continue
-    if {$reach > $::feed_reach} {
-      set error [expr {$error + 20.0 + $reach - $::feed_reach}]
-    }
-    if {$best eq "" || $error < $best_error} {
-      set best $driver
-      set best_error $error
-      set best_estimates $estimates
-    }
+    dict set free [$net getName] 1
   }
-  if {$best eq ""} {
-    error "clock tree: no tree buffer for a macro clock pin"
+  set leaves {}
+  set inputs [get_pins -quiet $inst_name/* -filter "direction == input"]
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict incr leaves [[$driver getInst] getName]
   }
-  return [list $best $best_estimates]
+  if {![dict size $leaves]} {
+    return {}
+  }
+  set inst [[ord::get_db_block] findInst [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+  set branch {}
+  for {set step 0} {$step < 12 && [llength $branch] < 5} {incr step} {
+    set clock_input [$inst findITerm CLK]
+    if {$clock_input ne "NULL"} {
+      set net [$clock_input getNet]
+    } else {
+      set net [lindex [lre_input_net $inst] 0]
+    }
+    if {$net eq "" || $net eq "NULL"} break
+    if {[lre_is_tree_buffer $inst] && [dict exists $free [$net getName]]} {
+      lappend branch $inst
+    }
+    if {[$net getFirstOutput] eq "NULL"} break
+    set inst [[$net getFirstOutput] getInst]
+  }
+  return $branch
 }
 
-# Copies use a small buffer of the leaf's threshold voltage: a copy of a
-# 24-times leaf drew 32 uW beside its twin on one rail segment, which set the
+# Copies use a small cell of the leaf's kind and threshold voltage: a copy of
+# a 24-times leaf drew 32 uW beside its twin on one rail segment, which set the
 # lane's worst drop in run lane-9.
 proc lre_copy_master {leaf} {
-  regexp {_ASAP7_75t_([A-Z]+)$} [[$leaf getMaster] getName] all flavour
-  return [[ord::get_db] findMaster "BUFx4f_ASAP7_75t_$flavour"]
+  set name [[$leaf getMaster] getName]
+  regexp {_ASAP7_75t_([A-Z]+)$} $name all flavour
+  set kind [expr {[regexp {^(INV|CKINV)} $name] ? "INVx5" : "BUFx6f"}]
+  return [[ord::get_db] findMaster "${kind}_ASAP7_75t_$flavour"]
 }
 
 set by_macro {}
+set root_nets {}
 foreach entry $macro_entries {
   lassign $entry inst_name pin_name net_name
-  dict lappend by_macro $inst_name [list $pin_name $net_name]
+  dict lappend by_macro $inst_name $pin_name
+  dict set root_nets $inst_name $net_name
 }
 
-lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
+set copies {}
+set core [$block getCoreArea]
 set row_margin [ord::microns_to_dbu 1.08]
-set hung {}
 dict for {inst_name pins} $by_macro {
   set aim [lre_launch_latency $inst_name]
-  if {$aim eq ""} {
+  set branch [lre_write_branch $inst_name [$block findNet [dict get $root_nets $inst_name]]]
+  if {$aim eq "" || ![llength $branch]} {
     error "clock tree: no register writes $inst_name"
   }
-  lassign $aim means reg_x reg_y
   set targets {}
-  dict for {corner mean} $means {
+  dict for {corner mean} $aim {
     dict set targets $corner [expr {$mean - $macro_lead}]
   }
   set macro [$block findInst $inst_name]
   set iterms {}
-  set pin_x 0
-  set pin_y 0
   foreach pin $pins {
-    set iterm [$macro findITerm [lindex $pin 0]]
-    lappend iterms $iterm
-    lassign [$iterm getAvgXY] found x y
-    set pin_x [expr {$pin_x + $x / [llength $pins]}]
-    set pin_y [expr {$pin_y + $y / [llength $pins]}]
+    lappend iterms [$macro findITerm $pin]
   }
-  set root_net [$block findNet [lindex $pins 0 1]]
-  lassign [lre_pick $pin_x $pin_y $reg_x $reg_y $root_net $targets {slow 0 fast 0}] driver estimates
-  set leaf [$driver getInst]
-  set buffer [lre_copy_buffer $driver [lindex $iterms 0]]
+  set leaf [lindex $branch 0]
+  set buffer [lre_copy_buffer [lindex [lre_output_iterm $leaf] 0] [lindex $iterms 0]]
   $buffer swapMaster [lre_copy_master $leaf]
-  set copy_net [[lindex $iterms 0] getNet]
+  $buffer setPlacementStatus PLACED
   foreach iterm [lrange $iterms 1 end] {
-    $iterm connect $copy_net
+    $iterm connect [[lindex $iterms 0] getNet]
   }
-  set input_name [lindex [lre_input_net $leaf] 1]
+  set input [$buffer findITerm [lindex [lre_input_net $leaf] 1]]
+  set pin_full "[$macro getName]/[[[lindex $iterms 0] getMTerm] getName]"
 
+  # The copy stands just outside the macro edge that holds the clock pins,
+  # off the rows at the core edge, so that the strong tree buffer above it
+  # drives the long wire and the copy only the short one to the pins.
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set box [$macro getBBox]
   set gap 2700
   if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
@@ -315,56 +315,56 @@ dict for {inst_name pins} $by_macro {
   } else {
     set x [expr {[$box xMax] + $gap}]
   }
-  set y [expr {min(max($pin_y, [ord::microns_to_dbu $core_y0] + $row_margin), [ord::microns_to_dbu $core_y1] - $row_margin - [[$buffer getMaster] getHeight])}]
+  set y [expr {min(max($pin_y, [$core yMin] + $row_margin), [$core yMax] - $row_margin - [[$buffer getMaster] getHeight])}]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  lappend hung [list [lindex $iterms 0] $buffer $input_name $root_net $targets $estimates $pin_x $pin_y $reg_x $reg_y [$leaf getName]]
+  dict set copies $inst_name [dict create branch $branch targets $targets input $input buffer $buffer pin $pin_full best "" miss 0 arrivals {}]
 }
-estimate_parasitics -placement
 
-# MEASURED CORRECTION
-# A copy whose pin misses its target by more than 5 ps at either corner is
-# fed from another tree net, with the misses added to the estimates.
-foreach pass {1 2 3} {
-  set moved 0
-  set next {}
-  foreach item $hung {
-    lassign $item iterm buffer input_name root_net targets estimates pin_x pin_y reg_x reg_y leaf_name
-    set pin_full "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set offsets {}
-    set miss 0.0
-    foreach corner {slow fast} {
-      set actual [lre_arrival $pin_full $corner]
-      dict set offsets $corner [expr {$actual - [dict get $estimates $corner]}]
-      set miss [expr {max($miss, abs($actual - [dict get $targets $corner]))}]
-    }
-    if {$miss > 5.0} {
-      lassign [lre_pick $pin_x $pin_y $reg_x $reg_y $root_net $targets $offsets] driver new_estimates
-      if {[[$driver getInst] getName] ne $leaf_name} {
-        lassign [lre_input_net [$driver getInst]] input_net name
-        set input [$buffer findITerm $input_name]
-        $input disconnect
-        $input connect $input_net
-        set leaf_name [[$driver getInst] getName]
-        set estimates $new_estimates
-        incr moved
-      }
-    }
-    lappend next [list $iterm $buffer $input_name $root_net $targets $estimates $pin_x $pin_y $reg_x $reg_y $leaf_name]
-  }
-  set hung $next
-  estimate_parasitics -placement
-  utl::info FLW 916 "clock tree: correction pass $pass moved $moved macro clock copies"
+# Every copy is moved up its branch one level a round, all copies in one
+# timing update, and the level with the smallest miss at either corner kept.
+proc lre_feed {copy level} {
+  set input [dict get $copy input]
+  $input disconnect
+  $input connect [lindex [lre_input_net $level] 0]
 }
-foreach item $hung {
-  lassign $item iterm buffer input_name root_net targets estimates pin_x pin_y reg_x reg_y leaf_name
-  set pin_full "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+
+for {set round 0} {$round < 5} {incr round} {
+  set tried 0
+  dict for {name copy} $copies {
+    set branch [dict get $copy branch]
+    if {$round < [llength $branch]} {
+      lre_feed $copy [lindex $branch $round]
+      incr tried
+    }
+  }
+  if {!$tried} break
+  estimate_parasitics -placement
+  dict for {name copy} $copies {
+    set branch [dict get $copy branch]
+    if {$round >= [llength $branch]} continue
+    set miss 0.0
+    set arrivals {}
+    foreach corner {slow fast} {
+      set arrival [lre_arrival [dict get $copy pin] $corner]
+      dict set arrivals $corner $arrival
+      set miss [expr {max($miss, abs($arrival - [dict get $copy targets $corner]))}]
+    }
+    if {[dict get $copy best] eq "" || $miss < [dict get $copy miss]} {
+      dict set copies $name best [lindex $branch $round]
+      dict set copies $name miss $miss
+      dict set copies $name arrivals $arrivals
+    }
+  }
+}
+dict for {name copy} $copies {
+  lre_feed $copy [dict get $copy best]
   set report {}
   foreach corner {slow fast} {
-    lappend report [format "%s %.1f ps for %.1f" $corner [lre_arrival $pin_full $corner] [dict get $targets $corner]]
+    lappend report [format "%s %.1f ps for %.1f" $corner [dict get $copy arrivals $corner] [dict get $copy targets $corner]]
   }
-  utl::info FLW 914 "clock tree: $pin_full fed from the input of $leaf_name, [join $report {, }]"
+  utl::info FLW 914 "clock tree: [dict get $copy pin] fed from the input of [[dict get $copy best] getName], [join $report {, }]"
 }
+estimate_parasitics -placement
 utl::info FLW 911 "clock tree: $::lre_hung macro clock pins on their own buffers"
 global_connect
 estimate_parasitics -placement

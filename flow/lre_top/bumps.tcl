@@ -19,3 +19,39 @@ proc lre_bumps {} {
   }
   return $bumps
 }
+
+# Feed points of one bump: five points 4 um apart along every M9 strap of
+# the bump's net whose centre lies under its 16 um pad. straps is a dict of
+# {x0 x1 y0 y1} boxes in um by net.
+proc lre_bump_points {bump straps {pad 8.0}} {
+  lassign $bump x y net
+  set points {}
+  foreach strap [expr {[dict exists $straps $net] ? [dict get $straps $net] : {}}] {
+    lassign $strap x0 x1 y0 y1
+    set centre [expr {($x0 + $x1) / 2}]
+    if {$y < $y0 - $pad || $y > $y1 + $pad || abs($centre - $x) > $pad} continue
+    set placed {}
+    foreach offset {-8.0 -4.0 0.0 4.0 8.0} {
+      set point_y [expr {min(max($y + $offset, $y0), $y1)}]
+      if {$point_y in $placed} continue
+      lappend placed $point_y
+      lappend points [list $centre $point_y]
+    }
+  }
+  return $points
+}
+
+# M9 straps of VDD and VSS in the block, as lre_bump_points wants them.
+proc lre_m9_straps {block} {
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+        dict lappend straps $net [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+          [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+      }
+    }
+  }
+  return $straps
+}

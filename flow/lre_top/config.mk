@@ -69,7 +69,8 @@ export PLACE_DENSITY = 0.65
 # than the estimates: run lane-7 left 116 input-buffer pins over 0.32 ns at
 # sign-off.
 export SLEW_MARGIN = 20
-export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW)/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LRE_FLOW)/lre_top/xbus_edges.tcl
+export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW)/lre_top/xbus_release.tcl
 export LRE_SCAN_DOMAINS = core_clk 7 apb_clk 1
 export LRE_SCAN_FIRST = 32
 export LRE_SCAN_SPINE = west
