@@ -323,6 +323,21 @@ Bits 32 to 38 are the top's chains on ``clk`` and bit 39 its chain on
 ``pclk``. In shift mode ``clk`` and ``pclk`` both run at 100 MHz, with
 ``test_mode`` and ``scan_en`` high. The TAP is not on a chain.
 
+In shift mode the tester drives ``clk`` and ``pclk`` in phase, with their
+rising edges together at the pins. The two clocks then form one synchronous
+domain, and every path between them is timed for setup and hold at the 10 ns
+shift period. This includes ``scan_en``, which is launched against ``clk`` and
+also enables the chain on ``pclk``. Any skew between the two edges at the pins
+comes out of the margin of these paths. In functional mode ``pclk`` is
+asynchronous to ``clk``, as stated under Top ports.
+
+``tck`` is asynchronous to ``clk`` and ``pclk`` in every mode. The
+memory-test request and its acknowledge keep their synchronizers in shift
+mode, and the paths between ``tck`` and ``clk`` are bounded to 1 ns in both
+modes. The reset inputs ``rst_n``, ``dram_aresetn``, ``presetn`` and
+``trst_n`` are asynchronous in both modes, with the same 1 ns bound from the
+pin.
+
 Lane boundary
 -------------
 

@@ -103,16 +103,18 @@ set_max_delay 1000 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # CLOCK DOMAIN CROSSINGS
-# The APB bridge and the TAP reach the core through request and acknowledge
-# handshakes with two-flop synchronizers. Data that crosses beside them is
-# held stable until the synchronized request is seen, so only the skew
-# between bits matters: every crossing is bounded to 1 ns, and hold across
-# the asynchronous boundary is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# In shift mode the tester drives clk and pclk in phase at 100 MHz, so
+# core_clk and apb_clk are timed together as one synchronous group, with
+# setup and hold, and get no exception between them. This also times
+# scan_en into the pclk chain at the shift period.
+#
+# tck stays asynchronous to both. The memory-test request and its
+# acknowledge cross between the TAP and the core through two-flop
+# synchronizers, and the result beside them is held stable until the
+# synchronized done is seen, so only the skew between bits matters. These
+# crossings are bounded to 1 ns, and hold across the asynchronous boundary
+# is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks jtag_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks jtag_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks jtag_clk]
