@@ -726,11 +726,9 @@ instances.
 Floorplan
 ---------
 
-All sizes here are first estimates from the macro abstracts and the planned
-instance counts. They are replaced by the figures of the first placed runs,
-which are kept in ``runs/``. The cell counts are already known to be higher:
-the first lane placement had 33,543 cells with a window of 16, and the front
-end alone synthesized at 59,281 cells.
+The outline of both levels is derived from the placed runs of the frozen
+RTL. The first figures of the plan (a lane of 140 x 156 um for 26,000 cells
+of 0.14 um2) are kept in ``runs/first_pass.rst``.
 
 Lane
 ~~~~
@@ -739,12 +737,20 @@ Lane
 item                                       size
 ========================================== ================================================
 macros                                     4 x 281 + 1,404 + 8 x 702 = 8,146 um2
-standard cells and taps                    26,000 x 0.14 um2 = 3,640 um2
-cells and macros                           11,786 um2
-outline at 54% utilization                 11,786 / 0.54 = 21,826 um2
-drawn outline                              140 x 156 um = 21,840 um2 (54.0%)
+placed cells and taps (run lane-8)         3,749 um2
+cells and macros                           11,895 um2
+core at 54% utilization                    11,895 / 0.54 = 22,028 um2
+core drawn, width 0.9 of height            140.832 x 156.6 um = 22,054 um2 (53.9%)
+die, 1.08 um margin                        142.992 x 158.76 um
+placed utilization (run lane-10)           54.03% (3,770 um2 of cells and taps)
 spine-edge pins                            981 on M4 and M6
 ========================================== ================================================
+
+Utilization counts cells, taps and macros over the core. The die is 2,648
+sites by 588 rows. Its width is a multiple of 0.432 um, so that a mirrored
+lane keeps its M4 and M6 pins on the top's tracks. A square lane of the same
+area would be 150.6 um on a side and would push the die to an aspect of 1.42,
+so the lane keeps a width of 0.9 of its height.
 
 The lane is near-square and taller than wide, so that its spine edge is long
 enough for its pins and the stack of two lanes fills the die height. The 981
@@ -774,11 +780,6 @@ the page-port bus crossed them on M6 alone, and the first lane's global route
 overflowed by 24,587 (run lane-2). With the page table and queue at the north
 end the overflow was 88 (run lane-3, which also had the smaller window).
 
-The flow draws the lane at 139.968 x 156.06 um, on the placement grid
-nearest the planned outline, and the top at 406.944 x 326.16 um. Between the
-lanes the spine is 122.7 um wide, and the channel between stacked lanes is
-10.02 um.
-
 Macros are placed as MY and R0 pairs whose pin edges face a shared channel of
 about 10 um, because every macro has its pins on its west edge. Channels get
 placement blockages. The lane routes on M1 to M6.
@@ -786,21 +787,31 @@ placement blockages. The lane routes on M1 to M6.
 Top
 ~~~
 
-========================================== ================================================
-item                                       size
-========================================== ================================================
-staging macros                             4 x 1,556 = 6,224 um2, one column 33.25 x 187 um
-spine width                                115 um
-channel between stacked lanes              10 um (the limit is 12 um)
-die height                                 2 + 156 + 10 + 156 + 2 = 326 um
-die width                                  2 + 140 + 4 + 115 + 4 + 140 + 2 = 407 um
-aspect ratio                               407 / 326 = 1.25
-bumps                                      8 x 6 at 50 um pitch, 24 VDD and 24 VSS
-========================================== ================================================
+=========================================== ================================================
+item                                        size
+=========================================== ================================================
+staging macros                              4 x 1,556 = 6,224 um2, one column 33.25 x 191 um
+channel between stacked lanes               10 um (the limit is 12 um)
+die height                                  2.3 + 158.76 + 10 + 158.76 + 1.7 = 331.56 um
+top cells after the tree, upper figure      18,682 um2 (run top-9, taps in)
+spine placeable area needed at 50%          37,364 um2
+spine width                                 430.704 - 2 x (2.16 + 142.992) = 140.4 um
+spine placeable area                        37,414 um2 (run top-10 floorplan check)
+die                                         430.704 x 331.56 um = 142,804 um2
+aspect ratio                                1.299
+bumps                                       8 x 6 at 50 um pitch, 24 VDD and 24 VSS
+=========================================== ================================================
 
-The die height follows from two lanes and their channel with a 2 um margin at
-each edge. The width follows from the 5:4 aspect, and what is left between the
-lane pairs after a 4 um gap on either side is the spine.
+The die height follows from two lanes and their channel. The spine's
+placeable area is its width times the core height, less the staging column
+and the hard halos of the lanes and macros. The spine must hold the top's own
+cells after the tree at no more than half of that area. Run top-9's 18,682
+um2 is the upper figure, since it includes about 17,500 hold buffers (1,327
+um2) that the long wires of its SRAM clock copies made the tree need. The
+widest die within the aspect limit of 1.30 is 997 times 0.432 um, and it
+gives 37,414 um2, so the spine is as wide as the aspect allows. The die area
+is within the specification's 146,000 um2. At placement in run top-10 the
+spine holds 16,036 um2 of cells, 42.9% of its placeable area.
 
 The spine width is set by its vertical wires, not by its cells. Just below
 dispatch, about 2,400 wires run north and south.
@@ -817,15 +828,12 @@ control                                     200
 total                                       2,385
 =========================================== =========
 
-Beside the 33.25 um staging column, 81.75 um of spine gives 2,271 tracks on
-M3, 1,703 on M5 and 1,277 on M7, 5,251 in all. We count about 3,600 as usable
-once power straps and pin access are taken out, so the wires use two thirds of
-them. This is the tightest resource of the design and is judged by the
-overflow of the top's first global route. Over the column itself only M5 and
-M7 are free, because the macros block M1 to M4.
-
-The spine's cells fill little of it. The top's 18,000 cells (2,520 um2) and
-the staging macros (6,224 um2) cover 23% of its 115 x 326 um.
+Beside the 33.25 um staging column and its 4 um gaps, 99.2 um of spine gives
+2,755 tracks on M3, 2,066 on M5 and 1,550 on M7, 6,371 in all. About two
+thirds of them are usable once power straps and pin access are taken out, so
+the wires use a little more than half of them. This is the tightest resource
+of the design and is judged by the overflow of the top's global route. Over
+the column itself only M5 and M7 are free, because the macros block M1 to M4.
 
 - The staging column starts at the south edge with its pins toward the spine
   centre. At 187 um it runs past mid height (163 um).
@@ -854,14 +862,48 @@ Power
 ========= ============================================= ===========================
 level     grid                                          connection
 ========= ============================================= ===========================
-lane      M1 rails, M5 and M6 straps, supply pins on M6 fed from the top's M7
-top       M7, M8 and M9 straps over the whole die,      one feed point per bump on
-          M1 rails and via stacks in the spine rows     the M9 strap under it
+lane      M1 and M2 rails, M5 straps every 2.7 um,      fed from the top's M7
+          M6 straps every 5.4 um, supply pins on M6
+top       M1 and M2 rails, M5 every 2.7 um, M6 every    each bump on every M9 strap
+          5.4 um and M7 every 5.4 um in the spine, M7   of its net under its pad,
+          every 2.7 um over the lanes, M8 and M9 2 um   five points on each
+          straps of alternate nets every 3 um
 ========= ============================================= ===========================
 
-In the lane the M5 and M6 straps share their layers with the ``disp_`` and
-``pp_`` buses that leave the spine edge. We keep the straps to about a fifth of
-the tracks of each layer, so that the pins and their wires fit.
+The grid is sized from the current of the workload run at sign-off, at
+0.7 V. The lane draws 69.1 mW (98.7 mA, 4.35 uA/um2) and the whole block
+327.8 mW (468 mA). The bumps alternate VDD and VSS at 50 um, so each net has
+24 bumps, each of which feeds about 19.5 mA.
+
+============================ ========= ==========================================
+path                         budget    grid and estimate
+============================ ========= ==========================================
+bump into M9 and M8          5 mV      M8 and M9 are two thirds power: 1.2 ohm/sq
+                                       for each net against 6.3 ohm/sq in the
+                                       first pass. Each bump feeds two or three
+                                       straps at five points under its pad.
+M7 to the lanes' M6 pins     3 mV      0.544 um every 2.7 um over the lanes, about
+                                       1,500 crossings with the M6 pins for each
+                                       net, 65 uA each
+spine cells to M6            5 mV      M5 every 2.7 um, so a rail meets a via
+                                       stack (V2 to V4, about 46 ohm) every 2.7 um
+top, at peak                 13.3 mV   1.9% of 0.7 V
+lane M6 pins to cells        3.5 mV    0.5% of 0.7 V, as in the spine row below
+============================ ========= ==========================================
+
+The drop of both levels is set by the rails and via stacks under a few
+cells of high power, not by the straps. In run lane-9 the average drop was
+0.12 mV and the worst 7.4 mV, under two 24-times SRAM clock copies (32 uW
+each) that shared one rail segment and one via stack. The SRAM clock copies
+are now one small buffer for each macro, and the M5 straps every 2.7 um
+double the stacks on every rail. M8 and M9 carry power only, M7 over the lanes
+carries almost no signals, and the spine's 512-bit streams run under the M7
+and M8 straps.
+
+In the lane the straps share M5 and M6 with the ``disp_`` and ``pp_`` buses
+that leave the spine edge on M4 and M6. The M5 straps take 12% of the M5
+tracks and the M6 straps 14% of the M6 tracks. In the spine the M5 straps take
+12% of M5 and the M7 straps 14% of M7.
 
 Static IR drop
 ~~~~~~~~~~~~~~

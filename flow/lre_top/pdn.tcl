@@ -8,16 +8,20 @@ source $::env(LRE_FLOW)/lre_top/bumps.tcl
 
 # CORE GRID
 # M1 to M6 feed the spine's cells and stop at the lanes. M7 runs over the
-# whole die and joins each lane's M6 supply pins. M8 and M9 carry power only,
+# whole die and joins each lane's M6 supply pins. In the placed top the worst
+# drop lay under the spine's clock gates, where a cell's current climbs from
+# its rail to M5 through one via stack (V2 to V4, about 46 ohm) at each strap
+# it crosses: M5 straps every 2.7 um double those stacks, and M7 every 5.4 um
+# halves the run along M6, for 12% of M5's and 14% of M7's tracks. M8 and M9 carry power only,
 # so each is two thirds power: 2 um straps (the layers' widest) of alternate
 # nets every 3 um. Every 16 um bump pad then covers two or three straps of its
 # own net, and the straps spread each bump's current over the whole die.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
