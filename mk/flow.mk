@@ -213,14 +213,21 @@ top-power-sources: top-floorplan
 # route (judged before detailed routing starts), detailed route with fill,
 # then the final report, netlist and GDS.
 # backend SHORT LEVEL CTS_NEEDS DESIGN CTS_INPUTS ORFS_ARGS FINAL_INPUTS FINAL_NEEDS
+# A level with a shift SDC of its own clocks (LEVEL_SHIFT_HOLD = 1) repairs
+# shift-mode hold after the tree, in a stage that writes 4_cts.odb again.
 define backend
 $(1)-cts: $(1)-place $(3)
 	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS)" $$(STAGE) $$($(2)_STAMPS)/cts.sha $$($(2)_STAMPS)/place.sha $$($(2)_RESULTS)/4_cts.odb \
 	  flow/$(4)/config.mk flow/$(4)/func.sdc flow/common/cts_pre.tcl flow/common/cts_post.tcl $(5) -- \
 	  $$(call orfs,$(4),do-4_1_cts do-4_cts $(6))
+ifeq ($$($(2)_SHIFT_HOLD),1)
+	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS)" $$(STAGE) $$($(2)_STAMPS)/shift_hold.sha $$($(2)_STAMPS)/cts.sha $$($(2)_RESULTS)/4_cts.odb \
+	  flow/$(4)/shift.sdc flow/common/shift_hold.tcl -- \
+	  env LRE_SHIFT_SDC=$$(CURDIR)/flow/$(4)/shift.sdc $$(call orfs_run,$(4),flow/common/shift_hold.tcl,4_2_shift_hold) $(6)
+endif
 
 $(1)-groute: $(1)-cts
-	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_GROUTE_ARGS)" $$(STAGE) $$($(2)_STAMPS)/groute.sha $$($(2)_STAMPS)/cts.sha $$($(2)_RESULTS)/5_1_grt.odb \
+	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_GROUTE_ARGS)" $$(STAGE) $$($(2)_STAMPS)/groute.sha $$($(2)_STAMPS)/$$(if $$(filter 1,$$($(2)_SHIFT_HOLD)),shift_hold,cts).sha $$($(2)_RESULTS)/5_1_grt.odb \
 	  flow/$(4)/config.mk flow/$(4)/fastroute.tcl -- \
 	  $$(call orfs,$(4),do-5_1_grt $(6) $$($(4)_GROUTE_ARGS))
 
@@ -282,4 +289,5 @@ lane-cts-views-run:
 
 .PHONY: lane-cts-views lane-cts-views-run
 
+TOP_SHIFT_HOLD := 1
 $(eval $(call backend,top,TOP,lane-cts-views,lre_top,$(LANE_STAMPS)/cts_views.sha flow/lre_top/cts_blocks.tcl,LRE_LANE_VIEWS=$(LANE_CTS_VIEWS) LRE_CTS_BLOCKS_TCL=$(CURDIR)/flow/lre_top/cts_blocks.tcl,$(LANE_STAMPS)/final.sha,lane-final))
