@@ -197,7 +197,22 @@ top-check-floorplan: top-place
 	LRE_CHECK_ODB=$(TOP_RESULTS)/3_place.odb LRE_CHECK_TARGETS=flow/lre_top/targets.tcl LRE_CHECK_CONFIG=flow/lre_top/config.mk \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# Feed points for the top's sign-off, one per bump on the M9 strap of its net.
+# The outline checks must fail on tests/cases/top_floorplan_bad.tcl, which
+# widens the die, opens the channel and narrows the spine of a copy of the
+# placed top.
+top-check-floorplan-bad: top-place
+	mkdir -p $(FLOW_BUILD)/lre_top/checks
+	LRE_CASE_IN=$(TOP_RESULTS)/3_place.odb LRE_CASE_OUT=$(FLOW_BUILD)/lre_top/checks/bad_floorplan.odb \
+	  openroad -no_splash -exit tests/cases/top_floorplan_bad.tcl
+	if LRE_CHECK_ODB=$(FLOW_BUILD)/lre_top/checks/bad_floorplan.odb LRE_CHECK_TARGETS=flow/lre_top/targets.tcl \
+	   LRE_CHECK_CONFIG=flow/lre_top/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl \
+	   > $(FLOW_BUILD)/lre_top/checks/bad_floorplan.log; then \
+	  echo "floorplan check passed a bad top floorplan"; exit 1; fi
+	for item in 'aspect' 'die area' 'channels between stacked lanes' 'spine utilization'; do \
+	  grep -q "^FAIL.*$$item" $(FLOW_BUILD)/lre_top/checks/bad_floorplan.log || { echo "no failure for '$$item'"; exit 1; }; done
+	echo "floorplan check failed on the bad top, as it must"
+
+# Feed points for the top's sign-off, on the M9 straps of each bump's net.
 # The sign-off configuration includes the committed copy, which must equal
 # the one written from this floorplan.
 top-power-sources: top-floorplan
@@ -206,7 +221,7 @@ top-power-sources: top-floorplan
 	cmp $(FLOW_BUILD)/lre_top/power_sources.toml signoff/lre_top.sources.toml || \
 	  { echo "signoff/lre_top.sources.toml differs from the floorplan's bumps"; exit 1; }
 
-.PHONY: top-synth top-floorplan top-place top-congestion top-report top-check-floorplan top-power-sources
+.PHONY: top-synth top-floorplan top-place top-congestion top-report top-check-floorplan top-check-floorplan-bad top-power-sources
 
 # CLOCK TREE, ROUTING AND FINISHING
 # The same stages at both levels: the tree with its timing repair, global

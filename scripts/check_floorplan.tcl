@@ -194,7 +194,10 @@ if {[info exists aspect_range]} {
     result 0 "no spine between the west and east lanes"
   } else {
     set spine_area [expr {[um [expr {$spine_x1 - $spine_x0}]] * [um [$core dy]]}]
-    set kept_out 0.0
+    # Hard keep-outs clipped to the spine, their union taken slab by slab,
+    # since halos of neighbouring macros overlap.
+    set boxes {}
+    set edges [list $spine_x0 $spine_x1]
     foreach blockage [$block getBlockages] {
       if {[$blockage isSoft]} continue
       set box [$blockage getBBox]
@@ -203,8 +206,33 @@ if {[info exists aspect_range]} {
       set y0 [expr {max([$box yMin], [$core yMin])}]
       set y1 [expr {min([$box yMax], [$core yMax])}]
       if {$x1 > $x0 && $y1 > $y0} {
-        set kept_out [expr {$kept_out + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+        lappend boxes [list $x0 $y0 $x1 $y1]
+        lappend edges $x0 $x1
       }
+    }
+    set edges [lsort -integer -unique $edges]
+    set kept_out 0.0
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+      set spans {}
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $left && $x1 >= $right} {
+          lappend spans [list $y0 $y1]
+        }
+      }
+      set covered 0
+      set reach ""
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span y0 y1
+        if {$reach eq "" || $y0 > $reach} {
+          set covered [expr {$covered + $y1 - $y0}]
+          set reach $y1
+        } elseif {$y1 > $reach} {
+          set covered [expr {$covered + $y1 - $reach}]
+          set reach $y1
+        }
+      }
+      set kept_out [expr {$kept_out + [um [expr {$right - $left}]] * [um $covered]}]
     }
     set cells 0.0
     foreach inst [$block getInsts] {

@@ -15,7 +15,14 @@ set pin_sides {
 }
 
 # OUTLINE
+# The cell areas that the outline is drawn for: the placed lane of run lane-8
+# (cells and taps) and the top's own cells after the tree in run top-9, the
+# upper figure.
 set lane_master lre_lane
+set lane_cells_um2 3749
+set lane_macros_um2 8146
+set lane_utilization_range {0.535 0.545}
+set spine_cells_um2 18682
 set aspect_range {1.20 1.30}
 set max_die_area 146000
 set max_channel 12.0
