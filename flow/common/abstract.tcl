@@ -35,7 +35,33 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(LRE_VIEW_DIR)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(LRE_VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(LRE_VIEW_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(LRE_VIEW_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Every obstruction covers the whole die, so that the abstract of the
+  # placed, the clock-tree and the routed block are the same. The occupied
+  # area alone grew by about 1 um into the margin once the block was routed.
+  set die [[ord::get_db_block] getDieArea]
+  set full [format "RECT %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set stream [open $lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set inside 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$full"
+    }
+    lappend out $line
+  }
+  set stream [open $lef w]
+  puts -nonewline $stream [join $out "\n"]
+  close $stream
 }
 
 # INSERTION DELAY
