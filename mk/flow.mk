@@ -176,7 +176,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	LRE_STAGE_SETTINGS="$(TOP_SETTINGS)" $(STAGE) $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/floorplan.sha $(TOP_RESULTS)/3_place.odb \
-	  flow/lre_top/config.mk flow/common/scan_stitch.tcl flow/lre_top/xbus_edges.tcl flow/lre_top/xbus_release.tcl -- \
+	  flow/lre_top/config.mk flow/common/scan_stitch.tcl flow/lre_top/xbus_edges.tcl flow/lre_top/xbus_release.tcl flow/common/gate_padding.tcl -- \
 	  $(call orfs,lre_top,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # One global route of the placed top, for its congestion map.

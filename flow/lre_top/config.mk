@@ -70,6 +70,7 @@ export PLACE_DENSITY = 0.65
 # sign-off.
 export SLEW_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(LRE_FLOW)/lre_top/xbus_edges.tcl
+export PRE_DETAIL_PLACE_TCL = $(LRE_FLOW)/common/gate_padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW)/lre_top/xbus_release.tcl
 export LRE_SCAN_DOMAINS = core_clk 7 apb_clk 1
 export LRE_SCAN_FIRST = 32
@@ -96,6 +97,7 @@ export HOLD_SLACK_MARGIN = 6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(LRE_FLOW)/lre_top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LRE_FLOW)/common/gate_padding.tcl
 # Setup, slew and hold are repaired again after global route, on its
 # parasitics. Its hold margin is set in the make file (mk/flow.mk).
 export SKIP_INCREMENTAL_REPAIR = 0
