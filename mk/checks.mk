@@ -25,9 +25,9 @@ check_bad = mkdir -p $(CHECKS_OUT); \
   grep -E '$(3)' $(CHECKS_OUT)/$(2).log || { tail -20 $(CHECKS_OUT)/$(2).log; echo "$(2): the check did not fail for the expected reason"; exit 1; }; \
   echo "$(2): the check failed on the bad input, as it must"
 
-checks: slvt-share lane-utilization table-path watermark-latency ir-maps
+checks: slvt-share lane-utilization table-path watermark-latency ir-maps lane-liberty
 
-checks-bad: slvt-share-bad lane-utilization-bad table-path-bad watermark-latency-bad ir-maps-bad
+checks-bad: slvt-share-bad lane-utilization-bad table-path-bad watermark-latency-bad ir-maps-bad lane-liberty-bad
 
 # SLVT SHARE
 # The specification's limit is 28% of the instances, fill, taps and decap left
@@ -203,3 +203,29 @@ ir-maps-bad: ir-power-lane
 	$(call check_bad,$(subst ir_lre_lane.power,ir_bad.power,$(call ir_grid,lre_lane,$(CHECKS_OUT)/ir_bad_lane.odb,$(IR_LANE_LIMIT),ir_bad)),ir_maps_bad,^ir_maps: FAIL analysis of VDD stopped)
 
 .PHONY: workload-activity ir-maps ir-power-lane ir-power-top ir-map-lane ir-map-top ir-maps-bad
+
+# LANE VIEWS
+# The lane's Liberty view of each corner against the routed lane's own
+# timing at that corner, one corner a session: setup and hold at every input
+# and the clock-to-output delays of every output, within 10 ps.
+LIBCHECK_TOLERANCE := 10
+LIBCHECK_VIEWS = $(FLOW_BUILD)/lre_lane/final_views
+libcheck_libs = $(subst _SS_,_$(1)_,$(CHECK_LANE_LIBS))
+libcheck_run = LRE_LIBCHECK_LIBS="$(call libcheck_libs,$(2))" LRE_LIBCHECK_OUT=$(CHECKS_OUT)/liberty_$(1).txt
+libcheck = $(call libcheck_run,$(1),$(2)) LRE_LIBCHECK_STEP=routed LRE_LIBCHECK_ODB=$(LANE_RESULTS)/6_final.odb \
+    LRE_LIBCHECK_SPEF=$(LANE_RESULTS)/6_final.spef $(CHECK_OPENROAD) scripts/lane_liberty_check.tcl && \
+  $(call libcheck_run,$(1),$(2)) LRE_LIBCHECK_STEP=view LRE_LIBCHECK_VIEW=$(3) LRE_LIBCHECK_TOLERANCE=$(LIBCHECK_TOLERANCE) \
+    sta -no_splash -exit scripts/lane_liberty_check.tcl
+
+lane-liberty:
+	@failed=0; for pair in slow:SS fast:FF typical:TT; do corner=$${pair%%:*}; tag=$${pair##*:}; \
+	  $(MAKE) --no-print-directory lane-liberty-corner CORNER=$$corner TAG=$$tag || failed=1; done; exit $$failed
+
+lane-liberty-corner:
+	$(call check_log,$(call libcheck,$(CORNER),$(TAG),$(LIBCHECK_VIEWS)/lre_lane_$(CORNER).lib),lane_liberty_$(CORNER))
+
+# The slow view against the routed lane at the fast corner.
+lane-liberty-bad:
+	$(call check_bad,$(call libcheck,bad,FF,$(LIBCHECK_VIEWS)/lre_lane_slow.lib),lane_liberty_bad,^lane_liberty_check: FAIL the view differs)
+
+.PHONY: lane-liberty lane-liberty-corner lane-liberty-bad
