@@ -5,20 +5,32 @@
 # every miss, and ends with a table of results. Only SIGNOFF PASS at both
 # levels with every own check passing is signed off.
 SIGNOFF_CORES ?= 8
+# Beside the top's flow on 8 threads.
+SIGNOFF_LANE_CORES ?= 6
 SIGNOFF_LOG := build/signoff-logs
 OWN_CHECKS ?= scan-shift fourstate flat-timing checks
 
+# The top's flow runs beside the lane's from the lane's clock tree on, since
+# it needs only the lane's views until its GDS is merged, and the lane's
+# sign-off runs beside the rest of the top's flow. The top's own sign-off
+# waits for its detailed route: together the two ran the machine out of
+# memory in the first pass.
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@rm -f $(SIGNOFF_LOG)/results.txt
-	@$(MAKE) --no-print-directory signoff-step STEP=lane-layout TARGET="lane-final lane-final-views"
-	@$(MAKE) --no-print-directory signoff-level LEVEL=lre_lane
-	@$(MAKE) --no-print-directory signoff-step STEP=top-layout TARGET="top-final top-final-views top-power-sources"
+	@$(MAKE) --no-print-directory signoff-step STEP=layout TARGET="-j2 lane-final lane-final-views top-route"
+	@$(MAKE) --no-print-directory -j2 signoff-lane signoff-top-layout
 	@$(MAKE) --no-print-directory signoff-level LEVEL=lre_top
 	@for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory signoff-step STEP=$$check TARGET=$$check; done
 	@echo; echo "SIGN-OFF SUMMARY"; column -t $(SIGNOFF_LOG)/results.txt
 	@! grep -qv -E ' (PASS|SIGNOFF PASS)$$' $(SIGNOFF_LOG)/results.txt && echo "SIGNED OFF" || { echo "NOT SIGNED OFF"; exit 1; }
+
+signoff-lane:
+	@$(MAKE) --no-print-directory signoff-level LEVEL=lre_lane SIGNOFF_CORES=$(SIGNOFF_LANE_CORES)
+
+signoff-top-layout:
+	@$(MAKE) --no-print-directory signoff-step STEP=top-layout TARGET="top-final top-final-views top-power-sources"
 
 signoff-step:
 	@if $(MAKE) --no-print-directory $(TARGET) > $(SIGNOFF_LOG)/$(STEP).log 2>&1; then \
@@ -31,7 +43,7 @@ signoff-level:
 	verdict=$$(tail -1 $(SIGNOFF_LOG)/$(LEVEL).log); \
 	echo "$(LEVEL) $$verdict" >> $(SIGNOFF_LOG)/results.txt; echo "$(LEVEL): $$verdict"
 
-.PHONY: signoff signoff-step signoff-level
+.PHONY: signoff signoff-lane signoff-top-layout signoff-step signoff-level
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, one Liberty view a corner, netlist, extracted SPEF and
