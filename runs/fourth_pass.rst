@@ -151,3 +151,39 @@ measured in run top-9 from the workload's gate-level activity. Scaled to
 sign-off's power, the second map's worst drop would be about 2.6% of 0.7 V
 and the lanes' pins about 1.6%, so the top's grid is judged again by
 sign-off's ``ir`` check on the routed top.
+
+Clock trees of lane-10 and top-10
+---------------------------------
+
+The spread lane has a longer tree: its registers' mean clock latency at the
+clock-tree stage is 359 ps at SS (placement parasitics, ``cts_views``),
+against 245 ps in lane-8. Its registers spread from 375 to 500 ps at SS
+around a mean of 450 ps, and the input registers by the spine edge sit at
+the early end: ``in_data[213]`` is clocked at 379.3 ps against a mean of
+480.9 ps at SS, but 11.9 ps after the mean at FF. The port budgets are
+referred to the mean, so these registers need hold buffers at FF that then
+cost setup at SS:
+
+::
+
+   -117.1   slack (VIOLATED)   disp_data[213] -> in_data[213]$_DFF_P_/D, ten buffers on the input (lane-10 after global route)
+   [INFO FLW-0009] Clock core_clk slack -297.791
+
+The top's tree drives the lanes' clock pins early by the lanes' insertion
+delay. With 359 ps in the lane and a mean of 425.6 ps for the top's own
+registers, the pins are wanted at 66.6 ps, but the earliest net is the clock
+port buffer's, at 121.7 ps, so the lanes are clocked 55 ps late. The
+repair after the tree then inserted 32,642 hold buffers at the top, against
+17,486 in top-9, and left setup at -76.4 ps on ``scan_out[24]``. The
+staging SRAMs' copies are 50 to 106 ps early at SS even from the leaf of
+their write registers' branch, since those registers sit behind clock
+gates; a copy cannot yet be made later than its branch's leaf.
+
+The shift-mode hold stage (``flow/common/shift_hold.tcl``) ran on top-10's
+tree: 126 endpoints from the APB bridge into the register file missed hold
+in shift mode by up to 118.7 ps, and 249 buffers brought the worst to
+-0.01 ps.
+
+These are open and set the next pass: an insertion-delay budget for the
+lane that the top's tree can meet, the lane's port registers at the mean at
+both corners, and copies that can be delayed past their branch's leaf.
