@@ -10,24 +10,31 @@ oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 
 ![lre_top routed, run top-9, with its remaining routing violations marked](doc/images/lre_top_final.png)
 
-**Status: not signed off.** Both levels have reached their GDS (runs lane-8
-and top-9) with detailed routing bounded, to three iterations in the lane
-and one at the top, which left 3,754 and 77,129 routing violations. The
-whole `signoff run` has been made at both levels: SIGNOFF FAIL, with 19
-checks passed in each (`runs/signoff.csv`, `runs/second_pass.rst`). Flat
-timing of the top with its four lanes and the project's own checks have
-run, and `make handoff` has written the views of both levels
-(`runs/third_pass.rst`). Every miss
-found is listed in `signoff/pending` and below.
+**Status: not signed off.** The last complete pass is lane-8 with top-9:
+both levels reached GDS with detailed routing bounded (three iterations in
+the lane, one at the top), and the whole `signoff run` of each ended
+SIGNOFF FAIL with 19 checks passed (`runs/signoff.csv`,
+`runs/second_pass.rst`). The fourth pass (runs lane-10 and top-10,
+`runs/fourth_pass.rst`) rebuilds both levels on the corrected outline: the
+lane at 54.03% placed on 142.992 x 158.76 um, the die 430.704 x 331.56 um
+(1.299:1) with its spine at 42.9% of its placeable area, placement density
+set from the area each level has, both grids sized from the workload's
+current, and one SRAM clock copy per macro aimed at both corners. Lane-10
+is in detailed routing with no iteration bound, and top-10 in global route,
+so the figures below are still those of the last complete pass unless a
+row names run lane-10 or top-10. Every miss found is listed in
+`signoff/pending` and below.
 
 ## RTL freeze
 
 The RTL was frozen at commit 1d7f42f. Runs lane-4 to lane-6, top-6 and top-7
-are of that RTL. The lane outline is 139.968 x 156.06 um, its utilization at
-placement 55.81% (cells, taps and macros over the core, run lane-6, by `make
-lane-utilization CHECK_STAGE=3_place`), and the die 406.944 x 326.16 um
-(132,729 um2). Later RTL changes need a reason from a report, a review or a
-failing test. These are made or known, each with its report:
+are of that RTL. The outline was derived again from the placed runs of the
+frozen RTL: the lane is 142.992 x 158.76 um, at 54.03% at placement in run
+lane-10 (cells, taps and macros over the core, by `make lane-utilization
+CHECK_STAGE=3_place`), and the die 430.704 x 331.56 um (142,804 um2),
+derived in *Aegir-LRE specification*, Floorplan. Later RTL changes need a
+reason from a report, a review or a failing test. These are made or known,
+each with its report:
 
 - Made in 8929d9b: the lane's memory-test compare (`u_bist/fail`) took the
   SRAM read data through a 64-bit compare and an OR tree in one cycle, and
@@ -40,9 +47,11 @@ failing test. These are made or known, each with its report:
 - Known: the dispatch path from the record check's header to each lane
   queue's bank counter is 18 to 20 gate levels and misses setup by 58.3 ps
   at the top's placement (run top-6, `runs/top_layout.rst`).
-- Known: immediate assertions in `rtl/top/lre_dispatch_lane.sv` print errors
-  while the front-end reset is still unknown in a four-state simulation
-  (`runs/fourstate.rst`). No output is affected.
+- Made in 65b1fa1: the lane-bus checks in `rtl/top/lre_dispatch_lane.sv`
+  printed 60 assertion errors while the front-end reset was still unknown
+  in the four-state run (`runs/fourstate.rst`). They now wait for a known
+  reset, and a four-state run fails on any assertion error. The checks are
+  not synthesized, so no netlist changes.
 
 ## Targets
 
@@ -84,46 +93,40 @@ flat-timing-bad`).
 
 ## What is open
 
-- Routing at both levels: 3,754 violations in the lane after three
-  iterations, mostly on M2 in its middle band, and 77,129 at the top after
-  one, almost all in the spine, with their LVS shorts (193 and 3,251), DRC
-  and routing items. The top's own 111,643 cells fill the spine.
-- Timing at the top: the crossing bus's south registers (-301.7 ps and 669
-  slew pins, since the top repairs nothing after global route), hold at
-  scan inputs (-57.0 ps), and in shift mode `scan_en` into the pclk chain.
-  The top's port registers spread up to 90.2 ps from the mean clock
-  arrival against 50 ps, 161 clock pins are over the clock slew limit, and
-  `scan_out[39]` has no buffer.
-  In the lane: setup -20.2 ps and hold -14.5 ps, one slew pin, four scan
-  ports without a buffer and six clock pins over the slew limit.
-- The top was routed with the lane's abstract written after its tree, whose
-  obstructions differ from the routed lane's (`macros`).
-- Static IR: the lane 1.44% at sign-off (1.50% in the project's map)
-  against 0.5%, worst where the SRAM clock copies stand together; the top
-  4.75% on its placed database.
-- Hold buffers: the SRAM clock copies' long wires made the lane's tree need
-  5,748 hold buffers and the top's 17,486. `flow/common/cts_post.tcl` now
-  places the copies at the SRAM pins. Run lane-9 routed the lane with them:
-  the tree and global-route repair added 1,735 hold buffers instead of
-  5,529, but routing left 3,662 violations (3,754 in lane-8). Its sign-off
-  run passes 20 checks; setup is -45.8 ps and hold -33.7 ps (-20.2 and
-  -14.5 in lane-8), both at SRAM pins whose copies missed their aim, and
-  the lane's worst VSS drop fell from 1.442% to 0.606%. No top run uses the
-  new copies yet (`runs/third_pass.rst`).
-- Routing in the lane: 41 to 43% of the violations left lie over the apply
-  unit's rotate and merge logic in the middle band, where global route sees
-  no congestion.
-- A timing ECO on the routed database: its repair clears the lane's routed
-  misses with about 200 buffers, but the trial's detailed route routed
-  every net again after its incremental global route, so the stage is not
-  in the flow. Without the global route, the router kept the routed nets
-  (`runs/third_pass.rst`).
+Each item is in `signoff/pending` with its figure.
+
+- Routing at both levels. Lane-10 places at a density of 0.50 with one site
+  of padding a cell, and its first detailed-route iteration left 14,084
+  violations against 18,310 in lane-8 (a short trial on the first lane-10
+  placement left 12,251). The route runs with no iteration bound and has
+  not converged yet. The top has not been routed on the new outline.
+- Clock trees. The spread lane's tree is longer (359 ps of insertion
+  against 245 ps in lane-8), and its input registers by the spine edge are
+  clocked about 100 ps before the mean at SS but after it at FF, so their
+  hold buffers cost setup (-297.8 ps after global route in lane-10). At the
+  top the lanes are then clocked 55 ps late, and the tree's repair added
+  32,642 hold buffers. The SRAM clock copies now miss their aim by at most
+  54 ps in the lane (110 ps in lane-9), but the staging SRAMs' copies at
+  the top are up to 106 ps early.
+- Top timing: setup -76.4 ps on `scan_out[24]` after top-10's tree. The
+  crossing-bus stages are now held at their edges, and top-10's placement
+  misses setup by 27.7 ps, on `dram_arready` into the page port.
+- Static IR: the top's grid was rebuilt from the workload's current, and the
+  project's map of the placed top-10 reads 1.514% against 2.375% at 1.25
+  times its power, which is an estimate below sign-off's measured power.
+  Sign-off's `ir` check on the routed databases is still to come at both
+  levels.
+- The lane's Liberty views give outputs' earliest clock-to-output up to
+  32 ps later than the routed lane at FF (run lane-8), so the top reads hold
+  at lane outputs optimistically (`make lane-liberty`).
+- A timing ECO stage on the routed database, which keeps the routed nets
+  and gives only the touched nets guides of their own
+  (`flow/common/eco.tcl`), is being tried and is not yet in the flow.
 - The top is far above the requirements' estimate of about 18,000 cells of
   its own. The front end's lane queues, parser and chunk cut need their cells
   for the throughput bound, so the top is now planned at its synthesized
-  86,078 cells (run top-9) and the block at 190,990, against about 122,000
-  estimated (*Aegir-LRE specification*, Size).
-- Lane utilization 56.09% at placement against 54% +- 2.
+  86,078 cells and the block at 190,990, against about 122,000 estimated
+  (*Aegir-LRE specification*, Size).
 
 ## Layout of the repository
 
