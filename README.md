@@ -63,13 +63,13 @@ parasitics and 5% OCV.
 |---|---|---|---|
 | setup and hold, func and shift, SS and FF | met | lane: setup -20.2 ps (func, SS, to a clock gate's enable), hold -14.5 ps (FF, an input port). Top: setup -301.7 ps (func, SS, crossing-bus input), hold -57.0 ps (FF, a scan input), shift setup -3.44 ns (`scan_en` to the pclk chain). Flat: func -302.3 / -57.0 ps | lane-8, top-9 |
 | SLVT share of instances | at most 28% | 0% of 253,087 (LVT and RVT only) | `make slvt-share`, lane-8, top-9 |
-| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 1.503% (VSS); top placed 4.75% | `make ir-maps`, lane-8, top-6 |
+| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 1.503% (VSS, lane-8); top placed 1.514% on the new grid (estimated power) | `make ir-maps`, lane-8, top-10 |
 | page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +368.3 ps on the routed lane, no exception on the path | bench, `make table-path`, lane-8 |
 | watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency`, lane-8, top-9 |
 | MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each) | bench, lane-8, top-9 |
 | applied beats per 1,000 cycles (hotpage) | at least 1,900 | 1,928 | bench |
 | cycles per 8 KB page transfer | at most 256 | 256 | bench |
-| lane utilization at RTL freeze | 54% | 56.09% at placement (60.25% routed) | lane-8 |
+| lane utilization at RTL freeze | 54% | 54.03% at placement on the derived outline (56.09% on the first one) | lane-10 (lane-8) |
 | placed instances | about 122,000 estimated (lane about 26,000, top about 18,000 of its own); 190,990 planned from the frozen RTL's synthesis (4 x 26,228 + 86,078) | 4 x 35,361 + 111,643 = 253,087 routed, fill and taps left out | lane-8, top-9 |
 | top cells of its own | about 18,000 estimated, 86,078 planned; the specification's limit is 90,000, and the size check allows 1.5 times it | 78,425 counted by the size check at sign-off (synthesized netlist, buffers and ties aside) | top-9 |
 
