@@ -14,6 +14,11 @@ lre_top_CORES := 8
 # that already met hold.
 lre_top_GROUTE_ARGS := HOLD_SLACK_MARGIN=0
 
+# The ECO's setup margin allows for the difference between the flow's
+# extraction and sign-off's; its hold margin is the tree's.
+lre_lane_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6
+lre_top_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6
+
 # Last iteration of detailed routing (counted from 0), and whether antenna
 # repair follows it. Both levels route to the flow's own bound of 64, which
 # is reached only when the router cannot converge, and antennas are repaired
@@ -252,12 +257,21 @@ $(1)-route: $(1)-groute
 	  $$(call orfs,$(4),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$$($(4)_ROUTE_ITERATIONS) \
 	    SKIP_ANTENNA_REPAIR_POST_DRT=$$(if $$(filter 1,$$($(4)_ANTENNA_AFTER_ROUTE)),0,1) $(6))
 
-$(1)-final: $(1)-route $(8)
-	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS)" $$(STAGE) $$($(2)_STAMPS)/final.sha $$($(2)_STAMPS)/route.sha $$($(2)_RESULTS)/6_final.gds \
+# The timing ECO on the routed database, in two sessions: repair, then the
+# detailed route of the nets that the repair touched. It writes 5_route.odb
+# again, from the route stage's 5_3_fillcell.odb.
+$(1)-eco: $(1)-route
+	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ECO_ARGS)" $$(STAGE) $$($(2)_STAMPS)/eco.sha $$($(2)_STAMPS)/route.sha $$($(2)_RESULTS)/5_route.odb \
+	  flow/common/eco.tcl -- \
+	  sh -c 'for step in repair route; do env LRE_ECO_STEP=$$$$step $$($(4)_ECO_ARGS) \
+	    $$(call orfs_run,$(4),flow/common/eco.tcl,5_4_eco_$$$$step) $(6) || exit 1; done'
+
+$(1)-final: $(1)-eco $(8)
+	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS)" $$(STAGE) $$($(2)_STAMPS)/final.sha $$($(2)_STAMPS)/eco.sha $$($(2)_RESULTS)/6_final.gds \
 	  flow/$(4)/config.mk $(7) -- \
 	  $$(call orfs,$(4),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds $(6))
 
-.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final
 endef
 
 $(eval $(call backend,lane,LANE,,lre_lane,,,))

@@ -1,0 +1,165 @@
+# TIMING ECO ON THE ROUTED BLOCK
+# Setup and hold are repaired on the routed block with extracted parasitics,
+# and only the nets that the repair touched are routed again. The stage reads
+# the routed and filled database and writes the one that the final stage
+# reads, in two sessions (LRE_ECO_STEP): repair, then route. Every other net
+# keeps its wires and its global-route guides, so the detailed router leaves
+# it as it is. The touched nets get guides of their own: their pins' cells
+# and the box around them on M2 to M4. The router runs in a session of its
+# own, because in the session that has the global router in incremental
+# mode (which the resizer needs) it routed every net again (730,358
+# violations at 30% of the first pass on a copy of run lane-9).
+source $::env(SCRIPTS_DIR)/load.tcl
+if {$::env(LRE_ECO_STEP) eq "route"} {
+  load_design 5_4_eco.odb 5_route.sdc
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+  foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      lappend route_args $flag $::env($name)
+    }
+  }
+  detailed_route {*}$route_args
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  return
+}
+load_design 5_3_fillcell.odb 5_route.sdc
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc pins_of {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# BEFORE
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [pins_of $net]
+}
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+# The routed wires are extracted, and each corner reads them. Nets that the
+# repair adds have no wires yet and are timed without parasitics.
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+extract $::env(RESULTS_DIR)/5_eco_before.spef
+report_worst_slack -max
+report_worst_slack -min
+remove_fillers
+
+# The resizer reports each net it changes to the global router, which must
+# therefore be in incremental mode. Its incremental route is never run: the
+# touched nets get their guides below.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(LRE_ECO_SETUP_MARGIN) -max_buffer_percent 2 -verbose
+repair_timing -hold -hold_margin $::env(LRE_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement
+report_worst_slack -max
+report_worst_slack -min
+
+# TOUCHED NETS
+# A net is touched when its pins changed, when it is new, or when one of its
+# cells moved or changed size.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    dict set moved $name 1
+  }
+}
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set pins [pins_of $net]
+  set hit [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set hit 1
+    }
+  }
+  if {$hit} {
+    lappend touched $net
+  }
+}
+utl::info FLW 930 "eco: [dict size $moved] cells added, moved or resized, [llength $touched] nets to route again"
+
+# GUIDES
+# In global-route cells (gcells): each pin's cell on M1 and M2, and the box
+# around the pins, one cell wider, on M2 to M4.
+set gcell [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
+set die [$block getDieArea]
+proc cell_box {x y gcell die} {
+  set x0 [expr {max([$die xMin], ($x / $gcell) * $gcell)}]
+  set y0 [expr {max([$die yMin], ($y / $gcell) * $gcell)}]
+  return [list $x0 $y0 [expr {min([$die xMax], $x0 + $gcell)}] [expr {min([$die yMax], $y0 + $gcell)}]]
+}
+proc guide {net layer via box term} {
+  set rect [odb::Rect]
+  $rect init {*}$box
+  set made [odb::dbGuide_create $net $layer $via $rect 0]
+  $made setIsConnectedToTerm $term
+}
+set m1 [$tech findLayer M1]
+set m2 [$tech findLayer M2]
+set m3 [$tech findLayer M3]
+set m4 [$tech findLayer M4]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+  set x0 ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set box [cell_box $x $y $gcell $die]
+    guide $net $m1 $m2 $box 1
+    guide $net $m2 $m3 $box 0
+    if {$x0 eq ""} {
+      lassign $box x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, [lindex $box 0])}]
+      set y0 [expr {min($y0, [lindex $box 1])}]
+      set x1 [expr {max($x1, [lindex $box 2])}]
+      set y1 [expr {max($y1, [lindex $box 3])}]
+    }
+  }
+  if {$x0 eq ""} continue
+  set around [list [expr {max([$die xMin], $x0 - $gcell)}] [expr {max([$die yMin], $y0 - $gcell)}] \
+    [expr {min([$die xMax], $x1 + $gcell)}] [expr {min([$die yMax], $y1 + $gcell)}]]
+  guide $net $m2 $m2 $around 0
+  guide $net $m2 $m3 $around 0
+  guide $net $m3 $m3 $around 0
+  guide $net $m3 $m4 $around 0
+  guide $net $m4 $m4 $around 0
+}
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
