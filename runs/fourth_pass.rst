@@ -187,3 +187,35 @@ in shift mode by up to 118.7 ps, and 249 buffers brought the worst to
 These are open and set the next pass: an insertion-delay budget for the
 lane that the top's tree can meet, the lane's port registers at the mean at
 both corners, and copies that can be delayed past their branch's leaf.
+
+Timing ECO on the routed lane
+-----------------------------
+
+``flow/common/eco.tcl`` repairs the routed block with extracted parasitics
+and routes again only the nets that the repair touched, each with guides of
+its own (its pins' gcells on M1 and M2, and the box around them on M2 to
+M4); every other net keeps its wires and guides. It was tried on a copy of
+run lane-9's routed database (4 threads, beside other runs):
+
+====================================== ===================================
+step                                   result
+====================================== ===================================
+extracted slack, setup / hold          -45.84 / -33.73 ps
+repair                                 6 resized (5 threshold swaps), 1 pin
+                                       swap, 43 hold buffers
+estimated slack after the repair       +3.51 / +2.02 ps
+cells added, moved or resized          150
+nets routed again                      273
+detailed route, iteration 0            730,358 violations at 30% to 40%
+====================================== ===================================
+
+The resizer needs the global router in incremental mode, or it crashes when
+it swaps pins (``grt::GlobalRouter::addDirtyNet``). With the detailed route
+in the same session, and again with it in a session of its own that read
+the repaired database, the router routed every net again, with the same
+730,358 violations at 30% of the first iteration, so both runs were stopped.
+In run lane-9's trial a detailed route that kept every net's original
+guides, with 61 nets' wires removed, kept the routed nets, so the new guides
+or the repaired database's state are the likely cause. The stage is a
+target of its own (``make lane-eco``), out of the chain to the final stage,
+until its route keeps the untouched nets.
