@@ -713,7 +713,8 @@ total                                                           86,078   100%
 The specification's size limit (``cells``) is 90,000 for the top and
 52,000 for the lane. Sign-off's ``size`` check holds the synthesized netlist,
 buffers and ties aside, to 1.5 times the limit. It is a ceiling against
-growth, not a target.
+growth, not a target. On the synthesized top of run top-9 it counts 78,425
+cells against at most 135,000 and passes (``signoff run --only size``).
 
 Placement, the clock tree and repair add buffers at both levels. With fill and
 taps left out, the routed lane of run lane-8 has 35,361 cells, 9,133 more
