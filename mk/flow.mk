@@ -141,20 +141,26 @@ lane-check-floorplan: lane-place
 	LRE_CHECK_ODB=$(LANE_RESULTS)/3_place.odb LRE_CHECK_TARGETS=flow/lre_lane/targets.tcl LRE_CHECK_CONFIG=flow/lre_lane/config.mk \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# The floorplan check must fail on tests/cases/lane_floorplan_bad.tcl, which
-# moves a pin, turns a macro and cuts a chain in a copy of the placed lane.
-lane-check-floorplan-bad: lane-place
-	mkdir -p $(FLOW_BUILD)/lre_lane/checks
-	LRE_CASE_IN=$(LANE_RESULTS)/3_place.odb LRE_CASE_OUT=$(FLOW_BUILD)/lre_lane/checks/bad_floorplan.odb \
-	  openroad -no_splash -exit tests/cases/lane_floorplan_bad.tcl
-	if LRE_CHECK_ODB=$(FLOW_BUILD)/lre_lane/checks/bad_floorplan.odb LRE_CHECK_TARGETS=flow/lre_lane/targets.tcl \
-	   LRE_CHECK_CONFIG=flow/lre_lane/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl \
-	   > $(FLOW_BUILD)/lre_lane/checks/bad_floorplan.log; then \
+# floorplan_bad LEVEL RESULTS ITEMS: the floorplan check of a copy of the
+# placed level that tests/cases/LEVEL_floorplan_bad.tcl has spoiled must
+# fail on each item.
+define floorplan_bad
+	mkdir -p $(FLOW_BUILD)/lre_$(1)/checks
+	LRE_CASE_IN=$(2)/3_place.odb LRE_CASE_OUT=$(FLOW_BUILD)/lre_$(1)/checks/bad_floorplan.odb \
+	  openroad -no_splash -exit tests/cases/$(1)_floorplan_bad.tcl
+	if LRE_CHECK_ODB=$(FLOW_BUILD)/lre_$(1)/checks/bad_floorplan.odb LRE_CHECK_TARGETS=flow/lre_$(1)/targets.tcl \
+	   LRE_CHECK_CONFIG=flow/lre_$(1)/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl \
+	   > $(FLOW_BUILD)/lre_$(1)/checks/bad_floorplan.log; then \
 	  echo "floorplan check passed a bad floorplan"; exit 1; fi
-	grep -E '^FAIL' $(FLOW_BUILD)/lre_lane/checks/bad_floorplan.log
-	for item in 'on their sides' 'macro orientations' 'chains stitched'; do \
-	  grep -q "^FAIL.*$$item" $(FLOW_BUILD)/lre_lane/checks/bad_floorplan.log || { echo "no failure for '$$item'"; exit 1; }; done
+	grep -E '^FAIL' $(FLOW_BUILD)/lre_$(1)/checks/bad_floorplan.log
+	for item in $(3); do \
+	  grep -q "^FAIL.*$$item" $(FLOW_BUILD)/lre_$(1)/checks/bad_floorplan.log || { echo "no failure for '$$item'"; exit 1; }; done
 	echo "floorplan check failed on the bad case, as it must"
+endef
+
+# The lane's case moves a pin, turns a macro and cuts a chain.
+lane-check-floorplan-bad: lane-place
+	$(call floorplan_bad,lane,$(LANE_RESULTS),'on their sides' 'macro orientations' 'chains stitched')
 
 .PHONY: lane-report lane-views lane-views-run lane-view-typical ci-flow ci-flow-bad lane-check-floorplan lane-check-floorplan-bad
 
@@ -202,20 +208,9 @@ top-check-floorplan: top-place
 	LRE_CHECK_ODB=$(TOP_RESULTS)/3_place.odb LRE_CHECK_TARGETS=flow/lre_top/targets.tcl LRE_CHECK_CONFIG=flow/lre_top/config.mk \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# The outline checks must fail on tests/cases/top_floorplan_bad.tcl, which
-# widens the die, opens the channel and narrows the spine of a copy of the
-# placed top.
+# The top's case widens the die, opens the channel and narrows the spine.
 top-check-floorplan-bad: top-place
-	mkdir -p $(FLOW_BUILD)/lre_top/checks
-	LRE_CASE_IN=$(TOP_RESULTS)/3_place.odb LRE_CASE_OUT=$(FLOW_BUILD)/lre_top/checks/bad_floorplan.odb \
-	  openroad -no_splash -exit tests/cases/top_floorplan_bad.tcl
-	if LRE_CHECK_ODB=$(FLOW_BUILD)/lre_top/checks/bad_floorplan.odb LRE_CHECK_TARGETS=flow/lre_top/targets.tcl \
-	   LRE_CHECK_CONFIG=flow/lre_top/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl \
-	   > $(FLOW_BUILD)/lre_top/checks/bad_floorplan.log; then \
-	  echo "floorplan check passed a bad top floorplan"; exit 1; fi
-	for item in 'aspect' 'die area' 'channels between stacked lanes' 'spine utilization'; do \
-	  grep -q "^FAIL.*$$item" $(FLOW_BUILD)/lre_top/checks/bad_floorplan.log || { echo "no failure for '$$item'"; exit 1; }; done
-	echo "floorplan check failed on the bad top, as it must"
+	$(call floorplan_bad,top,$(TOP_RESULTS),'aspect' 'die area' 'channels between stacked lanes' 'spine utilization')
 
 # Feed points for the top's sign-off, on the M9 straps of each bump's net.
 # The sign-off configuration includes the committed copy, which must equal
