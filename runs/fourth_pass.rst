@@ -66,6 +66,31 @@ With the higher reserve, global route now sees the crowding over the apply
 unit that it missed before: its overflow there took 16 extra rounds to
 clear in the trial and 40 in the final placement, against none before.
 
+Lane-10's own detailed route (6 threads, no iteration bound, beside other
+runs) then ran:
+
+================================== ================= =================
+detailed route                     lane-8            lane-10
+================================== ================= =================
+iteration 0                        18,310 (33 min)   14,084 (45 min)
+iteration 1                        4,197 (49 min)    2,685 (66 min)
+iteration 2                        3,754 (38 min)    2,537 at 40%, stopped
+================================== ================= =================
+
+::
+
+   [INFO DRT-0199]   Number of violations = 2685.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing        7     34      0    576      0    100      0     17      0      3
+   eolKeepOut           0    726      0    136      0    194      0     18      0      3
+
+Padding and the lower density took a third off what the first two
+iterations leave, and M2's end-of-line keep-outs, the largest class before,
+from 3,735 to 726. The kernel stopped the route in its third iteration for
+want of memory (``Out of memory: Killed process ... openroad.bin``, 16 GB),
+while a trial of the ECO route below took 18 GB beside it, so lane-10 has
+not reached GDS. Whether the route converges is open.
+
 SRAM clock copies
 -----------------
 
@@ -214,8 +239,12 @@ it swaps pins (``grt::GlobalRouter::addDirtyNet``). With the detailed route
 in the same session, and again with it in a session of its own that read
 the repaired database, the router routed every net again, with the same
 730,358 violations at 30% of the first iteration, so both runs were stopped.
-In run lane-9's trial a detailed route that kept every net's original
-guides, with 61 nets' wires removed, kept the routed nets, so the new guides
-or the repaired database's state are the likely cause. The stage is a
-target of its own (``make lane-eco``), out of the chain to the final stage,
-until its route keeps the untouched nets.
+Two probes narrowed the cause. On the same routed database, the wires of
+63 nets removed and every guide kept, one iteration left 1,207 violations
+at 30%, so the router keeps routed nets as such. With the touched nets'
+own guides kept as well and only added to, the ECO's route still reached
+730,256 violations at 30%. The database written by the repair session
+holds the same guides and wires as before except on the 280 nets without
+wires, so the cause lies in what the repair session changes, not in the
+guides. The stage is a target of its own (``make lane-eco``), out of the
+chain to the final stage, until its route keeps the untouched nets.

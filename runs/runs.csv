@@ -17,5 +17,5 @@ top-8,lre_top,8929d9b,detailed route (stopped in iteration 0),-29.8,-1181,-82.3,
 lane-8,lre_lane,8929d9b,GDS (detailed route bounded to 3 iterations),-20.2,-76.7,-14.5,0,3754,39101,4523,60.25,second_pass.rst
 top-9,lre_top,8929d9b,GDS (detailed route bounded to 1 iteration),-301.7,-84800,-57.0,0,77129,111643,,,second_pass.rst
 lane-9,lre_lane,8929d9b,GDS (detailed route bounded to 3 iterations),-45.8,-126.1,-33.7,0,3662,35115,4327,58.81,third_pass.rst
-lane-10,lre_lane,65b1fa1,detailed route (in progress; iteration 0 left 14084),-297.8,,+6.0,0,14084,31040,4228,54.03,fourth_pass.rst
+lane-10,lre_lane,65b1fa1,detailed route (stopped by the kernel in iteration 2; iteration 1 left 2685),-297.8,,+6.0,0,2685,31040,4228,54.03,fourth_pass.rst
 top-10,lre_top,65b1fa1,clock tree (global route stopped),-76.4,-2036.7,-2.15,,,127931,19698,,fourth_pass.rst

@@ -109,8 +109,9 @@ foreach net [$block getNets] {
 utl::info FLW 930 "eco: [dict size $moved] cells added, moved or resized, [llength $touched] nets to route again"
 
 # GUIDES
-# In global-route cells (gcells): each pin's cell on M1 and M2, and the box
-# around the pins, one cell wider, on M2 to M4.
+# A touched net keeps the guides it had and gains, in global-route cells
+# (gcells), each pin's cell on M1 and M2 and the box around its pins, one
+# cell wider, on M2 to M4. A new net has only these.
 set gcell [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
 set die [$block getDieArea]
 proc cell_box {x y gcell die} {
@@ -133,7 +134,6 @@ foreach net $touched {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  $net clearGuides
   set x0 ""
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
