@@ -19,10 +19,10 @@ SIGNOFF FAIL with 19 checks passed (`runs/signoff.csv`,
 lane at 54.03% placed on 142.992 x 158.76 um, the die 430.704 x 331.56 um
 (1.299:1) with its spine at 42.9% of its placeable area, placement density
 set from the area each level has, both grids sized from the workload's
-current, and one SRAM clock copy per macro aimed at both corners. Lane-10
-is in detailed routing with no iteration bound, and top-10 in global route,
-so the figures below are still those of the last complete pass unless a
-row names run lane-10 or top-10. Every miss found is listed in
+current, and one SRAM clock copy per macro aimed at both corners. Neither
+level of the fourth pass has reached GDS yet (lane-10 stopped in detailed
+routing, top-10 after its tree), so the figures below are still those of
+the last complete pass unless a row names run lane-10 or top-10. Every miss found is listed in
 `signoff/pending` and below.
 
 ## RTL freeze
@@ -96,10 +96,10 @@ flat-timing-bad`).
 Each item is in `signoff/pending` with its figure.
 
 - Routing at both levels. Lane-10 places at a density of 0.50 with one site
-  of padding a cell, and its first detailed-route iteration left 14,084
-  violations against 18,310 in lane-8 (a short trial on the first lane-10
-  placement left 12,251). The route runs with no iteration bound and has
-  not converged yet. The top has not been routed on the new outline.
+  of padding a cell, and its detailed route left 14,084 and then 2,685
+  violations after two iterations, against 18,310 and 4,197 in lane-8. The
+  kernel stopped it in its third iteration for want of memory, so whether
+  it converges is open. The top has not been routed on the new outline.
 - Clock trees. The spread lane's tree is longer (359 ps of insertion
   against 245 ps in lane-8), and its input registers by the spine edge are
   clocked about 100 ps before the mean at SS but after it at FF, so their
