@@ -252,19 +252,17 @@ $(1)-route: $(1)-groute
 	  $$(call orfs,$(4),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$$($(4)_ROUTE_ITERATIONS) \
 	    SKIP_ANTENNA_REPAIR_POST_DRT=$$(if $$(filter 1,$$($(4)_ANTENNA_AFTER_ROUTE)),0,1) $(6))
 
-# The timing ECO on the routed database, in two sessions: repair, then the
-# detailed route of the nets that the repair touched. It writes 5_route.odb
-# again, from the route stage's 5_3_fillcell.odb. It is not yet part of the
-# chain to the final stage: its detailed route still routes every net again
-# (runs/fourth_pass.rst).
+# The timing ECO on the routed database, in three sessions: extraction,
+# repair, then the detailed route of the nets that the repair touched. It
+# writes 5_route.odb again, from the route stage's 5_3_fillcell.odb.
 $(1)-eco: $(1)-route
 	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ECO_ARGS)" $$(STAGE) $$($(2)_STAMPS)/eco.sha $$($(2)_STAMPS)/route.sha $$($(2)_RESULTS)/5_route.odb \
 	  flow/common/eco.tcl -- \
-	  sh -c 'for step in repair route; do env LRE_ECO_STEP=$$$$step $$($(4)_ECO_ARGS) \
+	  sh -c 'for step in extract repair route; do env LRE_ECO_STEP=$$$$step $$($(4)_ECO_ARGS) \
 	    $$(call orfs_run,$(4),flow/common/eco.tcl,5_4_eco_$$$$step) $(6) || exit 1; done'
 
-$(1)-final: $(1)-route $(8)
-	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS)" $$(STAGE) $$($(2)_STAMPS)/final.sha $$($(2)_STAMPS)/route.sha $$($(2)_RESULTS)/6_final.gds \
+$(1)-final: $(1)-eco $(8)
+	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS)" $$(STAGE) $$($(2)_STAMPS)/final.sha $$($(2)_STAMPS)/eco.sha $$($(2)_RESULTS)/6_final.gds \
 	  flow/$(4)/config.mk $(7) -- \
 	  $$(call orfs,$(4),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds $(6))
 

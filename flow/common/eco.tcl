@@ -2,13 +2,14 @@
 # Setup and hold are repaired on the routed block with extracted parasitics,
 # and only the nets that the repair touched are routed again. The stage reads
 # the routed and filled database and writes the one that the final stage
-# reads, in two sessions (LRE_ECO_STEP): repair, then route. Every other net
-# keeps its wires and its global-route guides, so the detailed router leaves
-# it as it is. The touched nets get guides of their own: their pins' cells
-# and the box around them on M2 to M4. The router runs in a session of its
-# own, because in the session that has the global router in incremental
-# mode (which the resizer needs) it routed every net again (730,358
-# violations at 30% of the first pass on a copy of run lane-9).
+# reads, in three sessions (LRE_ECO_STEP): extraction, repair, then route.
+# Every other net keeps its wires and its global-route guides, so the
+# detailed router leaves it as it is. A touched net gets guides around its
+# pins besides its own. The extraction has a session of its own because the
+# extractor's data in the database made the router route every net again
+# (730,358 violations at 30% of the first iteration on a copy of run
+# lane-9). The route runs in a session of its own as well, away from the
+# global router's incremental mode, which the resizer needs.
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$::env(LRE_ECO_STEP) eq "route"} {
   load_design 5_4_eco.odb 5_route.sdc
@@ -23,6 +24,13 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
   global_connect
   check_placement
   write_db $::env(RESULTS_DIR)/5_route.odb
+  return
+}
+if {$::env(LRE_ECO_STEP) eq "extract"} {
+  load_design 5_3_fillcell.odb 5_route.sdc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_eco.spef
   return
 }
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -54,17 +62,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The routed wires are extracted, and each corner reads them. Nets that the
-# repair adds have no wires yet and are timed without parasitics.
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# Each corner reads the extracted wires. Nets that the repair adds have no
+# wires yet and are timed without parasitics.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
 }
-extract $::env(RESULTS_DIR)/5_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
 remove_fillers
