@@ -239,12 +239,25 @@ it swaps pins (``grt::GlobalRouter::addDirtyNet``). With the detailed route
 in the same session, and again with it in a session of its own that read
 the repaired database, the router routed every net again, with the same
 730,358 violations at 30% of the first iteration, so both runs were stopped.
-Two probes narrowed the cause. On the same routed database, the wires of
+One of these runs, at 18 GB, took the memory that stopped lane-10's route.
+Three probes found the cause. On the same routed database, the wires of
 63 nets removed and every guide kept, one iteration left 1,207 violations
 at 30%, so the router keeps routed nets as such. With the touched nets'
 own guides kept as well and only added to, the ECO's route still reached
-730,256 violations at 30%. The database written by the repair session
-holds the same guides and wires as before except on the 280 nets without
-wires, so the cause lies in what the repair session changes, not in the
-guides. The stage is a target of its own (``make lane-eco``), out of the
-chain to the final stage, until its route keeps the untouched nets.
+730,256 violations at 30%, so the guides were not the cause. The repair
+session had extracted the routed wires in the database that it then wrote.
+With the extraction moved to a session of its own, whose SPEF the repair
+session reads, the ECO's route kept the untouched nets:
+
+====================================== ===================================
+ECO route, first iteration             violations
+====================================== ===================================
+extraction in the repair session       730,358 at 30%
+extraction in a session of its own     1,626 at 40%, 4,740 at the end
+lane-9 before the ECO                  3,662
+====================================== ===================================
+
+The stage (``make lane-eco``, ``make top-eco``) now runs between the route
+and the final stage at both levels. Its route adds about 1,100 violations
+to lane-9's unconverged routing in its first iteration; whether it settles
+them, and the ECO on a converged block, are still to be seen.

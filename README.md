@@ -119,9 +119,12 @@ Each item is in `signoff/pending` with its figure.
 - The lane's Liberty views give outputs' earliest clock-to-output up to
   32 ps later than the routed lane at FF (run lane-8), so the top reads hold
   at lane outputs optimistically (`make lane-liberty`).
-- A timing ECO stage on the routed database, which keeps the routed nets
-  and gives only the touched nets guides of their own
-  (`flow/common/eco.tcl`), is being tried and is not yet in the flow.
+- The timing ECO stage on the routed database (`flow/common/eco.tcl`, between
+  route and final at both levels) keeps the untouched nets once its
+  extraction has a session of its own. On a copy of lane-9 its repair took
+  -45.8 / -33.7 ps to +3.5 / +2.0 ps (estimated) with 150 cells, and its
+  route's first iteration left 4,740 violations against 3,662 before. It
+  has not yet run on a converged block.
 - The top is far above the requirements' estimate of about 18,000 cells of
   its own. The front end's lane queues, parser and chunk cut need their cells
   for the throughput bound, so the top is now planned at its synthesized
