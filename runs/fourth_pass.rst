@@ -253,11 +253,13 @@ session reads, the ECO's route kept the untouched nets:
 ECO route, first iteration             violations
 ====================================== ===================================
 extraction in the repair session       730,358 at 30%
-extraction in a session of its own     1,626 at 40%, 4,740 at the end
+extraction in a session of its own     1,626 at 40%, 4,740 at the end,
+                                       3,721 after the second iteration
 lane-9 before the ECO                  3,662
 ====================================== ===================================
 
 The stage (``make lane-eco``, ``make top-eco``) now runs between the route
-and the final stage at both levels. Its route adds about 1,100 violations
-to lane-9's unconverged routing in its first iteration; whether it settles
-them, and the ECO on a converged block, are still to be seen.
+and the final stage at both levels. Its route added about 1,100 violations
+to lane-9's unconverged routing in its first iteration and settled all but
+59 of them in its second, after which the trial was stopped. The ECO on a
+converged block is still to be seen.

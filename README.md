@@ -123,8 +123,8 @@ Each item is in `signoff/pending` with its figure.
   route and final at both levels) keeps the untouched nets once its
   extraction has a session of its own. On a copy of lane-9 its repair took
   -45.8 / -33.7 ps to +3.5 / +2.0 ps (estimated) with 150 cells, and its
-  route's first iteration left 4,740 violations against 3,662 before. It
-  has not yet run on a converged block.
+  route left 4,740 and then 3,721 violations, against 3,662 before. It has
+  not yet run on a converged block.
 - The top is far above the requirements' estimate of about 18,000 cells of
   its own. The front end's lane queues, parser and chunk cut need their cells
   for the throughput bound, so the top is now planned at its synthesized
