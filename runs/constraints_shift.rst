@@ -36,7 +36,7 @@ databases:
 Results
 -------
 
-The first run of the three checks was stopped by the kernel's signal from another job, and the second had not ended when this record was written, so its verdict lines are not quoted. The figures below are read from the timing sessions that the first run completed.
+The first run of the three checks was stopped by a termination signal meant for another job (exit 143), and the second had not ended when this record was written, so its verdict lines are not quoted. The figures below are read from the timing sessions that the first run completed.
 
 Sign-off's timing sessions, shift mode (``sta.tsv`` of each corner):
 
