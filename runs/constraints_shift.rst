@@ -36,7 +36,24 @@ databases:
 Results
 -------
 
-The first run of the three checks was stopped by a termination signal meant for another job (exit 143), and the second had not ended when this record was written, so its verdict lines are not quoted. The figures below are read from the timing sessions that the first run completed.
+The first run of the three checks ended on a termination signal (exit 143)
+after 2 hours 50 minutes, before its shift-mode audit was done, and gave no
+verdict. The second run passed all three checks in both modes, in 3 hours 6
+minutes, most of it in the audits of the two modes at SS::
+
+   PASS  exceptions   3 of 3 items passed, 11134 s
+   PASS  constrained  19 of 19 items passed, 11136 s
+           note: timed by set_max_delay alone, with no port budget: dram_aresetn, presetn, rst_n, trst_n
+   PASS  sdc          24 of 24 items passed, 11142 s
+   figures: timed_endpoints=1.4059e+05 exceptions=19 excepted_endpoints=1764 max_delays_ns=1
+   SIGNOFF PARTIAL lre_top (not signed off): 3 passed; ...
+
+In shift mode ``crossings/shift`` of ``constrained`` finds every path between
+clocks timed or bounded, and the longest maximum delay is still 1 ns. The
+exceptions fell from 23 to 19 and the endpoints they cover from 2,278 to
+1,764, the difference being the crossings between ``core_clk`` and
+``apb_clk`` in shift mode. The figures below are read from the timing
+sessions of these runs, which were the same in both.
 
 Sign-off's timing sessions, shift mode (``sta.tsv`` of each corner):
 
