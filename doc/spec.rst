@@ -14,8 +14,8 @@ of hierarchy.
 =========== =========== ================================================ ====================
 level       module      instances                                        planned instances
 =========== =========== ================================================ ====================
-top         lre_top     one, landscape outline of about 5:4              18,000 of its own
-partition   lre_lane    u_lane0 (SW, R0), u_lane1 (NW, R0),              26,000 each
+top         lre_top     one, landscape outline of about 5:4              86,078 of its own
+partition   lre_lane    u_lane0 (SW, R0), u_lane1 (NW, R0),              26,228 each
                         u_lane2 (SE, MY), u_lane3 (NE, MY)
 =========== =========== ================================================ ====================
 
@@ -132,9 +132,9 @@ cycle ``d`` keeps its LSN on ``transit_lsn`` through ``d + TRANSIT_CYCLES +
   for bytes that never come.
 
 The front end synthesized at 59,281 cells after a first reduction (83,543
-before), against 18,000 planned for the whole top. We estimate that it cannot
+before), against the requirements' estimate of 18,000 for the whole top. We estimate that it cannot
 go below 35,000 to 40,000 cells without losing the planned throughput, so the
-top stays above its planned size.
+top stays above that estimate. Its planned size is now its synthesis (see Size).
 
 Page port
 ~~~~~~~~~
