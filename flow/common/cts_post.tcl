@@ -161,6 +161,151 @@ estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 set ::lre_hung 0
 
+# CLOCK DOMAINS
+# The tree builder gives each clock gate a tree of its own and balances the
+# gates against the free registers only coarsely. In run lane-10 the free
+# registers saw the clock at 407.5 ps on average at SS and the window entries'
+# gated registers at 482.7 ps, while each domain's own spread was about
+# 10 ps; the early free registers by the spine edge then missed setup from
+# the lane's inputs and the scan hops between domains needed hold buffers.
+# Each domain (the registers behind one clock gate, or the free registers
+# behind one root buffer) is delayed to a common target by buffers at its
+# entry pin: the gate's clock input, or the root buffer's input.
+proc lre_domain_entry {iterm} {
+  set entry $iterm
+  set net [$iterm getNet]
+  for {set step 0} {$step < 40} {incr step} {
+    if {$net eq "NULL"} {
+      return $entry
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $entry
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    # A domain's own delay buffers stand above its entry, which keeps its name.
+    if {![lre_is_tree_buffer $inst] || [string match clkdelay_* [$inst getName]]} {
+      return $entry
+    }
+    set entry ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set entry $input
+        break
+      }
+    }
+    if {$entry eq ""} {
+      error "clock tree: tree buffer [$inst getName] without an input"
+    }
+    set net [$entry getNet]
+  }
+  error "clock tree: no domain entry above [[$iterm getInst] getName]"
+}
+
+# Mean register latency of each domain at each corner (ps), keyed by the
+# entry pin's full name: {entry iterm slow mean fast mean count n}.
+proc lre_domains {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set sums {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set entry [lre_domain_entry $iterm]
+    set key "[[$entry getInst] getName]/[[$entry getMTerm] getName]"
+    if {![dict exists $sums $key]} {
+      dict set sums $key [dict create entry $entry slow 0.0 fast 0.0 count 0]
+    }
+    foreach corner {slow fast} {
+      dict set sums $key $corner [expr {[dict get $sums $key $corner] + [dict get $corners $corner] * 1e12}]
+    }
+    dict set sums $key count [expr {[dict get $sums $key count] + 1}]
+  }
+  dict for {key sum} $sums {
+    set count [dict get $sum count]
+    foreach corner {slow fast} {
+      dict set sums $key $corner [expr {[dict get $sum $corner] / $count}]
+    }
+  }
+  return $sums
+}
+
+# One delay buffer ahead of an entry pin, beside it, on a net of its own.
+set ::lre_delays 0
+proc lre_delay_entry {entry} {
+  set block [ord::get_db_block]
+  set inst [$entry getInst]
+  regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] all flavour
+  if {![info exists flavour] || [string match ICG* [[$inst getMaster] getName]]} {
+    set flavour L
+  }
+  set name "clkdelay_$::lre_delays"
+  incr ::lre_delays
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster "BUFx4f_ASAP7_75t_$flavour"] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  set input_net [$entry getNet]
+  $entry disconnect
+  $entry connect $net
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  lassign [$entry getAvgXY] found x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+}
+
+# Delays every domain to within half a buffer of target (ps at SS), or of the
+# latest domain's mean where no target is given. Each round adds buffers to
+# every domain below the target, then times them all again.
+# The target is fixed before the first round: taken again each round, it
+# crept up with every domain that one buffer took past it (run lane-11's first
+# tree: 250 buffers, 13 ps of spread left after 16 rounds).
+proc lre_balance {{target ""} {tolerance 6.0}} {
+  set goal $target
+  set steps {}
+  for {set round 0} {$round < 16} {incr round} {
+    set domains [lre_domains]
+    if {$goal eq ""} {
+      set goal [tcl::mathfunc::max {*}[lmap {key domain} $domains {dict get $domain slow}]]
+    }
+    set added 0
+    dict for {key domain} $domains {
+      set mean [dict get $domain slow]
+      if {$mean >= $goal - $tolerance} continue
+      # Each domain's step is what its last buffers gave (before the first,
+      # 18 ps, a BUFx4f at SS), and as many are added as fit in the deficit.
+      set step 18.0
+      if {[dict exists $steps $key]} {
+        lassign [dict get $steps $key] before count
+        if {$mean - $before > 2.0} {
+          set step [expr {($mean - $before) / $count}]
+        }
+      }
+      set count [expr {max(1, int(($goal - $mean) / $step - 0.5))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set entry [dict get $domain entry]
+        lre_delay_entry $entry
+      }
+      dict set steps $key [list $mean $count]
+      incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+  }
+  set slow {}
+  set fast {}
+  dict for {key domain} [lre_domains] {
+    lappend slow [dict get $domain slow]
+    lappend fast [dict get $domain fast]
+    utl::info FLW 917 [format "clock tree: domain %s, %d registers at %.1f ps (SS), %.1f ps (FF)" $key [dict get $domain count] [dict get $domain slow] [dict get $domain fast]]
+  }
+  utl::info FLW 916 [format "clock tree: %d domains from %.1f to %.1f ps (SS) and %.1f to %.1f ps (FF), %d delay buffers" \
+    [llength $slow] [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] $::lre_delays]
+}
+lre_balance
+
 set macro_entries {}
 set ::lre_block_entries {}
 foreach entry $::lre_macro_clocks {

@@ -22,7 +22,12 @@ if {![info exists ::env(LRE_SCAN_FREE)]} {
 # Timing views are written without a driving cell, because write_timing_model
 # would count it into every arc.
 if {![info exists ::env(LRE_ABSTRACT)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  # A clock port is driven by a clock tree buffer, not by a data driver: the
+  # lane's clock pin by the top tree's copy of its leaf buffer (BUFx24). A
+  # BUFx2 model there added about 100 ps of insertion and 141 ps of slew at the
+  # root in run lane-11's first tree.
+  set_driving_cell -lib_cell BUFx24_ASAP7_75t_L -pin Y [get_ports clk]
 }
 set_load 10 [all_outputs]
 
