@@ -591,16 +591,21 @@ file                             content
 ``LEVEL_typical.lib``            database with its SPEF and the tree propagated, in functional mode,
                                  from the constraints without a driving cell
 ``LEVEL.v``                      final netlist with the scan chains
-``LEVEL.spef``                   parasitics extracted from the routed layout
+``LEVEL_SS.spef``,               parasitics of each corner, the files that the level's sign-off
+``LEVEL_FF.spef``,               run extracted and timed with (``build/signoff/LEVEL/parasitics``)
+``LEVEL_TT.spef``
 ``LEVEL_func.sdc``,              the mode's constraints read with the routed tree at SS and written
 ``LEVEL_shift.sdc``              out, so that each port budget names its reference register pin
+``LEVEL_ir_vdd.png``,            the level's IR maps at 1.25 times peak power (``make ir-maps``)
+``LEVEL_ir_vss.png``
 ================================ ==================================================================
 
 The chip times ``lre_top`` from its own Liberty. The lane views are needed
 only to rebuild or time the block flat. There is no Liberty of shift mode, so
 shift timing at the chip rests on the netlist and SPEF with the shift
 constraints. The IR maps at 1.25 times peak power are drawn by
-``make ir-maps`` (into ``build/checks`` and ``doc/images``), and the SRAM power
+``make ir-maps`` (into ``build/checks`` and ``doc/images``, and from there into
+the hand-off), and the SRAM power
 figures used are those of *Aegir-LRE specification*, SRAM power, which
 sign-off's limit files hold.
 

@@ -46,20 +46,28 @@ signoff-level:
 .PHONY: signoff signoff-lane signoff-top-layout signoff-step signoff-level
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, one Liberty view a corner, netlist, extracted SPEF and
-# the constraints of both modes, for each level, under build/handoff/LEVEL.
+# GDS, abstract LEF, one Liberty view a corner, netlist, the SPEF of each
+# corner that sign-off extracted and timed, the constraints of both modes and
+# the IR maps, for each level, under build/handoff/LEVEL. It runs after
+# make signoff, whose databases and parasitics it takes, and fails where one
+# is missing.
 HANDOFF := build/handoff
+SIGNOFF_OUT := build/signoff
 
-handoff: lane-final-views top-final-views
+handoff: lane-final-views top-final-views ir-maps
 	for level in lre_lane lre_top; do \
 	  results=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
 	  rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level && \
-	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $(HANDOFF)/$$level/ && \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && \
 	  cp $(FLOW_BUILD)/$$level/final_views/$$level.lef $(FLOW_BUILD)/$$level/final_views/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	  for corner in SS FF TT; do \
+	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; done && \
+	  for net in vdd vss; do \
+	    cp $(CHECKS_OUT)/$${level}_ir_$$net.png $(HANDOFF)/$$level/ || exit 1; done && \
 	  for mode in func shift; do \
 	    LRE_MODE_SDC=$(CURDIR)/flow/$$level/$$mode.sdc LRE_MODE_OUT=$(CURDIR)/$(HANDOFF)/$$level/$${level}_$$mode.sdc \
 	      $(call orfs_run,$$level,flow/common/write_mode_sdc.tcl,lre_handoff_$$mode) || exit 1; done; \
-	  (cd $(HANDOFF)/$$level && mv 6_final.gds $$level.gds && mv 6_final.v $$level.v && mv 6_final.spef $$level.spef); \
 	done
 	ls -l $(HANDOFF)/*
 

@@ -166,5 +166,5 @@ the repository. `build/` holds every generated file.
 | `make lane-final`, `make top-final` | the flow of a level through clock tree, routing, fill and GDS (`-cts`, `-groute`, `-route` stop earlier) |
 | `make top-congestion` | global route of the placed top, with its congestion map |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, then the project's own checks, with a table of results |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels under `build/handoff` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode and IR maps of both levels under `build/handoff` |
 | `make scan-shift`, `make fourstate`, `make flat-timing`, `make checks` | the project's own checks on the final netlists and databases |
