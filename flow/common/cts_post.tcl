@@ -200,6 +200,14 @@ proc lre_domain_entry {iterm} {
     if {$entry eq ""} {
       error "clock tree: tree buffer [$inst getName] without an input"
     }
+    # The root of the tree builder's register tree is the free registers'
+    # entry. Above it the net is shared with the clock gates' tree: in the
+    # top's first tree of this pass the walk went on to a repair buffer on
+    # the port's net, whose delay moved every domain alike, and the free
+    # registers stayed 87 ps before the latest gated ones.
+    if {[string match clkbuf_regs_* [$inst getName]]} {
+      return $entry
+    }
     set net [$entry getNet]
   }
   error "clock tree: no domain entry above [[$iterm getInst] getName]"

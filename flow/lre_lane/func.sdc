@@ -50,7 +50,15 @@ set core [at_mean_arrival core_clk]
 
 set inputs [get_ports {rst_n disp_valid disp_head disp_data[*] disp_flush pp_wcredit pp_wdone pp_rvalid pp_rdata[*] pp_rlast bist_start}]
 set_input_delay {*}$core -max 550 $inputs
-set_input_delay {*}$core -min 0 $inputs
+# Hold: the spine's register that launches a lane input gives at least its
+# own clock-to-output, 29 ps for an SDFHx1 at FF into its least load, and the
+# lane counts on 25 ps of it. At 0 ps the lane padded every data input for
+# the spine's share too: run lane-11 took 1,551 hold buffers after its tree
+# and 1,028 after global route, most of them by the spine edge, where global
+# route then detoured their nets (-491 ps of setup on in_data[255]). The
+# top's own timing, with the lane's views, and flat timing judge the real
+# paths.
+set_input_delay {*}$core -min 25 $inputs
 
 set outputs [get_ports {disp_wcredit disp_qcredit pp_req_* pp_wvalid pp_wdata[*] wm_valid wm_lsn[*] bist_done bist_fail[*] sts_*}]
 set_output_delay {*}$core -max 550 $outputs

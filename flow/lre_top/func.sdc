@@ -29,11 +29,7 @@ if {![info exists ::env(LRE_SCAN_FREE)]} {
 # Timing views are written without a driving cell, because write_timing_model
 # would count it into every arc.
 if {![info exists ::env(LRE_ABSTRACT)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-  # A clock port is driven by the chip's clock tree, modelled as a BUFx24; a
-  # BUFx2 model added about 100 ps of insertion and 141 ps of slew at the root
-  # of the lane's tree in run lane-11's first tree.
-  set_driving_cell -lib_cell BUFx24_ASAP7_75t_L -pin Y [get_ports {clk pclk tck}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
 

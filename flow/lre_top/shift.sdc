@@ -13,11 +13,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-# A clock port is driven by the chip's clock tree, modelled as a BUFx24; a
-# BUFx2 model added about 100 ps of insertion and 141 ps of slew at the root
-# of the lane's tree in run lane-11's first tree.
-set_driving_cell -lib_cell BUFx24_ASAP7_75t_L -pin Y [get_ports {clk pclk tck}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # OCV
