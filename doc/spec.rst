@@ -509,6 +509,17 @@ pins early by the lane's insertion delay, so that lane and spine registers
 meet at about the same arrival. Skew and insertion delay are measured on the
 flat design by our own timing script (``make flat-timing``).
 
+Each lane port meets a register on both sides. Of the 970 ps left after
+uncertainty, the spine takes 550 ps (clock-to-output, up to 250 um of
+buffered wire and its own setup) and the lane keeps 420 ps from pin to
+register. For hold, a lane input counts on 25 ps from the spine, which the
+clock-to-output of its launching register gives (29 ps for an SDFHx1 at FF
+into its least load); the lane's outputs and scan ports count on none. The
+top's own timing with the lane's views, and flat timing, judge the real
+paths. The clock port of a lane is timed as driven by a ``BUFx24``, as the
+top's copy of its tree buffer drives it; the top's ports, clocks too, keep the
+``BUFx2_ASAP7_75t_R`` driver that the specification's limits name.
+
 Both levels build their trees the same way (``flow/common/cts_pre.tcl`` and
 ``cts_post.tcl``):
 
@@ -519,6 +530,16 @@ Both levels build their trees the same way (``flow/common/cts_pre.tcl`` and
   free-running registers to the latency of the clock gates' inputs rather
   than of the registers behind the gates, which left the gated branches about
   75 ps early at FF.
+- Each clock domain (the registers behind one clock gate, or the free
+  registers behind the root of the register tree) is then delayed to the
+  latest domain's mean latency at SS by a chain of small buffers at its entry
+  pin (the gate's clock input, or the register tree root's input). In run
+  lane-10 the free registers saw the clock at 407.5 ps on average and the
+  window entries' gated registers at 482.7 ps; the first balanced tree of the
+  fifth pass held the lane's 26 domains within 13 ps at SS and 12 ps at FF.
+- At the top, where the lanes' pins could not be driven early enough by the
+  lanes' insertion delay, every domain of the top is delayed further until
+  they can, with 5 ps to spare.
 - Each SRAM clock pin gets its own copy of the tree buffer whose output sees
   the clock nearest to the mean latency of the registers that write the SRAM,
   counting the wire from that buffer to the pin. The copy stands beside the

@@ -27,6 +27,11 @@ lre_lane_ROUTE_ITERATIONS := 64
 lre_top_ROUTE_ITERATIONS := 64
 lre_lane_ANTENNA_AFTER_ROUTE := 1
 lre_top_ANTENNA_AFTER_ROUTE := 1
+# Threads of detailed routing, the longest stage. The lane's route runs beside
+# the top's tree and global route, which use one or two of their eight most of
+# the time, so it takes eight too.
+lre_lane_ROUTE_CORES := 8
+lre_top_ROUTE_CORES := 8
 FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 STAGE := scripts/flow_stage.sh
@@ -247,10 +252,10 @@ $(1)-groute: $(1)-cts
 	  $$(call orfs,$(4),do-5_1_grt $(6) $$($(4)_GROUTE_ARGS))
 
 $(1)-route: $(1)-groute
-	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ROUTE_ITERATIONS) $$($(4)_ANTENNA_AFTER_ROUTE)" $$(STAGE) $$($(2)_STAMPS)/route.sha $$($(2)_STAMPS)/groute.sha $$($(2)_RESULTS)/5_route.odb \
+	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ROUTE_ITERATIONS) $$($(4)_ANTENNA_AFTER_ROUTE) $$($(4)_ROUTE_CORES)" $$(STAGE) $$($(2)_STAMPS)/route.sha $$($(2)_STAMPS)/groute.sha $$($(2)_RESULTS)/5_route.odb \
 	  flow/$(4)/config.mk -- \
 	  $$(call orfs,$(4),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$$($(4)_ROUTE_ITERATIONS) \
-	    SKIP_ANTENNA_REPAIR_POST_DRT=$$(if $$(filter 1,$$($(4)_ANTENNA_AFTER_ROUTE)),0,1) $(6))
+	    SKIP_ANTENNA_REPAIR_POST_DRT=$$(if $$(filter 1,$$($(4)_ANTENNA_AFTER_ROUTE)),0,1) NUM_CORES=$$($(4)_ROUTE_CORES) $(6))
 
 # The timing ECO on the routed database, in three sessions: extraction,
 # repair, then the detailed route of the nets that the repair touched. It
