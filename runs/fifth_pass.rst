@@ -135,7 +135,7 @@ hold endpoints repaired              not recorded       839
 hold buffers added                   1,028              632
 setup endpoints repaired             not recorded       18
 setup WNS (SS)                       -491.4 ps          +1.21 ps
-hold (FF)                            -3.91 ps           met
+hold (FF)                            -3.91 ps           no endpoint failed
 failing endpoints                    20                 0
 ==================================== ================== ==================
 

@@ -20,6 +20,6 @@ lane-9,lre_lane,8929d9b,GDS (detailed route bounded to 3 iterations),-45.8,-126.
 lane-10,lre_lane,65b1fa1,detailed route (stopped by the kernel in iteration 2; iteration 1 left 2685),-297.8,,+6.0,0,2685,31040,4228,54.03,fourth_pass.rst
 top-10,lre_top,65b1fa1,clock tree (global route stopped),-76.4,-2036.7,-2.15,,,127931,19698,,fourth_pass.rst
 lane-11,lre_lane,65b1fa1,global route,-491.4,,-3.91,0,,,,,fifth_pass.rst
-lane-12,lre_lane,65b1fa1,global route,+1.21,0,+0.00,0,,,,,fifth_pass.rst
+lane-12,lre_lane,65b1fa1,global route,+1.21,0,,0,,,,,fifth_pass.rst
 top-11,lre_top,65b1fa1,clock tree (stopped),,,,,,,,,fifth_pass.rst
 top-12,lre_top,65b1fa1,placement (build lost before the tree),,,,,,,,,fifth_pass.rst
