@@ -512,13 +512,20 @@ flat design by our own timing script (``make flat-timing``).
 Each lane port meets a register on both sides. Of the 970 ps left after
 uncertainty, the spine takes 550 ps (clock-to-output, up to 250 um of
 buffered wire and its own setup) and the lane keeps 420 ps from pin to
-register. For hold, a lane input counts on 25 ps from the spine, which the
-clock-to-output of its launching register gives (29 ps for an SDFHx1 at FF
-into its least load); the lane's outputs and scan ports count on none. The
-top's own timing with the lane's views, and flat timing, judge the real
-paths. The clock port of a lane is timed as driven by a ``BUFx24``, as the
-top's copy of its tree buffer drives it; the top's ports, clocks too, keep the
-``BUFx2_ASAP7_75t_R`` driver that the specification's limits name.
+register. For hold, every lane port counts on no delay from the spine
+(minimum 0 ps, as the specification's limits give): a lane input register on
+a late leaf, 5% OCV on both clock paths with no common path credited against
+the reference pin, 8 ps of hold uncertainty and the flop's hold time ask for
+about 58 ps between the pin and the register at FF, which hold repair puts in
+with delay cells (``HB1xp67`` to ``HB4xp67``, about 40 ps each at FF for the
+largest). Every port, the clock too, is timed as driven by a
+``BUFx2_ASAP7_75t_R``, as the limits name. The lane's clock pin therefore
+meets a ``BUFx12f`` of its own at the pin (``clkport_clk`` and a number), which drives the
+tree. Without it the model drove the wires to the tree's root and to a
+delay buffer directly (54 um and 71 um in run lane-12's tree), which in run
+lane-10 gave 141 ps of slew at SS on the root and about 100 ps more latency
+at every register. The top's own timing with the
+lane's views, and flat timing, judge the real paths.
 
 Both levels build their trees the same way (``flow/common/cts_pre.tcl`` and
 ``cts_post.tcl``):

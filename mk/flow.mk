@@ -33,7 +33,17 @@ lre_top_ANTENNA_AFTER_ROUTE := 1
 lre_lane_ROUTE_CORES := 8
 lre_top_ROUTE_CORES := 8
 FLOW_BUILD := $(CURDIR)/build/flow
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# Cells the flow never picks: the weak fractional-drive gates (x1p*, *xp*),
+# scan flops and clock gates (placed by the scan swap and by synthesis only),
+# and DFFHQx4, which has no scan twin. The delay cells HB1xp67 to HB4xp67 are
+# the exception among the *xp* cells: hold repair takes them, since one HB4
+# gives about 40 ps at FF against about 17 ps for a BUFx2, for 1.4 times its
+# area. With the locked input budget of 0 ps for hold, each lane input by the
+# spine edge needs about 58 ps (see the specification's lane port budgets),
+# which took three to four BUFx2 each in run lane-11.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp2_ASAP7* *xp75_ASAP7* \
+  AOI*xp67_ASAP7* OAI*xp67_ASAP7* INVxp67_ASAP7* NAND*xp67_ASAP7* NOR*xp67_ASAP7* \
+  SDF* ICG* DFFHQx4_ASAP7_75t_*
 STAGE := scripts/flow_stage.sh
 OPENROAD_VERSION = $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 

@@ -155,6 +155,40 @@ if {[llength $delay_buffers] > 0} {
   remove_buffers {*}$delay_buffers
 }
 
+# CLOCK PORT BUFFERS
+# The specification's limits time every input, clocks too, as driven by a
+# BUFx2. In run lane-12's tree the root buffer stood 54 um from the lane's
+# clock pin and a delay buffer 71 um from it, so that the BUFx2 model drove
+# both wires; in run lane-10 that gave 141 ps of slew at SS on the root and
+# about 100 ps more latency at every register than a strong driver. Each port named in
+# LRE_CLOCK_PORT_BUFFERS gets a BUFx12f at the pin, which then drives the
+# tree's wires; the BUFx2 sees only its input pin.
+if {[info exists ::env(LRE_CLOCK_PORT_BUFFERS)]} {
+  set core [$block getCoreArea]
+  foreach port $::env(LRE_CLOCK_PORT_BUFFERS) {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "clock tree: no port $port"
+    }
+    set port_net [$bterm getNet]
+    set loads [llength [$port_net getITerms]]
+    set bbox [[lindex [$bterm getBPins] 0] getBBox]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set x [expr {min(max(([$bbox xMin] + [$bbox xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$bbox yMin] + [$bbox yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    # insert_buffer appends a number to the names that it is given.
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$port_net getName] \
+      -buffer_name clkport_$port -net_name clkport_${port}_net]]
+    if {$inst eq "NULL" || [llength [[$bterm getNet] getITerms]] != 1} {
+      error "clock tree: port buffer on $port not inserted"
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 921 "clock tree: $port drives [$inst getName] at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um, which drives its $loads loads"
+  }
+  global_connect
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -402,7 +436,9 @@ proc lre_write_branch {inst_name root_net} {
       set net [lindex [lre_input_net $inst] 0]
     }
     if {$net eq "" || $net eq "NULL"} break
-    if {[lre_is_tree_buffer $inst] && [dict exists $free [$net getName]]} {
+    # A buffer fed from the port's net is passed over, so that no copy hangs
+    # its wire on the port (the clock port buffer, or the root buffer).
+    if {[lre_is_tree_buffer $inst] && [dict exists $free [$net getName]] && ![lre_port_fed $inst]} {
       lappend branch $inst
     }
     if {[$net getFirstOutput] eq "NULL"} break

@@ -78,6 +78,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LRE_FLOW)/common/cts_pre.tcl
 export POST_CTS_TCL = $(LRE_FLOW)/common/cts_post.tcl
 export LRE_SDC = $(LRE_FLOW)/lre_lane/func.sdc
+# The clock pin gets a buffer of its own after the tree (cts_post.tcl).
+export LRE_CLOCK_PORT_BUFFERS = clk
 # Hold inside a lane reads 4 to 6 ps worse in flat timing than alone. A
 # margin of 12 ps took 6,529 hold buffers, most of them on scan hops, and
 # global route then overflowed beside the spine edge.

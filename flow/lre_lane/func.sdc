@@ -22,12 +22,7 @@ if {![info exists ::env(LRE_SCAN_FREE)]} {
 # Timing views are written without a driving cell, because write_timing_model
 # would count it into every arc.
 if {![info exists ::env(LRE_ABSTRACT)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-  # A clock port is driven by a clock tree buffer, not by a data driver: the
-  # lane's clock pin by the top tree's copy of its leaf buffer (BUFx24). A
-  # BUFx2 model there added about 100 ps of insertion and 141 ps of slew at the
-  # root in run lane-11's first tree.
-  set_driving_cell -lib_cell BUFx24_ASAP7_75t_L -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
 
@@ -50,15 +45,7 @@ set core [at_mean_arrival core_clk]
 
 set inputs [get_ports {rst_n disp_valid disp_head disp_data[*] disp_flush pp_wcredit pp_wdone pp_rvalid pp_rdata[*] pp_rlast bist_start}]
 set_input_delay {*}$core -max 550 $inputs
-# Hold: the spine's register that launches a lane input gives at least its
-# own clock-to-output, 29 ps for an SDFHx1 at FF into its least load, and the
-# lane counts on 25 ps of it. At 0 ps the lane padded every data input for
-# the spine's share too: run lane-11 took 1,551 hold buffers after its tree
-# and 1,028 after global route, most of them by the spine edge, where global
-# route then detoured their nets (-491 ps of setup on in_data[255]). The
-# top's own timing, with the lane's views, and flat timing judge the real
-# paths.
-set_input_delay {*}$core -min 25 $inputs
+set_input_delay {*}$core -min 0 $inputs
 
 set outputs [get_ports {disp_wcredit disp_qcredit pp_req_* pp_wvalid pp_wdata[*] wm_valid wm_lsn[*] bist_done bist_fail[*] sts_*}]
 set_output_delay {*}$core -max 550 $outputs
