@@ -23,3 +23,5 @@ lane-11,lre_lane,65b1fa1,global route,-491.4,,-3.91,0,,,,,fifth_pass.rst
 lane-12,lre_lane,65b1fa1,global route,+1.21,0,,0,,,,,fifth_pass.rst
 top-11,lre_top,65b1fa1,clock tree (stopped),,,,,,,,,fifth_pass.rst
 top-12,lre_top,65b1fa1,placement (build lost before the tree),,,,,,,,,fifth_pass.rst
+lane-13a,lre_lane,65b1fa1,global route,-53.4,,,0,,,,,sixth_pass.rst
+lane-13b,lre_lane,65b1fa1,global route (overflow after 40 extra rounds),,,,,,,,,sixth_pass.rst

@@ -24,144 +24,143 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
   global_connect
   check_placement
   write_db $::env(RESULTS_DIR)/5_route.odb
-  return
-}
-if {$::env(LRE_ECO_STEP) eq "extract"} {
+} elseif {$::env(LRE_ECO_STEP) eq "extract"} {
   load_design 5_3_fillcell.odb 5_route.sdc
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_eco.spef
-  return
-}
-load_design 5_3_fillcell.odb 5_route.sdc
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+} else {
+  # Repair session.
+  load_design 5_3_fillcell.odb 5_route.sdc
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
 
-proc pins_of {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  proc pins_of {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
+
+  # BEFORE
+  set before {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before [$net getName] [pins_of $net]
   }
-  return [lsort $pins]
-}
-
-# BEFORE
-set before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set before [$net getName] [pins_of $net]
-}
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# REPAIR
-# Each corner reads the extracted wires. Nets that the repair adds have no
-# wires yet and are timed without parasitics.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-remove_fillers
-
-# The resizer reports each net it changes to the global router, which must
-# therefore be in incremental mode. Its incremental route is never run: the
-# touched nets get their guides below.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(LRE_ECO_SETUP_MARGIN) -max_buffer_percent 2 -verbose
-repair_timing -hold -hold_margin $::env(LRE_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement
-report_worst_slack -max
-report_worst_slack -min
-
-# TOUCHED NETS
-# A net is touched when its pins changed, when it is new, or when one of its
-# cells moved or changed size.
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    dict set moved $name 1
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
-}
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set pins [pins_of $net]
-  set hit [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $moved [[$iterm getInst] getName]]} {
-      set hit 1
+
+  # REPAIR
+  # Each corner reads the extracted wires. Nets that the repair adds have no
+  # wires yet and are timed without parasitics.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  remove_fillers
+
+  # The resizer reports each net it changes to the global router, which must
+  # therefore be in incremental mode. Its incremental route is never run: the
+  # touched nets get their guides below.
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(LRE_ECO_SETUP_MARGIN) -max_buffer_percent 2 -verbose
+  repair_timing -hold -hold_margin $::env(LRE_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # TOUCHED NETS
+  # A net is touched when its pins changed, when it is new, or when one of its
+  # cells moved or changed size.
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      dict set moved $name 1
     }
   }
-  if {$hit} {
-    lappend touched $net
-  }
-}
-utl::info FLW 930 "eco: [dict size $moved] cells added, moved or resized, [llength $touched] nets to route again"
-
-# GUIDES
-# A touched net keeps the guides it had and gains, in global-route cells
-# (gcells), each pin's cell on M1 and M2 and the box around its pins, one
-# cell wider, on M2 to M4. A new net has only these.
-set gcell [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
-set die [$block getDieArea]
-proc cell_box {x y gcell die} {
-  set x0 [expr {max([$die xMin], ($x / $gcell) * $gcell)}]
-  set y0 [expr {max([$die yMin], ($y / $gcell) * $gcell)}]
-  return [list $x0 $y0 [expr {min([$die xMax], $x0 + $gcell)}] [expr {min([$die yMax], $y0 + $gcell)}]]
-}
-proc guide {net layer via box term} {
-  set rect [odb::Rect]
-  $rect init {*}$box
-  set made [odb::dbGuide_create $net $layer $via $rect 0]
-  $made setIsConnectedToTerm $term
-}
-set m1 [$tech findLayer M1]
-set m2 [$tech findLayer M2]
-set m3 [$tech findLayer M3]
-set m4 [$tech findLayer M4]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  set x0 ""
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins [pins_of $net]
+    set hit [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set hit 1
+      }
     }
-    set box [cell_box $x $y $gcell $die]
-    guide $net $m1 $m2 $box 1
-    guide $net $m2 $m3 $box 0
-    if {$x0 eq ""} {
-      lassign $box x0 y0 x1 y1
-    } else {
-      set x0 [expr {min($x0, [lindex $box 0])}]
-      set y0 [expr {min($y0, [lindex $box 1])}]
-      set x1 [expr {max($x1, [lindex $box 2])}]
-      set y1 [expr {max($y1, [lindex $box 3])}]
+    if {$hit} {
+      lappend touched $net
     }
   }
-  if {$x0 eq ""} continue
-  set around [list [expr {max([$die xMin], $x0 - $gcell)}] [expr {max([$die yMin], $y0 - $gcell)}] \
-    [expr {min([$die xMax], $x1 + $gcell)}] [expr {min([$die yMax], $y1 + $gcell)}]]
-  guide $net $m2 $m2 $around 0
-  guide $net $m2 $m3 $around 0
-  guide $net $m3 $m3 $around 0
-  guide $net $m3 $m4 $around 0
-  guide $net $m4 $m4 $around 0
-}
+  utl::info FLW 930 "eco: [dict size $moved] cells added, moved or resized, [llength $touched] nets to route again"
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  # GUIDES
+  # A touched net keeps the guides it had and gains, in global-route cells
+  # (gcells), each pin's cell on M1 and M2 and the box around its pins, one
+  # cell wider, on M2 to M4. A new net has only these.
+  set gcell [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
+  set die [$block getDieArea]
+  proc cell_box {x y gcell die} {
+    set x0 [expr {max([$die xMin], ($x / $gcell) * $gcell)}]
+    set y0 [expr {max([$die yMin], ($y / $gcell) * $gcell)}]
+    return [list $x0 $y0 [expr {min([$die xMax], $x0 + $gcell)}] [expr {min([$die yMax], $y0 + $gcell)}]]
+  }
+  proc guide {net layer via box term} {
+    set rect [odb::Rect]
+    $rect init {*}$box
+    set made [odb::dbGuide_create $net $layer $via $rect 0]
+    $made setIsConnectedToTerm $term
+  }
+  set m1 [$tech findLayer M1]
+  set m2 [$tech findLayer M2]
+  set m3 [$tech findLayer M3]
+  set m4 [$tech findLayer M4]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set x0 ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set box [cell_box $x $y $gcell $die]
+      guide $net $m1 $m2 $box 1
+      guide $net $m2 $m3 $box 0
+      if {$x0 eq ""} {
+        lassign $box x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [lindex $box 0])}]
+        set y0 [expr {min($y0, [lindex $box 1])}]
+        set x1 [expr {max($x1, [lindex $box 2])}]
+        set y1 [expr {max($y1, [lindex $box 3])}]
+      }
+    }
+    if {$x0 eq ""} continue
+    set around [list [expr {max([$die xMin], $x0 - $gcell)}] [expr {max([$die yMin], $y0 - $gcell)}] \
+      [expr {min([$die xMax], $x1 + $gcell)}] [expr {min([$die yMax], $y1 + $gcell)}]]
+    guide $net $m2 $m2 $around 0
+    guide $net $m2 $m3 $around 0
+    guide $net $m3 $m3 $around 0
+    guide $net $m3 $m4 $around 0
+    guide $net $m4 $m4 $around 0
+  }
+
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+}
