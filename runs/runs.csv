@@ -25,3 +25,5 @@ top-11,lre_top,65b1fa1,clock tree (stopped),,,,,,,,,fifth_pass.rst
 top-12,lre_top,65b1fa1,placement (build lost before the tree),,,,,,,,,fifth_pass.rst
 lane-13a,lre_lane,65b1fa1,global route,-53.4,,,0,,,,,sixth_pass.rst
 lane-13b,lre_lane,65b1fa1,global route (overflow after 40 extra rounds),,,,,,,,,sixth_pass.rst
+lane-13,lre_lane,65b1fa1,detailed route (0 violations); ECO route stopped (DRT-1231),-10.4,-12.5,+2.86,0,0,,,,sixth_pass.rst
+top-13,lre_top,65b1fa1,global route,-33.4,-791.3,+0.03,0,,,,,sixth_pass.rst

@@ -74,3 +74,64 @@ the flow's ``run`` target, where a ``return`` at the top level of the script
 is an error ("invoked "return" outside of a proc"). The stage's steps are now
 branches of one ``if`` (``flow/common/eco.tcl``), and the stage runs again
 from lane-13's routed database.
+
+Lane ECO
+--------
+
+On lane-13's routed database with its extracted parasitics, the ECO stage's
+repair found 2 setup and 29 hold endpoints (-17.56 ps setup at SS, +1.62 ps
+hold, its own estimates with the margins of 5 and 6 ps), resized 2 cells and
+inserted 29 hold buffers, and read +6.94 ps and +6.07 ps after them: 56 cells
+added, moved or resized and 115 nets to route again.
+
+Top-13
+------
+
+Top-13 was built on lane-13's views after its tree (insertion 331 ps) with
+the flow of d48990a; its clock ports keep the BUFx2 of the limits and no port
+buffer yet.
+
+=========================================== =================================
+top-13 (estimates)                          figure
+=========================================== =================================
+placement                                   7.4 minutes
+tree: domains at SS, before the lanes       105, from 555.6 to 575.1 ps
+lanes wanted at / earliest tree net         233.4 ps / 262.1 ps (FLW-0918)
+tree: domains at SS, after the delay        592.3 to 608.3 ps, 765 delay
+                                            buffers (FF 355.5 to 378.0 ps)
+hold buffers, tree's repair                 4,344 (32,642 in top-10)
+setup / hold after the tree                 -26.82 / +0.75 ps
+shift-mode hold repair                      134 endpoints, 116 buffers,
+                                            -355.66 ps to +0.53 ps
+global route                                0 overflow, 41.19% of the
+                                            capacity used
+after global route: setup (SS)              -33.43 ps, 74 endpoints,
+                                            TNS -791.25 ps
+after global route: hold (FF)               +0.03 ps, no endpoint fails
+=========================================== =================================
+
+The worst setup path after global route runs from ``dram_wready`` into the
+enable of the page port's write clock gate (``u_page_port/u_w_gate``), whose
+clock pin sees the clock at 461.2 ps against 670.3 ps at the reference
+register: a gate above its branch is clocked about 200 ps before the
+registers, and the input's 550 ps budget counts from the registers. The
+top's registers see the clock at about 600 ps at SS, nearly twice the lane's,
+since the top's tree was delayed until the lanes' pins could be driven 331 ps
+early; the clock port buffer that the lane now has is the next step for the
+top's three clock ports.
+
+What was not run: the top's detailed route, and sign-off at either level, in
+this pass.
+
+The ECO's route stopped
+-----------------------
+
+The ECO stage's detailed route on lane-13 stopped 70% into its first
+iteration (348 violations at that point) with::
+
+  [ERROR DRT-1231] Pin u_window/g_entry\[1\].offset\[0\]$_DFF_P_/SE does not have access point
+
+on a scan-enable pin of a net that the repair had not touched. So lane-13 has
+no final database, views or sign-off yet. The next step is to destroy the
+wires of the net on such a pin as well and route again, within a bound, in
+the ECO stage's route session.

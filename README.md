@@ -14,16 +14,16 @@ oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 both levels reached GDS with detailed routing bounded (three iterations in
 the lane, one at the top), and the whole `signoff run` of each ended
 SIGNOFF FAIL with 19 checks passed (`runs/signoff.csv`,
-`runs/second_pass.rst`). The fourth pass (runs lane-10 and top-10,
-`runs/fourth_pass.rst`) rebuilds both levels on the corrected outline: the
-lane at 54.03% placed on 142.992 x 158.76 um, the die 430.704 x 331.56 um
-(1.299:1) with its spine at 42.9% of its placeable area, placement density
-set from the area each level has, both grids sized from the workload's
-current, and one SRAM clock copy per macro aimed at both corners. Neither
-level of the fourth pass has reached GDS yet (lane-10 stopped in detailed
-routing, top-10 after its tree), so the figures below are still those of
-the last complete pass unless a row names run lane-10 or top-10. Every miss found is listed in
-`signoff/pending` and below.
+`runs/second_pass.rst`). The latest pass (`runs/sixth_pass.rst`, flow of
+d48990a) rebuilt both levels on the corrected outline with the lane's
+constraints on the specification's limits: lane-13 meets hold and misses
+setup by 10.4 ps (2 endpoints) after global route, and its unbounded
+detailed route converged to 0 violations; its ECO stage stopped in its
+route (DRT-1231), so it has no final database or sign-off yet. Top-13 is at
+global route with 0 overflow, setup -33.4 ps (74 endpoints) and hold met
+(estimates). The figures below are those of the last complete pass unless
+a row names a later run. Every miss found is listed in `signoff/pending`
+and below.
 
 ## RTL freeze
 
@@ -95,22 +95,20 @@ flat-timing-bad`).
 
 Each item is in `signoff/pending` with its figure.
 
-- Routing at both levels. Lane-10 places at a density of 0.50 with one site
-  of padding a cell, and its detailed route left 14,084 and then 2,685
-  violations after two iterations, against 18,310 and 4,197 in lane-8. The
-  kernel stopped it in its third iteration for want of memory, so whether
-  it converges is open. The top has not been routed on the new outline.
-- Clock trees. The spread lane's tree is longer (359 ps of insertion
-  against 245 ps in lane-8), and its input registers by the spine edge are
-  clocked about 100 ps before the mean at SS but after it at FF, so their
-  hold buffers cost setup (-297.8 ps after global route in lane-10). At the
-  top the lanes are then clocked 55 ps late, and the tree's repair added
-  32,642 hold buffers. The SRAM clock copies now miss their aim by at most
-  54 ps in the lane (110 ps in lane-9), but the staging SRAMs' copies at
-  the top are up to 106 ps early.
-- Top timing: setup -76.4 ps on `scan_out[24]` after top-10's tree. The
-  crossing-bus stages are now held at their edges, and top-10's placement
-  misses setup by 27.7 ps, on `dram_arready` into the page port.
+- Routing. Lane-13's detailed route converged (0 violations after seven
+  iterations, 47.8 minutes on 8 threads). The ECO stage's route on it
+  stopped with DRT-1231 on an untouched scan-enable pin, so the lane's final
+  database, views and sign-off are still to come. The top has not been
+  routed in detail on the new outline.
+- Clock trees. Each clock-gate domain is now delayed to a common latency at
+  its entry pin (lane-13: 26 domains within 15.5 ps at SS), and the lane's
+  clock pin has a buffer of its own, so that the BUFx2 of the limits drives
+  one pin. The top's tree is delayed until the lanes' pins can be driven
+  331 ps early, so its registers see the clock at about 600 ps at SS; its
+  tree's repair took 4,344 hold buffers (32,642 in top-10).
+- Top timing: setup -33.4 ps after top-13's global route (estimate), from
+  `dram_wready` into the enable of the page port's write clock gate, whose
+  clock pin sees the clock about 200 ps before the registers.
 - Static IR: the top's grid was rebuilt from the workload's current, and the
   project's map of the placed top-10 reads 1.514% against 2.375% at 1.25
   times its power, which is an estimate below sign-off's measured power.
