@@ -269,17 +269,22 @@ $(1)-route: $(1)-groute
 
 # The timing ECO on the routed database, in three sessions: extraction,
 # repair, then the detailed route of the nets that the repair touched. It
-# writes 5_route.odb again, from the route stage's 5_3_fillcell.odb.
-$(1)-eco: $(1)-route
-	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ECO_ARGS)" $$(STAGE) $$($(2)_STAMPS)/eco.sha $$($(2)_STAMPS)/route.sha $$($(2)_RESULTS)/5_route.odb \
-	  flow/common/eco.tcl -- \
-	  sh -c 'for step in extract repair route; do env LRE_ECO_STEP=$$$$step $$($(4)_ECO_ARGS) \
-	    $$(call orfs_run,$(4),flow/common/eco.tcl,5_4_eco_$$$$step) $(6) || exit 1; done'
+# writes 5_route.odb again, from the route stage's 5_3_fillcell.odb. The
+# route session runs again, at most six times in all, while it stops on a pin
+# without access and lists that pin's net to be routed again (eco.tcl).
+$(1)-eco: $(1)-route $(8)
+	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ECO_ARGS) $$($(4)_LATE_ARGS)" $$(STAGE) $$($(2)_STAMPS)/eco.sha $$($(2)_STAMPS)/route.sha $$($(2)_RESULTS)/5_route.odb \
+	  flow/common/eco.tcl $(7) -- \
+	  sh -c 'for step in extract repair; do env LRE_ECO_STEP=$$$$step $$($(4)_ECO_ARGS) \
+	    $$(call orfs_run,$(4),flow/common/eco.tcl,5_4_eco_$$$$step) $(6) $$($(4)_LATE_ARGS) || exit 1; done; \
+	  for try in 1 2 3 4 5 6; do env LRE_ECO_STEP=route $$($(4)_ECO_ARGS) \
+	    $$(call orfs_run,$(4),flow/common/eco.tcl,5_4_eco_route_$$$$try) $(6) $$($(4)_LATE_ARGS) && exit 0; \
+	    [ -f $$($(2)_RESULTS)/5_4_eco_access.retry ] || exit 1; done; exit 1'
 
 $(1)-final: $(1)-eco $(8)
-	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS)" $$(STAGE) $$($(2)_STAMPS)/final.sha $$($(2)_STAMPS)/eco.sha $$($(2)_RESULTS)/6_final.gds \
+	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_LATE_ARGS)" $$(STAGE) $$($(2)_STAMPS)/final.sha $$($(2)_STAMPS)/eco.sha $$($(2)_RESULTS)/6_final.gds \
 	  flow/$(4)/config.mk $(7) -- \
-	  $$(call orfs,$(4),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds $(6))
+	  $$(call orfs,$(4),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds $(6) $$($(4)_LATE_ARGS))
 
 .PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final
 endef
@@ -329,4 +334,9 @@ lane-cts-views-run:
 .PHONY: lane-cts-views lane-cts-views-run
 
 TOP_SHIFT_HOLD := 1
-$(eval $(call backend,top,TOP,lane-cts-views,lre_top,$(LANE_STAMPS)/cts_views.sha flow/lre_top/cts_blocks.tcl,LRE_LANE_VIEWS=$(LANE_CTS_VIEWS) LRE_CTS_BLOCKS_TCL=$(CURDIR)/flow/lre_top/cts_blocks.tcl,$(LANE_STAMPS)/final.sha,lane-final))
+# The top's ECO and final stages read the routed lane's final views, which
+# sign-off reads too, so that the ECO repairs the top against the lanes'
+# routed timing: a top balanced to a block's views after its tree missed hold
+# by 27 ps once timed with the routed block's.
+lre_top_LATE_ARGS := LRE_LANE_VIEWS=$(LANE_FINAL_VIEWS)
+$(eval $(call backend,top,TOP,lane-cts-views,lre_top,$(LANE_STAMPS)/cts_views.sha flow/lre_top/cts_blocks.tcl,LRE_LANE_VIEWS=$(LANE_CTS_VIEWS) LRE_CTS_BLOCKS_TCL=$(CURDIR)/flow/lre_top/cts_blocks.tcl,$(LANE_STAMPS)/final_views.sha,lane-final-views))

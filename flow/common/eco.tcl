@@ -10,16 +10,81 @@
 # (730,358 violations at 30% of the first iteration on a copy of run
 # lane-9). The route runs in a session of its own as well, away from the
 # global router's incremental mode, which the resizer needs.
+#
+# PINS WITHOUT ACCESS
+# The route can stop with DRT-1231, a pin without an access point, on a net
+# that the repair did not touch (u_window/g_entry[1].offset[0]$_DFF_P_/SE in
+# run lane-13). The route step then adds that net to the list in
+# 5_4_eco_access.txt, leaves the marker 5_4_eco_access.retry and stops; the
+# stage runs the route step again, at most six times, and each run destroys
+# the wires of the listed nets first, so that they are routed again on their
+# global-route guides. A pin that stops the route twice fails the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
+set access_list $::env(RESULTS_DIR)/5_4_eco_access.txt
+set access_retry $::env(RESULTS_DIR)/5_4_eco_access.retry
 if {$::env(LRE_ECO_STEP) eq "route"} {
+  file delete -force $access_retry
   load_design 5_4_eco.odb 5_route.sdc
+  set block [ord::get_db_block]
+  set listed {}
+  if {[file exists $access_list]} {
+    set stream [open $access_list]
+    set listed [split [string trim [read $stream]] "\n"]
+    close $stream
+  }
+  foreach name $listed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: listed net $name is not in the database"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 931 "eco: [llength $listed] nets with pins without access routed again from their guides"
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
   foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
       lappend route_args $flag $::env($name)
     }
   }
-  detailed_route {*}$route_args
+  set route_log $::env(LOG_DIR)/5_4_eco_route_drt.log
+  if {[catch {tee -file $route_log {detailed_route {*}$route_args}} message]} {
+    if {$message ne "DRT-1231"} {
+      error "eco: detailed route failed: $message"
+    }
+    set stream [open $route_log]
+    set text [read $stream]
+    close $stream
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error "eco: DRT-1231 without a pin name in $route_log"
+    }
+    if {[string match PIN/* $pin]} {
+      set term [$block findBTerm [string range $pin 4 end]]
+      set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+    } else {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    if {$net eq "NULL"} {
+      error "eco: pin $pin without access is on no net"
+    }
+    set name [$net getName]
+    if {$name in $listed} {
+      error "eco: pin $pin of net $name has no access point although its wires were destroyed"
+    }
+    set stream [open $access_list a]
+    puts $stream $name
+    close $stream
+    set stream [open $access_retry w]
+    puts $stream $pin
+    close $stream
+    utl::warn FLW 932 "eco: pin $pin has no access point; net $name is listed to be routed again"
+    exit 3
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
@@ -30,7 +95,8 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_eco.spef
 } else {
-  # Repair session.
+  # Repair session. A new repair starts a new list of nets to route again.
+  file delete -force $access_list $access_retry
   load_design 5_3_fillcell.odb 5_route.sdc
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
