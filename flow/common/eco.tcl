@@ -50,7 +50,7 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
     }
   }
   set route_log $::env(LOG_DIR)/5_4_eco_route_drt.log
-  if {[catch {tee -file $route_log {detailed_route {*}$route_args}} message]} {
+  if {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
     if {$message ne "DRT-1231"} {
       error "eco: detailed route failed: $message"
     }
@@ -64,8 +64,14 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
       set term [$block findBTerm [string range $pin 4 end]]
       set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
     } else {
+      # The router prints the database's name, whose brackets may or may
+      # not carry their escapes.
       set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set inst_name [string range $pin 0 [expr {$split - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [regsub -all {\\?([][])} $inst_name {\\\1}]]
+      }
       set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
       set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
     }
