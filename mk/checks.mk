@@ -10,7 +10,7 @@ CHECK_TOP_ODB = $(TOP_RESULTS)/$(CHECK_STAGE).odb
 CHECK_OPENROAD := openroad -no_splash -exit -threads 3
 CHECK_ASAP7 = $(FLOW_HOME)/platforms/asap7
 CHECK_LIB_DIR = $(CHECK_ASAP7)/lib/NLDM
-CHECK_SLOW_LIBS = $(foreach vt,LVT RVT, \
+CHECK_SLOW_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(foreach group,AO OA SIMPLE,$(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
   $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 CHECK_LANE_MACROS := fakeram_256x64 fakeram_256x128 fakeregfile_128x64

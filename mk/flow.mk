@@ -15,8 +15,14 @@ lre_top_CORES := 8
 lre_top_GROUTE_ARGS := HOLD_SLACK_MARGIN=0
 
 # The ECO's setup margin allows for the difference between the flow's
-# extraction and sign-off's; its hold margin is the tree's.
-lre_lane_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6
+# extraction and sign-off's; its hold margin is the tree's. In run lane-14
+# the ECO's own figures (+6.94 ps setup, +6.07 ps hold, margins of 5 and 6)
+# came out at sign-off as -4.3 ps (scan_out[0], func, SS) and -0.04 ps (an
+# input register at FF), so the lane's margins are 12 and 10 ps. The lane's
+# ECO also splits the clock leaves whose registers see more than 50 ps of
+# slew or arrive over 40 ps after the mean, at SS (flow/common/eco_clock.tcl;
+# the limits are 60 ps of slew at TT and 50 ps of port-register skew).
+lre_lane_ECO_ARGS := LRE_ECO_SETUP_MARGIN=12 LRE_ECO_HOLD_MARGIN=10 LRE_ECO_CLOCK_SLEW=50 LRE_ECO_CLOCK_LATE=40
 lre_top_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6
 
 # Last iteration of detailed routing (counted from 0), and whether antenna
@@ -274,7 +280,7 @@ $(1)-route: $(1)-groute
 # without access and lists that pin's net to be routed again (eco.tcl).
 $(1)-eco: $(1)-route $(8)
 	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ECO_ARGS) $$($(4)_LATE_ARGS)" $$(STAGE) $$($(2)_STAMPS)/eco.sha $$($(2)_STAMPS)/route.sha $$($(2)_RESULTS)/5_route.odb \
-	  flow/common/eco.tcl $(7) -- \
+	  flow/common/eco.tcl flow/common/eco_clock.tcl $(7) -- \
 	  sh -c 'for step in extract repair; do env LRE_ECO_STEP=$$$$step $$($(4)_ECO_ARGS) \
 	    $$(call orfs_run,$(4),flow/common/eco.tcl,5_4_eco_$$$$step) $(6) $$($(4)_LATE_ARGS) || exit 1; done; \
 	  for try in 1 2 3 4 5 6; do env LRE_ECO_STEP=route $$($(4)_ECO_ARGS) \
@@ -313,7 +319,7 @@ endef
 
 LANE_FINAL_VIEWS = $(FLOW_BUILD)/lre_lane/final_views
 $(eval $(call final_views,lane,LANE,lre_lane,))
-$(eval $(call final_views,top,TOP,lre_top,LRE_LANE_VIEWS=$(LANE_FINAL_VIEWS)))
+$(eval $(call final_views,top,TOP,lre_top,LRE_LANE_VIEWS=$(LANE_FINAL_VIEWS) LRE_LATE_SLVT=1))
 
 # LANE VIEWS AFTER ITS CLOCK TREE
 # The top's tree, repair and routing read the lane's views written after the
@@ -338,5 +344,9 @@ TOP_SHIFT_HOLD := 1
 # sign-off reads too, so that the ECO repairs the top against the lanes'
 # routed timing: a top balanced to a block's views after its tree missed hold
 # by 27 ps once timed with the routed block's.
-lre_top_LATE_ARGS := LRE_LANE_VIEWS=$(LANE_FINAL_VIEWS)
+# They may also take SLVT cells (LRE_LATE_SLVT, flow/lre_top/config.mk): the
+# dram_* inputs of run top-14 reach the page port's registers through eight
+# gate levels and missed setup by up to 33.4 ps after global route, which
+# repair with LVT and RVT cells alone did not close.
+lre_top_LATE_ARGS := LRE_LANE_VIEWS=$(LANE_FINAL_VIEWS) LRE_LATE_SLVT=1
 $(eval $(call backend,top,TOP,lane-cts-views,lre_top,$(LANE_STAMPS)/cts_views.sha flow/lre_top/cts_blocks.tcl,LRE_LANE_VIEWS=$(LANE_CTS_VIEWS) LRE_CTS_BLOCKS_TCL=$(CURDIR)/flow/lre_top/cts_blocks.tcl,$(LANE_STAMPS)/final_views.sha,lane-final-views))

@@ -67,7 +67,7 @@ handoff: lane-final-views top-final-views ir-maps
 	    cp $(CHECKS_OUT)/$${level}_ir_$$net.png $(HANDOFF)/$$level/ || exit 1; done && \
 	  for mode in func shift; do \
 	    LRE_MODE_SDC=$(CURDIR)/flow/$$level/$$mode.sdc LRE_MODE_OUT=$(CURDIR)/$(HANDOFF)/$$level/$${level}_$$mode.sdc \
-	      $(call orfs_run,$$level,flow/common/write_mode_sdc.tcl,lre_handoff_$$mode) || exit 1; done; \
+	      $(call orfs_run,$$level,flow/common/write_mode_sdc.tcl,lre_handoff_$$mode) LRE_LATE_SLVT=1 || exit 1; done; \
 	done
 	ls -l $(HANDOFF)/*
 

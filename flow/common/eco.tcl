@@ -91,19 +91,33 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
     utl::warn FLW 932 "eco: pin $pin has no access point; net $name is listed to be routed again"
     exit 3
   }
-  filler_placement $::env(FILL_CELLS)
+  # Filler cells stay off SLVT, whose share counts instances.
+  filler_placement [lsearch -all -inline -not $::env(FILL_CELLS) *_SL]
   global_connect
   check_placement
   write_db $::env(RESULTS_DIR)/5_route.odb
 } elseif {$::env(LRE_ECO_STEP) eq "extract"} {
   load_design 5_3_fillcell.odb 5_route.sdc
+  # Cell libraries that the level's late stages add (the top's SLVT cells)
+  # are not in the routed database yet. They are added here and the database
+  # is written before extraction, for the repair session to read: a library
+  # added in the session that repairs has its Liberty cells marked dont-use
+  # (ORD-2056) and is never chosen.
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    set name [file rootname [file tail $lef]]
+    if {[[ord::get_db] findLib $name] eq "NULL"} {
+      read_lef -library $lef
+      utl::info FLW 933 "eco: cell library $name added"
+    }
+  }
+  write_db $::env(RESULTS_DIR)/5_4_eco_libs.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_eco.spef
 } else {
   # Repair session. A new repair starts a new list of nets to route again.
   file delete -force $access_list $access_retry
-  load_design 5_3_fillcell.odb 5_route.sdc
+  load_design 5_4_eco_libs.odb 5_route.sdc
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set_propagated_clock [all_clocks]
@@ -140,6 +154,12 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
   report_worst_slack -max
   report_worst_slack -min
   remove_fillers
+  if {[info exists ::env(LRE_ECO_CLOCK_SLEW)] && [info exists ::env(LRE_ECO_CLOCK_LATE)]} {
+    source $::env(LRE_ROOT)/flow/common/eco_clock.tcl
+    eco_clock_split core_clk $::env(LRE_ECO_CLOCK_SLEW) $::env(LRE_ECO_CLOCK_LATE)
+    report_worst_slack -max
+    report_worst_slack -min
+  }
 
   # The resizer reports each net it changes to the global router, which must
   # therefore be in incremental mode. Its incremental route is never run: the

@@ -109,3 +109,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.
 export PRE_FINAL_REPORT_TCL = $(LRE_FLOW)/lre_top/final_rc.tcl
+
+# LATE STAGES
+# The ECO, final and view stages may also take SLVT cells, which the make
+# file allows with LRE_LATE_SLVT=1 for those stages only, so that synthesis,
+# placement, the tree and routing stay on LVT and RVT. The requirements allow
+# SLVT up to 28% of instances where a path needs it.
+ifeq ($(LRE_LATE_SLVT),1)
+export ASAP7_USE_VT = LVT RVT SLVT
+endif
