@@ -244,6 +244,32 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
         set y1 [expr {max($y1, [lindex $box 3])}]
       }
     }
+    # Ports: the new wiring must reach the port's pin too, where the repair
+    # put a buffer behind an input (DRT-0218 in run lane-15's first try).
+    foreach bterm [$net getBTerms] {
+      set pin_box [$bterm getBBox]
+      set box [cell_box [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $gcell $die]
+      # The port's cell on every layer from M2 up to the pin's.
+      set top_level 2
+      foreach bpin [$bterm getBPins] {
+        foreach pin_shape [$bpin getBoxes] {
+          set top_level [expr {max($top_level, [[$pin_shape getTechLayer] getRoutingLevel])}]
+        }
+      }
+      for {set level 2} {$level <= $top_level} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        set upper [expr {$level < $top_level ? [$tech findRoutingLayer [expr {$level + 1}]] : $layer}]
+        guide $net $layer $upper $box [expr {$level == $top_level}]
+      }
+      if {$x0 eq ""} {
+        lassign $box x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [lindex $box 0])}]
+        set y0 [expr {min($y0, [lindex $box 1])}]
+        set x1 [expr {max($x1, [lindex $box 2])}]
+        set y1 [expr {max($y1, [lindex $box 3])}]
+      }
+    }
     if {$x0 eq ""} continue
     set around [list [expr {max([$die xMin], $x0 - $gcell)}] [expr {max([$die yMin], $y0 - $gcell)}] \
       [expr {min([$die xMax], $x1 + $gcell)}] [expr {min([$die yMax], $y1 + $gcell)}]]
