@@ -226,7 +226,7 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    set x0 ""
+    set pin_boxes {}
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] found x y
       if {!$found} {
@@ -235,14 +235,7 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
       set box [cell_box $x $y $gcell $die]
       guide $net $m1 $m2 $box 1
       guide $net $m2 $m3 $box 0
-      if {$x0 eq ""} {
-        lassign $box x0 y0 x1 y1
-      } else {
-        set x0 [expr {min($x0, [lindex $box 0])}]
-        set y0 [expr {min($y0, [lindex $box 1])}]
-        set x1 [expr {max($x1, [lindex $box 2])}]
-        set y1 [expr {max($y1, [lindex $box 3])}]
-      }
+      lappend pin_boxes $box
     }
     # Ports: the new wiring must reach the port's pin too, where the repair
     # put a buffer behind an input (DRT-0218 in run lane-15's first try).
@@ -261,16 +254,16 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
         set upper [expr {$level < $top_level ? [$tech findRoutingLayer [expr {$level + 1}]] : $layer}]
         guide $net $layer $upper $box [expr {$level == $top_level}]
       }
-      if {$x0 eq ""} {
-        lassign $box x0 y0 x1 y1
-      } else {
-        set x0 [expr {min($x0, [lindex $box 0])}]
-        set y0 [expr {min($y0, [lindex $box 1])}]
-        set x1 [expr {max($x1, [lindex $box 2])}]
-        set y1 [expr {max($y1, [lindex $box 3])}]
-      }
+      lappend pin_boxes $box
     }
-    if {$x0 eq ""} continue
+    if {[llength $pin_boxes] == 0} continue
+    lassign [lindex $pin_boxes 0] x0 y0 x1 y1
+    foreach box $pin_boxes {
+      set x0 [expr {min($x0, [lindex $box 0])}]
+      set y0 [expr {min($y0, [lindex $box 1])}]
+      set x1 [expr {max($x1, [lindex $box 2])}]
+      set y1 [expr {max($y1, [lindex $box 3])}]
+    }
     set around [list [expr {max([$die xMin], $x0 - $gcell)}] [expr {max([$die yMin], $y0 - $gcell)}] \
       [expr {min([$die xMax], $x1 + $gcell)}] [expr {min([$die yMax], $y1 + $gcell)}]]
     guide $net $m2 $m2 $around 0
