@@ -27,3 +27,6 @@ lane-13a,lre_lane,65b1fa1,global route,-53.4,,,0,,,,,sixth_pass.rst
 lane-13b,lre_lane,65b1fa1,global route (overflow after 40 extra rounds),,,,,,,,,sixth_pass.rst
 lane-13,lre_lane,65b1fa1,detailed route (0 violations); ECO route stopped (DRT-1231),-10.4,-12.5,+2.86,0,0,,,,sixth_pass.rst
 top-13,lre_top,65b1fa1,global route,-33.4,-791.3,+0.03,0,,,,,sixth_pass.rst
+lane-14,lre_lane,65b1fa1,sign-off (whole run; detailed route and ECO route 0 violations),-4.3,-4.3,-0.04,0,0,29392,4107.4,56.13,seventh_pass.rst
+top-14,lre_top,65b1fa1,detailed route stopped in its second iteration (70644 violations after the first),-33.4,-791.3,+0.03,0,,,,,seventh_pass.rst
+lane-15,lre_lane,65b1fa1,sign-off (whole run; ECO with clock-leaf split; ECO route 0 violations),-17.2,-291.8,-17.2,0,0,29626,4132.6,56.24,seventh_pass.rst

@@ -10,20 +10,20 @@ oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 
 ![lre_top routed, run top-9, with its remaining routing violations marked](doc/images/lre_top_final.png)
 
-**Status: not signed off.** The last complete pass is lane-8 with top-9:
-both levels reached GDS with detailed routing bounded (three iterations in
-the lane, one at the top), and the whole `signoff run` of each ended
-SIGNOFF FAIL with 19 checks passed (`runs/signoff.csv`,
-`runs/second_pass.rst`). The latest pass (`runs/sixth_pass.rst`, flow of
-d48990a) rebuilt both levels on the corrected outline with the lane's
-constraints on the specification's limits: lane-13 meets hold and misses
-setup by 10.4 ps (2 endpoints) after global route, and its unbounded
-detailed route converged to 0 violations; its ECO stage stopped in its
-route (DRT-1231), so it has no final database or sign-off yet. Top-13 is at
-global route with 0 overflow, setup -33.4 ps (74 endpoints) and hold met
-(estimates). The figures below are those of the last complete pass unless
-a row names a later run. Every miss found is listed in `signoff/pending`
-and below.
+**Status: not signed off.** The lane's latest whole sign-off is run
+lane-15 (`runs/seventh_pass.rst`, flow of 0c14b6e, figures in
+`runs/signoff.csv`): SIGNOFF FAIL with 20 checks passed. Its detailed route
+and its ECO route end with 0 violations, and routing, DRC, LVS, static IR
+(0.441%, limit 0.5%), clocks (slew and port skew) and the function checks
+pass; it misses setup by 17.2 ps (40 endpoints) and hold by 17.2 ps at FF (9
+endpoints), and two pins break the 0.32 ns slew limit by up to 9 ps, all
+from its ECO's large repair. Run lane-14, one ECO before, missed setup by
+4.3 ps and hold by 0.04 ps, one endpoint each, but failed clock slew and port
+skew, which lane-15's ECO fixed. The top's last whole sign-off is still
+top-9's (with lane-8); top-14 reached global route on the corrected outline
+(setup -33.4 ps, hold met, estimates) and its detailed route had 70,644
+violations after its first iteration. Figures below name their run. Every
+miss found is listed in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -56,14 +56,14 @@ each with its report:
 ## Targets
 
 Figures name the run that made them (records in `runs/`). Sign-off figures
-are from the whole `signoff run` of runs lane-8 and top-9, with extracted
-parasitics and 5% OCV.
+are from the whole `signoff run` of runs lane-15 and top-9 unless a row
+names another, with extracted parasitics and 5% OCV.
 
 | target (customer's requirements) | bound | measured | run |
 |---|---|---|---|
-| setup and hold, func and shift, SS and FF | met | lane: setup -20.2 ps (func, SS, to a clock gate's enable), hold -14.5 ps (FF, an input port). Top: setup -301.7 ps (func, SS, crossing-bus input), hold -57.0 ps (FF, a scan input), shift setup -3.44 ns (`scan_en` to the pclk chain). Flat: func -302.3 / -57.0 ps | lane-8, top-9 |
+| setup and hold, func and shift, SS and FF | met | lane: setup -17.2 ps (func, SS, in_bist_start to SRAM write data), hold -17.2 ps (FF, to a record-queue macro's write data); lane-14: -4.3 / -0.04 ps. Top: setup -301.7 ps (func, SS, crossing-bus input), hold -57.0 ps (FF, a scan input), shift setup -3.44 ns (`scan_en` to the pclk chain). Flat: func -302.3 / -57.0 ps (lane-8, top-9) | lane-15, lane-14, top-9 |
 | SLVT share of instances | at most 28% | 0% of 253,087 (LVT and RVT only) | `make slvt-share`, lane-8, top-9 |
-| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 1.503% (VSS, lane-8); top placed 1.514% on the new grid (estimated power) | `make ir-maps`, lane-8, top-10 |
+| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 1.503% (VSS, lane-8); top placed 1.514% on the new grid (estimated power). Sign-off's own drop at peak: lane 0.441% (VDD, limit 0.5%, lane-15) | `make ir-maps`, lane-8, top-10; sign-off lane-15 |
 | page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +368.3 ps on the routed lane, no exception on the path | bench, `make table-path`, lane-8 |
 | watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency`, lane-8, top-9 |
 | MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each) | bench, lane-8, top-9 |
@@ -95,34 +95,35 @@ flat-timing-bad`).
 
 Each item is in `signoff/pending` with its figure.
 
-- Routing. Lane-13's detailed route converged (0 violations after seven
-  iterations, 47.8 minutes on 8 threads). The ECO stage's route on it
-  stopped with DRT-1231 on an untouched scan-enable pin, so the lane's final
-  database, views and sign-off are still to come. The top has not been
-  routed in detail on the new outline.
-- Clock trees. Each clock-gate domain is now delayed to a common latency at
-  its entry pin (lane-13: 26 domains within 15.5 ps at SS), and the lane's
-  clock pin has a buffer of its own, so that the BUFx2 of the limits drives
-  one pin. The top's tree is delayed until the lanes' pins can be driven
-  331 ps early, so its registers see the clock at about 600 ps at SS; its
-  tree's repair took 4,344 hold buffers (32,642 in top-10).
-- Top timing: setup -33.4 ps after top-13's global route (estimate), from
-  `dram_wready` into the enable of the page port's write clock gate, whose
-  clock pin sees the clock about 200 ps before the registers.
+- Lane timing after its ECO (lane-15): setup -17.2 ps, hold -17.2 ps, two
+  slew pins. The ECO's repair times the nets it changes without parasitics,
+  which a repair of 1,226 nets made far off; a second ECO round on the
+  extracted result is the next step. The ECO route now gets past a pin
+  without access (DRT-1231) by routing that pin's net again, and its guides
+  reach the ports.
+- Top routing: top-14's detailed route had 70,644 violations after its
+  first iteration (43 minutes, 30 GB). It has not converged yet, so the top
+  has no ECO, final database or sign-off on the corrected outline.
+- Clock trees. Each clock-gate domain is delayed to a common latency at its
+  entry pin, the lane's clock pin has a buffer of its own, and the lane's
+  ECO splits clock leaves with slow or late edges (lane-15 passes clock
+  slew and port skew). The top's tree is delayed until the lanes' pins can
+  be driven 331 ps early, so its registers see the clock at about 600 ps at
+  SS; its tree's repair took 4,344 hold buffers (32,642 in top-10).
+- Top timing: setup -33.4 ps after top-14's global route (estimate), all
+  from the DRAM port's inputs through up to eight gate levels, the worst
+  into the enable of the page port's write clock gate. A trial repair with
+  SLVT cells left -11.8 ps on that enable alone, and the top's ECO, final
+  and view stages may now take SLVT cells.
 - Static IR: the top's grid was rebuilt from the workload's current, and the
   project's map of the placed top-10 reads 1.514% against 2.375% at 1.25
   times its power, which is an estimate below sign-off's measured power.
-  Sign-off's `ir` check on the routed databases is still to come at both
-  levels.
-- The lane's Liberty views give outputs' earliest clock-to-output up to
-  32 ps later than the routed lane at FF (run lane-8), so the top reads hold
-  at lane outputs optimistically (`make lane-liberty`).
-- The timing ECO stage on the routed database (`flow/common/eco.tcl`, between
-  route and final at both levels) keeps the untouched nets once its
-  extraction has a session of its own. On a copy of lane-9 its repair took
-  -45.8 / -33.7 ps to +3.5 / +2.0 ps (estimated) with 150 cells, and its
-  route left 4,740 and then 3,721 violations, against 3,662 before. It has
-  not yet run on a converged block.
+  Sign-off's `ir` check passes on the routed lane (lane-15: 0.441% VDD,
+  0.369% VSS, limit 0.5%) and is still to come on the routed top.
+- The lane's Liberty views give outputs' clock-to-output about 34 to 45 ps
+  later than the routed lane (lane-14, up to 108.8 ps at SS), so the top
+  reads the lanes' outputs late (`make lane-liberty`); the cause in the view
+  writer is not found yet.
 - The top is far above the requirements' estimate of about 18,000 cells of
   its own. The front end's lane queues, parser and chunk cut need their cells
   for the throughput bound, so the top is now planned at its synthesized
