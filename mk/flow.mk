@@ -27,10 +27,16 @@ lre_top_GROUTE_ARGS := HOLD_SLACK_MARGIN=0
 # whose new wiring only a second extraction shows, and lane-16's second round
 # split one net for slew that its extraction then showed 26.9 ps short (three
 # SRAM write-data pins).
-lre_lane_ECO_ARGS := LRE_ECO_SETUP_MARGIN=12 LRE_ECO_HOLD_MARGIN=10 LRE_ECO_CLOCK_SLEW=50 LRE_ECO_CLOCK_LATE=40 LRE_ECO_SLEW_MARGIN=5
+# Each round's repair gives the nets that it adds or changes a wire
+# capacitance from their pins' half perimeter and repairs again on it, up to
+# three times (eco.tcl, WIRES OF CHANGED NETS): without it, run lane-18's
+# first round read +17.12 / +5.35 ps after its repair and -59.42 / -17.25 ps
+# once routed and extracted; with it, the same round read -2.91 / -0.78 ps
+# once routed (runs/tenth_pass.rst).
+lre_lane_ECO_ARGS := LRE_ECO_SETUP_MARGIN=12 LRE_ECO_HOLD_MARGIN=10 LRE_ECO_CLOCK_SLEW=50 LRE_ECO_CLOCK_LATE=40 LRE_ECO_SLEW_MARGIN=5 LRE_ECO_ESTIMATE_PASSES=3
 # The top's clock gates whose enables miss setup take their clock up to 60 ps
 # later, one BUFx4f (about 18 ps at SS) at a time (eco_clock.tcl).
-lre_top_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6 LRE_ECO_SLEW_MARGIN=5 LRE_ECO_GATE_SKEW=60 LRE_ECO_GATE_BUFFER=BUFx4f_ASAP7_75t_L
+lre_top_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6 LRE_ECO_SLEW_MARGIN=5 LRE_ECO_GATE_SKEW=60 LRE_ECO_GATE_BUFFER=BUFx4f_ASAP7_75t_L LRE_ECO_ESTIMATE_PASSES=3
 ECO_HELD_FILES := flow/common/eco_held.tcl flow/common/eco_held.py flow/common/eco_held_route.tcl flow/common/eco_held_check.tcl
 lre_lane_ECO_ROUNDS := 3
 lre_top_ECO_ROUNDS := 2

@@ -172,6 +172,76 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
     return [lsort $pins]
   }
 
+  # Cells added, moved or resized since the BEFORE lists, and the nets that
+  # they touch: a net is touched when its pins changed, when it is new, or
+  # when one of its cells moved or changed size.
+  proc eco_touched {block before places} {
+    set moved {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $places $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+        dict set moved $name 1
+      }
+    }
+    set touched {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set name [$net getName]
+      set hit [expr {![dict exists $before $name] || [dict get $before $name] ne [pins_of $net]}]
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+          set hit 1
+        }
+      }
+      if {$hit} {
+        lappend touched $net
+      }
+    }
+    return [list [dict size $moved] $touched]
+  }
+
+  # Wire capacitance from the half perimeter of each touched net's pins
+  # (WIRES OF CHANGED NETS below). A net that keeps its extracted wires keeps
+  # them: the extraction takes precedence over this capacitance.
+  proc eco_wire_estimate {moved_touched} {
+    set count 0
+    foreach net [lindex $moved_touched 1] {
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {[llength $xs] < 2} continue
+      set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      if {[$net getSigType] eq "CLOCK"} {
+        set cap [expr {0.15 * $span}]
+      } else {
+        set cap [expr {0.21 * $span + ([llength $xs] >= 9 ? 2.8 : 0.0)}]
+      }
+      set name [$net getName]
+      set sta_net [sta::find_net $name]
+      if {$sta_net eq "NULL" || $sta_net eq ""} {
+        set sta_net [sta::find_net [regsub -all {\\?([][])} $name {\\\1}]]
+      }
+      if {$sta_net eq "NULL" || $sta_net eq ""} {
+        error "eco: net $name is not found by the timer"
+      }
+      set_load -wire_load [format %.3f $cap] $sta_net
+      incr count
+    }
+    return $count
+  }
+
   # BEFORE
   set before {}
   foreach net [$block getNets] {
@@ -251,12 +321,43 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
   }
   # Slew and capacitance first: lane-15 left two pins of repair buffers over
   # the slew limit.
-  repair_design -slew_margin $::env(LRE_ECO_SLEW_MARGIN) -cap_margin $::env(LRE_ECO_SLEW_MARGIN) -verbose
-  repair_timing -setup -setup_margin $::env(LRE_ECO_SETUP_MARGIN) -max_buffer_percent 2 -verbose
-  repair_timing -hold -hold_margin $::env(LRE_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+  # WIRES OF CHANGED NETS
+  # A net that the repair adds or whose pins it changes has no extracted
+  # wires, and the delay calculator gives it none (EST-0027): run lane-18's
+  # first round read +17.12 / +5.35 ps after its repair, and -59.42 /
+  # -17.25 ps once routed and extracted, from chains of hold buffers on the
+  # disp_data inputs (HB4xp67 into 5.3 fF, 159 ps at SS). Each such net is
+  # given a wire capacitance from the half perimeter of its pins, and the
+  # repair runs again on that, up to LRE_ECO_ESTIMATE_PASSES times. The
+  # figures are fitted to that round's extraction of 30,795 routed nets:
+  # 0.21 fF a um for signal nets (2.8 fF more from 9 pins up), 0.15 fF a um
+  # for clock nets. The extraction of a net that keeps its wires takes
+  # precedence over this capacitance. With the estimate, the same first
+  # round (trial lane-18e) read +13.01 / +5.35 ps after its repair and
+  # -2.91 / -0.78 ps once routed (runs/tenth_pass.rst).
+  proc eco_repair {} {
+    repair_design -slew_margin $::env(LRE_ECO_SLEW_MARGIN) -cap_margin $::env(LRE_ECO_SLEW_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(LRE_ECO_SETUP_MARGIN) -max_buffer_percent 2 -verbose
+    repair_timing -hold -hold_margin $::env(LRE_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+  }
+  eco_repair
+  set passes [expr {[info exists ::env(LRE_ECO_ESTIMATE_PASSES)] ? $::env(LRE_ECO_ESTIMATE_PASSES) : 0}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set count [eco_wire_estimate [eco_touched $block $before $places]]
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    utl::info FLW 943 [format "eco: pass %d, %d changed nets with estimated wires: worst setup %.2f ps, worst hold %.2f ps" $pass $count $setup $hold]
+    if {$pass == $passes || ($setup >= $::env(LRE_ECO_SETUP_MARGIN) && $hold >= $::env(LRE_ECO_HOLD_MARGIN))} {
+      break
+    }
+    eco_repair
+  }
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement
   check_placement
+  if {$passes > 0} {
+    eco_wire_estimate [eco_touched $block $before $places]
+  }
   report_worst_slack -max
   report_worst_slack -min
   eco_reference_offset core_clk $references
@@ -264,29 +365,8 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
   # TOUCHED NETS
   # A net is touched when its pins changed, when it is new, or when one of its
   # cells moved or changed size.
-  set moved {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-      dict set moved $name 1
-    }
-  }
-  set touched {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set pins [pins_of $net]
-    set hit [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set hit 1
-      }
-    }
-    if {$hit} {
-      lappend touched $net
-    }
-  }
-  utl::info FLW 930 "eco: [dict size $moved] cells added, moved or resized, [llength $touched] nets to route again"
+  lassign [eco_touched $block $before $places] moved touched
+  utl::info FLW 930 "eco: $moved cells added, moved or resized, [llength $touched] nets to route again"
 
   # GUIDES
   # A touched net keeps the guides it had and gains, in global-route cells
