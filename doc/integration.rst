@@ -15,10 +15,12 @@ The ports, registers, log format and reset behaviour are specified in
 connect, clock, reset, test and power the block.
 
 The block is not signed off (Known limits). Every figure measured on a layout
-names its run. Runs lane-8 and top-9 are the last that went through routing
-and the whole sign-off run, at the previous outline of 406.944 x 326.16 um.
-The fourth pass (runs lane-10 and top-10) has placed both levels at the
-current outline, and it has not routed the top yet.
+names its run. The lane at the current outline passes its own whole
+sign-off in run lane-18 (*Tenth pass*: SIGNOFF PASS, setup +15.7 ps at SS,
+hold +2.2 ps at FF). Runs lane-8 and top-9 are the last whose top went
+through routing and the whole sign-off run, at the previous outline of
+406.944 x 326.16 um; at the current outline the top has reached global
+route (top-16) and no top detailed route has converged.
 
 Outline
 -------
@@ -621,8 +623,8 @@ What was checked and what was not:
   ``make lane-liberty`` compares the lane's view of each corner with the
   routed lane's own timing under the same constraints (setup and hold at
   every input, earliest and latest clock-to-output at every output, within
-  10 ps). On lane-16's final views (*Eighth pass*) it fails: at most
-  24.7 ps (SS), 15.9 ps (FF) and 17.4 ps (TT), 449, 327 and 438 figures
+  10 ps). On lane-18's final views (*Tenth pass*) it fails: at most
+  24.7 ps (SS), 15.9 ps (FF) and 17.4 ps (TT), 449, 329 and 438 figures
   over 10 ps, and 2 ports missing. The view writer gives each output one
   clock-to-output per edge, from its latest arrival, so an output's
   earliest arrival reads late in the view, which makes hold at the chip

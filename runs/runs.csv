@@ -34,3 +34,5 @@ lane-16,lre_lane,65b1fa1,sign-off (whole run; ECO in two rounds; ECO routes 0 vi
 top-15,lre_top,65b1fa1,detailed route (12 threads) stopped in its fifth iteration when the machine was shut down (70245/16057/14255/1325 violations after iterations 0 to 3),-31.45,,-3.75,0,,,,,eighth_pass.rst
 lane-17,lre_lane,65b1fa1,ECO round 1 route stopped by hand (detailed route 0 violations as lane-16; ECO repair estimate +17.12/+5.35),-17.56,,-0.63,0,0,,,,ninth_pass.rst
 top-16,lre_top,65b1fa1,global route,-35.04,-129.3,+0.002,0,,,,,ninth_pass.rst
+lane-18,lre_lane,65b1fa1,sign-off (whole run; lane-17's route with its ECO in three rounds; ECO routes 0 violations; SIGNOFF PASS),+15.7,,+2.2,0,0,,4140.0,,tenth_pass.rst
+lane-18e,lre_lane,65b1fa1,trial: lane-18's first ECO round with wire estimates for changed nets (69dddea's repair); routed and extracted,-2.91,-9.67,-0.78,0,0,,,,tenth_pass.rst

@@ -1,18 +1,18 @@
 name,figure,value
 lre_lane,bench_apply_beats_per_kcycle,1928
 lre_lane,bench_swap_page_cycles,256
-lre_lane,cell_area_um2,4136.9
+lre_lane,cell_area_um2,4139.98
 lre_lane,core_area_um2,22054.3
 lre_lane,die_area_um2,22701.4
 lre_lane,excepted_endpoints,0
 lre_lane,exceptions,3
-lre_lane,hold_slack_ns,-0.00027
+lre_lane,hold_slack_ns,0.002223
 lre_lane,period_ns,1
-lre_lane,power_mw,69.0039
-lre_lane,setup_slack_ns,-0.026895
+lre_lane,power_mw,69.0031
+lre_lane,setup_slack_ns,0.015691
 lre_lane,synth_cells,26227
 lre_lane,timed_endpoints,24783
-lre_lane,wire_length_um,438980
+lre_lane,wire_length_um,439123
 lre_top,bench_apply_beats_per_kcycle,1928
 lre_top,bench_swap_page_cycles,256
 lre_top,cell_area_um2,18547

@@ -10,26 +10,22 @@ oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 
 ![lre_top routed, run top-9, with its remaining routing violations marked](doc/images/lre_top_final.png)
 
-**Status: not signed off.** The lane's latest whole sign-off is run
-lane-16 (`runs/eighth_pass.rst`, flow of 75d9102 with its ECO in two rounds,
-figures in `runs/signoff.csv`): SIGNOFF FAIL with 25 checks passed. Routing,
-DRC, LVS, static IR (0.441%, limit 0.5%), clocks (slew 49.8 ps, port skew
-35.8 ps), electrical and the function checks pass; it misses setup by
-26.9 ps (3 SRAM write-data pins, from a slew buffer that its last ECO round
-added and timed without wires) and hold by 0.27 ps (1 endpoint, from the
-ECO timing the ports from a reference register 14.7 ps off the mean). The
-ECO of a74ca8d fixes both causes (a further round on the extraction, and
-the level's own SDC read on each extraction) and has not run yet. The
-top's last whole sign-off is still top-9's (with lane-8); top-15 reached
-global route (setup -31.45 ps, hold -3.75 ps, estimates) and its detailed
-route ran on 12 threads, with the progress in `runs/runs.csv`. Lane-17
-and top-16 (`runs/ninth_pass.rst`) were built again on a slower machine:
-lane-17's first ECO round, with a74ca8d, started at -17.56 / -0.63 ps and
-its route was stopped before it ended; top-16 reached global route
-(-35.04 ps setup, hold met, estimates). A held-net ECO route is in the flow
-as a trial option, set at neither level. Figures
-below name their run. Every miss found is listed in `signoff/pending` and
-below.
+**Status: not signed off.** The lane is signed off on its own: run lane-18
+(`runs/tenth_pass.rst`, flow of 91687a4, its ECO in three rounds) ended
+SIGNOFF PASS (27 checks passed) in a whole `signoff run`, with setup +15.7 ps (func, SS,
+`scan_out[0]`) and hold +2.2 ps (FF, `in_wcredit`); figures in
+`runs/signoff.csv`. Its ECO stage took 3 h 58 min on this machine (15
+cores at 2.0 GHz), each round about an hour of detailed routing however
+few nets it changes. From 69dddea each round's repair also estimates the
+wires of the nets that it adds or changes; on lane-18's first round that
+took the routed result from -59.42 / -17.25 ps to -2.91 / -0.78 ps (trial
+lane-18e), and the whole stage has not run with it yet, so the next `make`
+runs the lane's ECO again. The top's last whole sign-off is still top-9's
+(with lane-8); top-16 reached global route (-35.04 ps setup, hold met,
+estimates) and no top detailed route has converged on the corrected
+outline. A held-net ECO route is in the flow as a trial option, set at
+neither level. Figures below name their run. Every miss found is listed in
+`signoff/pending` and below.
 
 ## RTL freeze
 
@@ -62,14 +58,14 @@ each with its report:
 ## Targets
 
 Figures name the run that made them (records in `runs/`). Sign-off figures
-are from the whole `signoff run` of runs lane-16 and top-9 unless a row
+are from the whole `signoff run` of runs lane-18 and top-9 unless a row
 names another, with extracted parasitics and 5% OCV.
 
 | target (customer's requirements) | bound | measured | run |
 |---|---|---|---|
-| setup and hold, func and shift, SS and FF | met | lane: setup -26.9 ps (func, SS, in_bist_start to a record-queue macro's write data, 3 endpoints), hold -0.27 ps (FF, disp_data[164], 1 endpoint); lane-15: -17.2 / -17.2 ps. Top: setup -301.7 ps (func, SS, crossing-bus input), hold -57.0 ps (FF, a scan input), shift setup -3.44 ns (`scan_en` to the pclk chain). Flat: func -302.3 / -57.0 ps (lane-8, top-9) | lane-16, lane-15, top-9 |
+| setup and hold, func and shift, SS and FF | met | lane: met, setup +15.7 ps (func, SS, `scan_out[0]`), hold +2.2 ps (FF, `in_wcredit`); lane-16: -26.9 / -0.27 ps. Top: setup -301.7 ps (func, SS, crossing-bus input), hold -57.0 ps (FF, a scan input), shift setup -3.44 ns (`scan_en` to the pclk chain). Flat: func -302.3 / -57.0 ps (lane-8, top-9) | lane-18, lane-16, top-9 |
 | SLVT share of instances | at most 28% | 0% of 253,087 (LVT and RVT only) | `make slvt-share`, lane-8, top-9 |
-| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.544% (VDD; VSS 0.422%, lane-16, logic 14.59 mW from the workload's activity and 16.4 mW of macros from the requirements' figures, an estimate); top placed 1.514% on the new grid (estimated power). Sign-off's own drop at peak: lane 0.441% (VDD, limit 0.5%, lane-16) | `make ir-map-lane`, lane-16; `make ir-maps`, top-10; sign-off lane-16 |
+| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.544% (VDD; VSS 0.422%, lane-16, logic 14.59 mW from the workload's activity and 16.4 mW of macros from the requirements' figures, an estimate); top placed 1.514% on the new grid (estimated power). Sign-off's own drop at peak: lane 0.44% (VDD, limit 0.5%, lane-18) | `make ir-map-lane`, lane-16; `make ir-maps`, top-10; sign-off lane-18 |
 | page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +368.3 ps on the routed lane, no exception on the path | bench, `make table-path`, lane-8 |
 | watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency`, lane-8, top-9 |
 | MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each) | bench, lane-8, top-9 |
@@ -101,13 +97,12 @@ flat-timing-bad`).
 
 Each item is in `signoff/pending` with its figure.
 
-- Lane timing after its ECO (lane-16): setup -26.9 ps (3 endpoints), hold
-  -0.27 ps (1 endpoint). The ECO's extraction of lane-16's final database
-  reads the same setup slack as sign-off; the misses come from changes of
-  its last round, timed without wires, and from the flow SDC's reference
-  register. From a74ca8d each round reads the level's SDC on its
-  extraction and a further round follows while the extraction misses (at
-  most three at the lane), which has not run yet.
+- ECO time: lane-18's ECO stage took 3 h 58 min (three rounds of about an
+  hour each, and a 29-minute retry after DRT-1231 in the first), so `make
+  signoff` does not fit in seven hours on this machine once the top's
+  route (about 35 GB, hours) follows. The router builds and checks every
+  window of the die in its first iteration, whatever the number of changed
+  nets (`runs/tenth_pass.rst`).
 - Top routing: top-14's detailed route had 70,644 violations after its
   first iteration, top-15's 70,245 (28.6 minutes on 12 threads; 35.9 GB
   in its second).
@@ -127,10 +122,10 @@ Each item is in `signoff/pending` with its figure.
 - Static IR: the top's grid was rebuilt from the workload's current, and the
   project's map of the placed top-10 reads 1.514% against 2.375% at 1.25
   times its power, which is an estimate below sign-off's measured power.
-  Sign-off's `ir` check passes on the routed lane (lane-16: 0.441% VDD,
-  0.369% VSS, limit 0.5%) and is still to come on the routed top.
+  Sign-off's `ir` check passes on the routed lane (lane-18: 0.44% VDD,
+  0.37% VSS, limit 0.5%) and is still to come on the routed top.
 - The lane's Liberty views counted the SDC's output load twice (up to
-  110.7 ps late at SS). Written without it (38994c4), lane-16's views
+  110.7 ps late at SS). Written without it (38994c4), lane-18's views
   differ from the routed lane by at most 24.7 ps (SS), 15.9 ps (FF) and
   17.4 ps (TT); `make lane-liberty` still fails, since the view writer
   gives each output one clock-to-output per edge, from its latest arrival.
