@@ -1,6 +1,7 @@
 # CONTINUOUS INTEGRATION
-# The lane's function checks start at once. The top's need the lane views,
-# so they wait for the lane's placement and run beside the top's synthesis.
+# The function checks of both levels start at once, beside the lane's flow:
+# they read the RTL alone (the top's bench builds the lane from its RTL, not
+# from its views), so nothing in them waits for a placement.
 CI_OUT := build/signoff-ci
 CI_CORES := 4
 
@@ -11,7 +12,7 @@ ci:
 ci-function-lane:
 	signoff run signoff/lre_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lre_lane
 
-ci-function-top: lane-views lane-view-typical
+ci-function-top:
 	signoff run signoff/lre_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lre_top
 
 ci-physical: ci-flow lane-check-floorplan ci-outline ci-early
