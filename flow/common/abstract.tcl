@@ -46,9 +46,122 @@ if {[info exists ::env(LRE_VIEW_SPEF)]} {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
-
 file mkdir $::env(LRE_VIEW_DIR)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(LRE_VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# INSERTION DELAY
+# The top drives the block's clock pin early by the mean clock latency of the
+# block's registers at the slow corner, written here in ps.
+if {$corner eq "slow" && $built} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  if {[dict size $means] == 0} {
+    error "views: core_clk reaches no register"
+  }
+  set insertion [expr {round([lindex [dict values $means] 0] * 1e12)}]
+  set out [open $::env(LRE_VIEW_DIR)/$::env(DESIGN_NAME)_insertion_ps.txt w]
+  puts $out $insertion
+  close $out
+  utl::info FLW 920 "views: mean register clock latency $insertion ps"
+}
+
+# EARLIEST CLOCK-TO-OUTPUT
+# write_timing_model gives each output one arc a clock edge, from its latest
+# path, so an output that paths of different length reach reads late at its
+# earliest, and the top would time hold on it too late (up to 24.7 ps at SS
+# in run lane-18's views). Each such output gets a second arc, its latest
+# delay tables moved by its earliest arrival less its latest, and the level
+# that reads the view takes the earlier arc for hold and the later for setup.
+# The model is nominal, so the arrivals are measured without the SDC's OCV.
+unset_timing_derate
+set early_shift {}
+foreach port [get_ports -filter "direction == output"] {
+  set shift {}
+  foreach edge {rise fall} {
+    # Each search frees the path ends of the one before.
+    set arrival {}
+    foreach delay {max min} {
+      set end [lindex [find_timing_paths -${edge}_to $port -path_delay $delay] 0]
+      if {$end ne ""} {
+        dict set arrival $delay [get_property [lindex [get_property $end points] end] arrival]
+      }
+    }
+    if {[dict size $arrival] < 2} {
+      break
+    }
+    lappend shift [expr {min(0.0, [dict get $arrival min] - [dict get $arrival max])}]
+  }
+  if {[llength $shift] == 2 && min([lindex $shift 0], [lindex $shift 1]) < -0.5} {
+    dict set early_shift [get_full_name $port] $shift
+  }
+}
+
+set liberty $::env(LRE_VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $liberty
+
+set stream [open $liberty]
+set lines [split [read $stream] "\n"]
+close $stream
+set time_unit ""
+foreach line $lines {
+  if {[regexp {^\s*time_unit\s*:\s*"([^"]+)"} $line -> time_unit]} {
+    break
+  }
+}
+if {$time_unit ne "1ps"} {
+  error "views: time unit '$time_unit' of $liberty, the early arcs assume 1ps"
+}
+
+# Copy each output pin's rising_edge group, and a second one with the cell
+# delay tables moved, after it.
+set out {}
+set pin ""
+set group {}
+set added 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  }
+  if {$group eq "" && [regexp {^(\s*)timing\(\)\s*\{} $line -> indent] && [dict exists $early_shift $pin]} {
+    set group [list $line]
+    continue
+  }
+  if {$group ne ""} {
+    lappend group $line
+    if {[string trimright $line] ne "$indent\}"} {
+      continue
+    }
+    lappend out {*}$group
+    if {[lsearch -regexp $group {timing_type\s*:\s*rising_edge}] >= 0} {
+      lassign [dict get $early_shift $pin] rise fall
+      set table ""
+      foreach copied $group {
+        if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $copied -> table]} {
+        } elseif {[string match cell_* $table] && [regexp {^\s*values\(} $copied]} {
+          if {![regexp {^(\s*values\(")([^"]*)("\);.*)$} $copied -> head values tail]} {
+            error "views: $pin has a delay table over more than one line in $liberty"
+          }
+          set delta [expr {$table eq "cell_rise" ? $rise : $fall}]
+          set moved {}
+          foreach value [split $values ,] {
+            lappend moved [format %.5f [expr {max(0.0, [string trim $value] + $delta)}]]
+          }
+          set copied "$head[join $moved ,]$tail"
+        }
+        lappend out $copied
+      }
+      incr added
+    }
+    set group {}
+    continue
+  }
+  lappend out $line
+}
+if {$added != [dict size $early_shift]} {
+  error "views: [dict size $early_shift] outputs need an early arc, $added were written"
+}
+set stream [open $liberty w]
+puts -nonewline $stream [join $out "\n"]
+close $stream
+utl::info FLW 921 "views: early clock-to-output arcs for $added outputs"
 if {$corner eq "slow"} {
   set lef $::env(LRE_VIEW_DIR)/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef
@@ -77,19 +190,4 @@ if {$corner eq "slow"} {
   set stream [open $lef w]
   puts -nonewline $stream [join $out "\n"]
   close $stream
-}
-
-# INSERTION DELAY
-# The top drives the block's clock pin early by the mean clock latency of the
-# block's registers at the slow corner, written here in ps.
-if {$corner eq "slow" && $built} {
-  lassign [::clock_arrival::measure core_clk] name pins means
-  if {[dict size $means] == 0} {
-    error "views: core_clk reaches no register"
-  }
-  set insertion [expr {round([lindex [dict values $means] 0] * 1e12)}]
-  set out [open $::env(LRE_VIEW_DIR)/$::env(DESIGN_NAME)_insertion_ps.txt w]
-  puts $out $insertion
-  close $out
-  utl::info FLW 920 "views: mean register clock latency $insertion ps"
 }
