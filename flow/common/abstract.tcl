@@ -111,7 +111,9 @@ if {$time_unit ne "1ps"} {
 }
 
 # Copy each output pin's rising_edge group, and a second one with the cell
-# delay tables moved, after it.
+# delay tables moved, after it. The timer keeps only the first of two arcs
+# between the same pins, so the second is made conditional on its own clock
+# pin, which is high whenever the arc fires.
 set out {}
 set pin ""
 set group {}
@@ -133,7 +135,16 @@ foreach line $lines {
     if {[lsearch -regexp $group {timing_type\s*:\s*rising_edge}] >= 0} {
       lassign [dict get $early_shift $pin] rise fall
       set table ""
+      set clock ""
       foreach copied $group {
+        regexp {^\s*related_pin\s*:\s*"([^"]+)"} $copied -> clock
+        if {[regexp {^(\s*)timing_type\s*:\s*rising_edge} $copied -> inner]} {
+          if {$clock eq ""} {
+            error "views: the clock arc of $pin names no related pin in $liberty"
+          }
+          lappend out $copied "${inner}when : \"$clock\";" "${inner}sdf_cond : \"$clock\";"
+          continue
+        }
         if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $copied -> table]} {
         } elseif {[string match cell_* $table] && [regexp {^\s*values\(} $copied]} {
           if {![regexp {^(\s*values\(")([^"]*)("\);.*)$} $copied -> head values tail]} {
