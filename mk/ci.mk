@@ -4,16 +4,19 @@
 # from its views), so nothing in them waits for a placement.
 CI_OUT := build/signoff-ci
 CI_CORES := 4
+# The function checks are the longest part, and the lane's flow uses one or
+# two of its six threads most of the time.
+CI_FUNCTION_CORES := 6
 
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function-lane ci-function-top ci-physical
 	@echo "CI PASS"
 
 ci-function-lane:
-	signoff run signoff/lre_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lre_lane
+	signoff run signoff/lre_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out $(CI_OUT)/lre_lane
 
 ci-function-top:
-	signoff run signoff/lre_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lre_top
+	signoff run signoff/lre_top.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out $(CI_OUT)/lre_top
 
 ci-physical: ci-flow lane-check-floorplan ci-outline ci-early
 
