@@ -5,7 +5,8 @@
 # figures to LRE_LIBCHECK_OUT. The view step times the lane's Liberty view
 # (LRE_LIBCHECK_VIEW) as one cell in a wrapper with the same ports, under the
 # same constraints, and compares. Both steps read the corner's cell libraries
-# (LRE_LIBCHECK_LIBS). Constraints: core_clk at 1 ns on clk, propagated, every
+# (LRE_LIBCHECK_LIBS). Constraints: core_clk at 1 ns on clk, propagated,
+# scan_en and test_mode held low as in the functional views, every other
 # input at 0 ps with an ideal edge, every output at 0 ps into 10 fF. Each port
 # gives its worst setup and hold requirement (inputs) or its latest and
 # earliest clock-to-output delay (outputs), and the view passes when every
@@ -30,6 +31,9 @@ foreach lib $::env(LRE_LIBCHECK_LIBS) {
 # CONSTRAINTS
 proc constrain {} {
   create_clock -name core_clk -period 1000 [get_ports clk]
+
+  # The views are of functional mode, written with the scan controls held low.
+  set_case_analysis 0 [get_ports -quiet {scan_en test_mode}]
   set_propagated_clock [all_clocks]
   set inputs [lsearch -all -inline -not [get_ports -filter "direction == input"] [get_ports clk]]
   set_input_delay 0 -clock core_clk $inputs
