@@ -65,80 +65,50 @@ if {$corner eq "slow" && $built} {
 
 # EARLIEST CLOCK-TO-OUTPUT
 # write_timing_model gives each output one arc a clock edge, from its latest
-# path, so an output reads late at its earliest, and the top would time hold
-# on it too late (up to 24.7 ps at SS in run lane-18's views, from the
-# cells' capacitance ranges and the paths' spread). Each output gets a second
-# arc whose delay at each load of its tables is the latest less the
-# difference between its latest and earliest arrival at that load, measured
-# here without the SDC's OCV, since the model is nominal.
+# path, so an output that paths of different length reach reads late at its
+# earliest, and the top would time hold on it too late (up to 24.7 ps at SS
+# in run lane-18's views). Each such output gets a second arc, its latest
+# delay tables moved by its earliest arrival less its latest, and the level
+# that reads the view takes the earlier arc for hold and the later for setup.
+# The model is nominal, so the arrivals are measured without the SDC's OCV.
+unset_timing_derate
+set early_shift {}
+foreach port [get_ports -filter "direction == output"] {
+  set shift {}
+  foreach edge {rise fall} {
+    # Each search frees the path ends of the one before.
+    set arrival {}
+    foreach delay {max min} {
+      set end [lindex [find_timing_paths -${edge}_to $port -path_delay $delay] 0]
+      if {$end ne ""} {
+        dict set arrival $delay [get_property [lindex [get_property $end points] end] arrival]
+      }
+    }
+    if {[dict size $arrival] < 2} {
+      break
+    }
+    lappend shift [expr {min(0.0, [dict get $arrival min] - [dict get $arrival max])}]
+  }
+  if {[llength $shift] == 2 && min([lindex $shift 0], [lindex $shift 1]) < -0.5} {
+    dict set early_shift [get_full_name $port] $shift
+  }
+}
+
 set liberty $::env(LRE_VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $liberty
 
-# The tables count an output's load from its pin capacitance up, and that
-# capacitance is the port net's own wire inside the block (17.7 fF for
-# disp_qcredit, whose output buffer stands far from its pin), so each table
-# load less it is the load set on the port here.
 set stream [open $liberty]
 set lines [split [read $stream] "\n"]
 close $stream
 set time_unit ""
-set pin ""
-set pin_load {}
-set port_loads {}
 foreach line $lines {
-  regexp {^\s*time_unit\s*:\s*"([^"]+)"} $line -> time_unit
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    set pin_load 0.0
-  }
-  regexp {^\s*capacitance\s*:\s*([-0-9.eE]+)} $line -> pin_load
-  if {$pin ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> values]} {
-    foreach value [split $values ,] {
-      set load [format %.5f [string trim $value]]
-      dict set port_loads $pin $load [format %.5f [expr {max(0.0, $load - $pin_load)}]]
-    }
+  if {[regexp {^\s*time_unit\s*:\s*"([^"]+)"} $line -> time_unit]} {
+    break
   }
 }
 if {$time_unit ne "1ps"} {
   error "views: time unit '$time_unit' of $liberty, the early arcs assume 1ps"
 }
-
-set wanted {}
-dict for {name loads} $port_loads {
-  dict for {load external} $loads {
-    dict lappend wanted $external $name
-  }
-}
-unset_timing_derate
-set outputs [get_ports -filter "direction == output"]
-set early_shift {}
-dict for {external names} $wanted {
-  set_load $external $outputs
-  foreach name [lsort -unique $names] {
-    set port [get_ports -quiet $name]
-    if {$port eq "" || [get_property $port direction] ne "output"} {
-      continue
-    }
-    set shift {}
-    foreach edge {rise fall} {
-      # Each search frees the path ends of the one before.
-      set arrival {}
-      foreach delay {max min} {
-        set end [lindex [find_timing_paths -${edge}_to $port -path_delay $delay] 0]
-        if {$end ne ""} {
-          dict set arrival $delay [get_property [lindex [get_property $end points] end] arrival]
-        }
-      }
-      if {[dict size $arrival] < 2} {
-        break
-      }
-      lappend shift [expr {min(0.0, [dict get $arrival min] - [dict get $arrival max])}]
-    }
-    if {[llength $shift] == 2} {
-      dict set early_shift $name $external $shift
-    }
-  }
-}
-set_load 0 $outputs
 
 # Copy each output pin's rising_edge group, and a second one with the cell
 # delay tables moved, after it. The timer keeps only the first of two arcs
@@ -163,6 +133,7 @@ foreach line $lines {
     }
     lappend out {*}$group
     if {[lsearch -regexp $group {timing_type\s*:\s*rising_edge}] >= 0} {
+      lassign [dict get $early_shift $pin] rise fall
       set table ""
       set clock ""
       foreach copied $group {
@@ -175,21 +146,13 @@ foreach line $lines {
           continue
         }
         if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $copied -> table]} {
-          set index {}
-        } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $copied -> values]} {
-          set index [split $values ,]
         } elseif {[string match cell_* $table] && [regexp {^\s*values\(} $copied]} {
           if {![regexp {^(\s*values\(")([^"]*)("\);.*)$} $copied -> head values tail]} {
             error "views: $pin has a delay table over more than one line in $liberty"
           }
-          set side [expr {$table eq "cell_rise" ? 0 : 1}]
+          set delta [expr {$table eq "cell_rise" ? $rise : $fall}]
           set moved {}
-          foreach value [split $values ,] load $index {
-            set external [dict get $port_loads $pin [format %.5f [string trim $load]]]
-            if {![dict exists $early_shift $pin $external]} {
-              error "views: no early arrival of $pin at $external fF"
-            }
-            set delta [lindex [dict get $early_shift $pin $external] $side]
+          foreach value [split $values ,] {
             lappend moved [format %.5f [expr {max(0.0, [string trim $value] + $delta)}]]
           }
           set copied "$head[join $moved ,]$tail"
