@@ -623,17 +623,23 @@ What was checked and what was not:
   ``make lane-liberty`` compares the lane's view of each corner with the
   routed lane's own timing under the same constraints (setup and hold at
   every input, earliest and latest clock-to-output at every output, within
-  10 ps). On lane-18's final views (*Tenth pass*) it fails: at most
-  24.7 ps (SS), 15.9 ps (FF) and 17.4 ps (TT), 449, 329 and 438 figures
-  over 10 ps, and 2 ports missing. The view writer gives each output one
-  clock-to-output per edge, from its latest arrival, so an output's
-  earliest arrival reads late in the view, which makes hold at the chip
-  optimistic by up to that much. The views counted the output load twice
-  before 38994c4 (up to 110.7 ps late). The top's views have not been
-  compared with the top. Flat timing of top-9 with four lane-8 netlists
-  gave nearly the same worst setup and hold as the top's sign-off with the
-  lane's Liberty (-302.3 against -301.7 ps, and -57.0 ps in both), but it
-  reports only the worst path of each kind.
+  10 ps, with ``scan_en`` and ``test_mode`` held low as in the functional
+  views). The view writer gives each output one clock-to-output arc, from
+  its latest path, while the routed lane's earliest path is 18 to 28 ps
+  sooner at SS (the cells' capacitance ranges and the paths' spread). Each
+  view therefore carries a second arc for every output, with the latest
+  arc's delay tables moved by the earliest arrival less the latest, and a
+  ``when`` on the clock pin itself, which is high whenever the arc fires, so
+  that the timer keeps both arcs and takes the earlier for hold. On the
+  routed lane of run lane-19 (before its ECO, views written from its route
+  with a scratch extraction) the check fails on 2 of 1,960 figures at each
+  corner, ``disp_qcredit`` and ``disp_wcredit`` earliest, by 11.8 ps
+  (SS), 16.6 ps (FF) and 14.4 ps (TT). Both ports' buffers drive a long wire
+  inside the lane (17.7 and 18.6 fF), whose added delay under the chip's load the
+  view's tables do not follow. Lane-18's views, with the latest arc only,
+  failed on 449, 329 and 438 figures (worst 24.7 ps at SS). The check has
+  not run on lane-19's final views, and the top's views have not been
+  compared with the top.
 - The lane abstract that top-9 was routed with differed from the routed
   lane's in 10 obstructions, with equal pins. The abstract script now makes
   every obstruction cover the whole die, so that the abstracts agree, and no
