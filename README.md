@@ -14,17 +14,22 @@ oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 (`runs/tenth_pass.rst`, flow of 91687a4, its ECO in three rounds) ended
 SIGNOFF PASS (27 checks passed) in a whole `signoff run`, with setup +15.7 ps (func, SS,
 `scan_out[0]`) and hold +2.2 ps (FF, `in_wcredit`); figures in
-`runs/signoff.csv`. Its ECO stage took 3 h 58 min on this machine (15
-cores at 2.0 GHz), each round about an hour of detailed routing however
-few nets it changes. From 69dddea each round's repair also estimates the
-wires of the nets that it adds or changes; on lane-18's first round that
-took the routed result from -59.42 / -17.25 ps to -2.91 / -0.78 ps (trial
-lane-18e), and the whole stage has not run with it yet, so the next `make`
-runs the lane's ECO again. The top's last whole sign-off is still top-9's
-(with lane-8); top-16 reached global route (-35.04 ps setup, hold met,
-estimates) and no top detailed route has converged on the corrected
-outline. A held-net ECO route is in the flow as a trial option, set at
-neither level. Figures below name their run. Every miss found is listed in
+`runs/signoff.csv`. Its ECO stage took 3 h 58 min on the machine of
+that pass (15 cores at 2.0 GHz), each round about an hour of detailed
+routing however few nets it changes. From 69dddea each round's repair also
+estimates the wires of the nets that it adds or changes; on lane-18's first
+round that took the routed result from -59.42 / -17.25 ps to -2.91 / -0.78
+ps (trial lane-18e), and no whole ECO stage has run with it yet. The
+eleventh pass (`runs/eleventh_pass.rst`) rebuilt both levels on a new
+machine: lane-19 repeats lane-17 through its detailed route (0
+violations), and top-17 repeats top-16 through global route (-35.04 ps
+setup, hold met, estimates) and is the first top on the corrected outline
+to enter a detailed route that runs without an iteration bound; that
+route had not ended when the pass's figures were taken, and the top has no
+ECO, final database or sign-off on the corrected outline. The lane's views
+now carry an earliest clock-to-output arc for every output (ae31137), so
+that hold at the top is timed on the lane's earliest paths. A held-net ECO
+route is in the flow as a trial option, set at neither level. Figures below name their run. Every miss found is listed in
 `signoff/pending` and below.
 
 ## RTL freeze
@@ -124,11 +129,14 @@ Each item is in `signoff/pending` with its figure.
   times its power, which is an estimate below sign-off's measured power.
   Sign-off's `ir` check passes on the routed lane (lane-18: 0.44% VDD,
   0.37% VSS, limit 0.5%) and is still to come on the routed top.
-- The lane's Liberty views counted the SDC's output load twice (up to
-  110.7 ps late at SS). Written without it (38994c4), lane-18's views
-  differ from the routed lane by at most 24.7 ps (SS), 15.9 ps (FF) and
-  17.4 ps (TT); `make lane-liberty` still fails, since the view writer
-  gives each output one clock-to-output per edge, from its latest arrival.
+- Lane views against the routed lane (`make lane-liberty`): with an
+  earliest clock-to-output arc beside the latest for every output
+  (ae31137), views written from lane-19's route differ from it by more
+  than 10 ps on 2 figures at each corner, `disp_qcredit` and
+  `disp_wcredit` at their earliest (11.8, 16.6 and 14.4 ps at SS, FF and
+  TT), whose buffers drive a long wire inside the lane. Lane-18's views,
+  with the latest arc only, failed on 449, 329 and 438 figures (24.7 ps).
+  The check has not run on final views of lane-19.
 - The top is far above the requirements' estimate of about 18,000 cells of
   its own. The front end's lane queues, parser and chunk cut need their cells
   for the throughput bound, so the top is now planned at its synthesized
