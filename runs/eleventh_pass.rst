@@ -102,3 +102,9 @@ top-16), and global route with its repair 50 min 52 s: 1,929,032 um of wire,
 no overflow, setup -35.04 ps (TNS -129.3 ps, worst at
 ``u_page_port/u_w_gate.u_icg/ENA``, as top-16), hold +0.002 ps after 178
 hold buffers. These are the flow's estimates.
+
+Top-17's detailed route (12 threads, no iteration bound) started at once
+after global route, with the lane's ECO held back, since the two together
+would not fit in memory (the route's first iteration peaked at 32.1 GB).
+Its first iteration took 57 minutes and left 73,874 violations (top-15:
+70,245).

@@ -102,17 +102,18 @@ flat-timing-bad`).
 
 Each item is in `signoff/pending` with its figure.
 
-- ECO time: lane-18's ECO stage took 3 h 58 min (three rounds of about an
-  hour each, and a 29-minute retry after DRT-1231 in the first), so `make
-  signoff` does not fit in seven hours on this machine once the top's
-  route (about 35 GB, hours) follows. The router builds and checks every
-  window of the die in its first iteration, whatever the number of changed
-  nets (`runs/tenth_pass.rst`).
-- Top routing: top-14's detailed route had 70,644 violations after its
-  first iteration, top-15's 70,245 (28.6 minutes on 12 threads; 35.9 GB
-  in its second).
-  No top route has converged yet, so the top has no ECO, final database
-  or sign-off on the corrected outline.
+- Time: lane-18's ECO stage took 3 h 58 min (three rounds of about an
+  hour each, and a 29-minute retry after DRT-1231 in the first). On the
+  machine of the eleventh pass the lane's detailed route took 1 h 47 min
+  and the top's first routing iteration 57 minutes (73,874 violations,
+  32.1 GB on 12 threads), so `make signoff` does not fit in seven hours
+  here. The router builds and checks every window of the die in its first
+  iteration, whatever the number of changed nets (`runs/tenth_pass.rst`).
+- Top routing: top-17 is in detailed routing with no iteration bound
+  (`runs/eleventh_pass.rst`); top-15's route had 70,245, 16,057, 14,255
+  and 1,325 violations after its first four iterations when its machine
+  was shut down. No top route has converged yet, so the top has no ECO,
+  final database or sign-off on the corrected outline.
 - Clock trees. Each clock-gate domain is delayed to a common latency at its
   entry pin, the lane's clock pin has a buffer of its own, and the lane's
   ECO splits clock leaves with slow or late edges (lane-15 passes clock
