@@ -16,7 +16,10 @@ once (76673f6), and both levels' function checks take six threads instead
 of four (392110e). A dry run of ``.ci/run`` on a clean checkout of 76673f6
 with an empty HOME ended CI PASS in 37 min 3 s, beside the lane's detailed
 route on 8 threads and the top's placement on 8, with the top's mutants
-last. No dry run on an idle machine was made.
+last. A dry run of 8fb1dbb (both changes, and the views with early arcs)
+ended CI PASS in 21 min 49 s beside the top's detailed route on 12
+threads; the top's mutants, at 1,306 s, were again the last item. No dry
+run on an idle machine was made.
 
 Lane views: the earliest clock-to-output
 ----------------------------------------
