@@ -1,5 +1,5 @@
 Eleventh pass: a new machine, the lane views' earliest clock-to-output, and the top's detailed route (lane-19, top-17)
-=====================================================================================================================
+======================================================================================================================
 
 The build folder was lost with its machine. This pass runs on a new
 machine of 15 cores and 47 GB, and both levels were built again from a
