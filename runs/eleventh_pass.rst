@@ -110,4 +110,6 @@ Top-17's detailed route (12 threads, no iteration bound) started at once
 after global route, with the lane's ECO held back, since the two together
 would not fit in memory (the route's first iteration peaked at 32.1 GB).
 Its first iteration took 57 minutes and left 73,874 violations (top-15:
-70,245).
+70,245), its second 78 minutes (beside a CI run) and 16,359 (top-15:
+16,057), with a peak of 37.2 GB. The route was still running at the end of
+the session, which ends it, so top-17 has no routed database.

@@ -37,4 +37,4 @@ top-16,lre_top,65b1fa1,global route,-35.04,-129.3,+0.002,0,,,,,ninth_pass.rst
 lane-18,lre_lane,65b1fa1,sign-off (whole run; lane-17's route with its ECO in three rounds; ECO routes 0 violations; SIGNOFF PASS),+15.7,,+2.2,0,0,,4140.0,,tenth_pass.rst
 lane-18e,lre_lane,65b1fa1,trial: lane-18's first ECO round with wire estimates for changed nets (69dddea's repair); routed and extracted,-2.91,-9.67,-0.78,0,0,,,,tenth_pass.rst
 lane-19,lre_lane,65b1fa1,detailed route (0 violations; as lane-17); ECO not run,-10.4,,,0,0,,,,eleventh_pass.rst
-top-17,lre_top,65b1fa1,global route (lane views with early clock-to-output arcs); detailed route started,-35.04,-129.3,+0.002,0,,,,,eleventh_pass.rst
+top-17,lre_top,65b1fa1,global route (lane views with early clock-to-output arcs); detailed route ended with the session after 2 iterations (73874/16359 violations),-35.04,-129.3,+0.002,0,,,,,eleventh_pass.rst

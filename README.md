@@ -107,7 +107,8 @@ Each item is in `signoff/pending` with its figure.
   machine of the eleventh pass the lane's detailed route took 1 h 47 min
   and the top's first routing iteration 57 minutes (73,874 violations,
   32.1 GB on 12 threads), so `make signoff` does not fit in seven hours
-  here. The router builds and checks every window of the die in its first
+  here (the second iteration took 78 minutes, 16,359 violations, 37.2
+  GB). The router builds and checks every window of the die in its first
   iteration, whatever the number of changed nets (`runs/tenth_pass.rst`).
 - Top routing: top-17 is in detailed routing with no iteration bound
   (`runs/eleventh_pass.rst`); top-15's route had 70,245, 16,057, 14,255
