@@ -57,6 +57,12 @@ lre_top_ANTENNA_AFTER_ROUTE := 1
 # and takes twelve threads; the lane's sign-off runs beside it on three.
 lre_lane_ROUTE_CORES := 8
 lre_top_ROUTE_CORES := 12
+# The ECO's route sessions take their own count. The lane's runs beside the
+# top's tree and global route, which use one or two of their eight threads
+# most of the time, and its router works over every window of the die
+# whatever the size of the change (runs/tenth_pass.rst), so it takes twelve.
+lre_lane_ECO_CORES := 12
+lre_top_ECO_CORES := 12
 FLOW_BUILD := $(CURDIR)/build/flow
 # Cells the flow never picks: the weak fractional-drive gates (x1p*, *xp*),
 # scan flops and clock gates (placed by the scan swap and by synthesis only),
@@ -299,21 +305,20 @@ $(1)-route: $(1)-groute
 # from the round before, unless the extraction already meets timing. The
 # route session runs again, at most six times in all, while it stops on a pin
 # without access and lists that pin's net to be routed again (eco.tcl). The
-# route session takes the detailed route's threads (lane-16's ECO routes ran
-# on the level's six, 72 and 35 minutes).
+# route session takes the level's ECO_CORES threads.
 # LRE_ECO_HELD=1 in a level's ECO_ARGS routes the touched nets first with
 # every other net held (flow/common/eco_held.tcl), and the whole block only
 # where that leaves violations. It is a trial, set at neither level: see
 # runs/ninth_pass.rst for what it gave on lane-17's first round.
 $(1)-eco: $(1)-route $(8)
-	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ECO_ARGS) $$($(4)_ECO_ROUNDS) $$($(4)_LATE_ARGS) $$($(4)_ROUTE_CORES)" $$(STAGE) $$($(2)_STAMPS)/eco.sha $$($(2)_STAMPS)/route.sha $$($(2)_RESULTS)/5_route.odb \
+	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ECO_ARGS) $$($(4)_ECO_ROUNDS) $$($(4)_LATE_ARGS) $$($(4)_ECO_CORES)" $$(STAGE) $$($(2)_STAMPS)/eco.sha $$($(2)_STAMPS)/route.sha $$($(2)_RESULTS)/5_route.odb \
 	  flow/common/eco.tcl flow/common/eco_clock.tcl $(ECO_HELD_FILES) $(7) -- \
 	  sh -c 'round=1; while [ $$$$round -le $$($(4)_ECO_ROUNDS) ]; do \
 	  for step in extract constraints repair; do env LRE_ECO_STEP=$$$$step LRE_ECO_ROUND=$$$$round $$($(4)_ECO_ARGS) \
 	    $$(call orfs_run,$(4),flow/common/eco.tcl,5_4_eco_r$$$${round}_$$$$step) $(6) $$($(4)_LATE_ARGS) || exit 1; done; \
 	  [ -f $$($(2)_RESULTS)/5_4_eco_met ] && exit 0; \
 	  routed=0; for try in 1 2 3 4 5 6; do env LRE_ECO_STEP=route LRE_ECO_ROUND=$$$$round $$($(4)_ECO_ARGS) \
-	    $$(call orfs_run,$(4),flow/common/eco.tcl,5_4_eco_r$$$${round}_route_$$$$try) $(6) $$($(4)_LATE_ARGS) NUM_CORES=$$($(4)_ROUTE_CORES) && { routed=1; break; }; \
+	    $$(call orfs_run,$(4),flow/common/eco.tcl,5_4_eco_r$$$${round}_route_$$$$try) $(6) $$($(4)_LATE_ARGS) NUM_CORES=$$($(4)_ECO_CORES) && { routed=1; break; }; \
 	    [ -f $$($(2)_RESULTS)/5_4_eco_access.retry ] || exit 1; done; \
 	  [ $$$$routed = 1 ] || exit 1; round=$$$$((round + 1)); done'
 
