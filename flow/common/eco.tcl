@@ -350,7 +350,18 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
     if {$pass == $passes || ($setup >= $::env(LRE_ECO_SETUP_MARGIN) && $hold >= $::env(LRE_ECO_HOLD_MARGIN))} {
       break
     }
-    eco_repair
+    # In run lane-20's third round the second pass stopped in repair_design
+    # with RSZ-0074: the resizer could not build the tree of net
+    # u_window/_2077_ from the global router's routes (a route to 1 of its
+    # pins). Its cause is not found. The repair before it then stands, and
+    # the stage goes on to placement and route.
+    if {[catch {eco_repair} message]} {
+      if {![string match *RSZ-0074* $message]} {
+        error $message
+      }
+      utl::warn FLW 955 "eco: the repair of pass [expr {$pass + 1}] stopped ($message); the repair before it stands"
+      break
+    }
   }
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement
