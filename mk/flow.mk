@@ -57,6 +57,12 @@ lre_top_ANTENNA_AFTER_ROUTE := 1
 # and takes twelve threads; the lane's sign-off runs beside it on three.
 lre_lane_ROUTE_CORES := 8
 lre_top_ROUTE_CORES := 12
+# The top's route writes its violations after every iteration
+# (5_route_drc.rpt with the iteration's number), not every fifth as the
+# flow does, so that a route that ends early still leaves a violation map.
+# The flow's other detailed-route options are unset on this platform, so
+# the arguments below are the flow's own with that one step changed.
+lre_top_ROUTE_ARGS = DETAILED_ROUTE_ARGS="-droute_end_iter $(lre_top_ROUTE_ITERATIONS) -verbose 1 -drc_report_iter_step 1"
 # The ECO's route sessions take their own count. The lane's runs beside the
 # top's tree and global route, which use one or two of their eight threads
 # most of the time, and its router works over every window of the die
@@ -293,10 +299,10 @@ $(1)-groute: $(1)-cts
 	  $$(call orfs,$(4),do-5_1_grt $(6) $$($(4)_GROUTE_ARGS))
 
 $(1)-route: $(1)-groute
-	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ROUTE_ITERATIONS) $$($(4)_ANTENNA_AFTER_ROUTE) $$($(4)_ROUTE_CORES)" $$(STAGE) $$($(2)_STAMPS)/route.sha $$($(2)_STAMPS)/groute.sha $$($(2)_RESULTS)/5_route.odb \
+	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ROUTE_ITERATIONS) $$($(4)_ANTENNA_AFTER_ROUTE) $$($(4)_ROUTE_CORES)$$(if $$($(4)_ROUTE_ARGS), $$($(4)_ROUTE_ARGS))" $$(STAGE) $$($(2)_STAMPS)/route.sha $$($(2)_STAMPS)/groute.sha $$($(2)_RESULTS)/5_route.odb \
 	  flow/$(4)/config.mk -- \
 	  $$(call orfs,$(4),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$$($(4)_ROUTE_ITERATIONS) \
-	    SKIP_ANTENNA_REPAIR_POST_DRT=$$(if $$(filter 1,$$($(4)_ANTENNA_AFTER_ROUTE)),0,1) NUM_CORES=$$($(4)_ROUTE_CORES) $(6))
+	    SKIP_ANTENNA_REPAIR_POST_DRT=$$(if $$(filter 1,$$($(4)_ANTENNA_AFTER_ROUTE)),0,1) NUM_CORES=$$($(4)_ROUTE_CORES) $$($(4)_ROUTE_ARGS) $(6))
 
 # The timing ECO on the routed database, in four sessions: extraction, the
 # level's SDC read on it, repair, then the detailed route of the nets that
