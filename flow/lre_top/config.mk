@@ -64,7 +64,20 @@ export PDN_TCL = $(LRE_FLOW)/lre_top/pdn.tcl
 export SKIP_REPORT_METRICS = 1
 
 # PLACEMENT
-export PLACE_DENSITY = 0.65
+# The spine's rows hold 39,368 um2, of which about 2,900 um2 lie in the soft
+# channels between stacked lanes. Run top-18's cells took 15,874 um2 after
+# global placement (40% of the rows) and 17,979 um2 after global route
+# (46%), but at a density of 0.65, with no padding, global placement packed
+# them so that 192 of the spine's 10 um squares held more than 1,200 signal
+# pins (up to 1,800), where the routed lane's densest square holds 1,230;
+# the top's detailed route then began with 73,874 violations (run top-17)
+# against the lane's 13,208. As in the lane, each cell is padded by one site
+# a side (16% on an average width of 12.2 sites), and the density is set near
+# the padded cells' share of the free area after the tree and repair (about
+# 57%), so that the logic is spread over all of the spine.
+export PLACE_DENSITY = 0.58
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Repair aims 20% under the slew limit, since the routed wires are slower
 # than the estimates: run lane-7 left 116 input-buffer pins over 0.32 ns at
 # sign-off.
