@@ -62,7 +62,7 @@ lre_top_ROUTE_CORES := 12
 # flow does, so that a route that ends early still leaves a violation map.
 # The flow's other detailed-route options are unset on this platform, so
 # the arguments below are the flow's own with that one step changed.
-lre_top_ROUTE_ARGS = DETAILED_ROUTE_ARGS="-droute_end_iter $(lre_top_ROUTE_ITERATIONS) -verbose 1 -drc_report_iter_step 1"
+lre_top_ROUTE_ARGS = -droute_end_iter $(lre_top_ROUTE_ITERATIONS) -verbose 1 -drc_report_iter_step 1
 # The ECO's route sessions take their own count. The lane's runs beside the
 # top's tree and global route, which use one or two of their eight threads
 # most of the time, and its router works over every window of the die
@@ -302,7 +302,7 @@ $(1)-route: $(1)-groute
 	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ROUTE_ITERATIONS) $$($(4)_ANTENNA_AFTER_ROUTE) $$($(4)_ROUTE_CORES)$$(if $$($(4)_ROUTE_ARGS), $$($(4)_ROUTE_ARGS))" $$(STAGE) $$($(2)_STAMPS)/route.sha $$($(2)_STAMPS)/groute.sha $$($(2)_RESULTS)/5_route.odb \
 	  flow/$(4)/config.mk -- \
 	  $$(call orfs,$(4),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$$($(4)_ROUTE_ITERATIONS) \
-	    SKIP_ANTENNA_REPAIR_POST_DRT=$$(if $$(filter 1,$$($(4)_ANTENNA_AFTER_ROUTE)),0,1) NUM_CORES=$$($(4)_ROUTE_CORES) $$($(4)_ROUTE_ARGS) $(6))
+	    SKIP_ANTENNA_REPAIR_POST_DRT=$$(if $$(filter 1,$$($(4)_ANTENNA_AFTER_ROUTE)),0,1) NUM_CORES=$$($(4)_ROUTE_CORES) $$(if $$($(4)_ROUTE_ARGS),DETAILED_ROUTE_ARGS='$$($(4)_ROUTE_ARGS)') $(6))
 
 # The timing ECO on the routed database, in four sessions: extraction, the
 # level's SDC read on it, repair, then the detailed route of the nets that
