@@ -10,26 +10,22 @@ oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 
 ![lre_top routed, run top-9, with its remaining routing violations marked](doc/images/lre_top_final.png)
 
-**Status: not signed off.** The lane is signed off on its own: run lane-18
-(`runs/tenth_pass.rst`, flow of 91687a4, its ECO in three rounds) ended
-SIGNOFF PASS (27 checks passed) in a whole `signoff run`, with setup +15.7 ps (func, SS,
-`scan_out[0]`) and hold +2.2 ps (FF, `in_wcredit`); figures in
-`runs/signoff.csv`. Its ECO stage took 3 h 58 min on the machine of
-that pass (15 cores at 2.0 GHz), each round about an hour of detailed
-routing however few nets it changes. From 69dddea each round's repair also
-estimates the wires of the nets that it adds or changes; on lane-18's first
-round that took the routed result from -59.42 / -17.25 ps to -2.91 / -0.78
-ps (trial lane-18e), and no whole ECO stage has run with it yet. The
-eleventh pass (`runs/eleventh_pass.rst`) rebuilt both levels on a new
-machine: lane-19 repeats lane-17 through its detailed route (0
-violations), and top-17 repeats top-16 through global route (-35.04 ps
-setup, hold met, estimates) and is the first top on the corrected outline
-to enter a detailed route that runs without an iteration bound; that
-route had not ended when the pass's figures were taken, and the top has no
-ECO, final database or sign-off on the corrected outline. The lane's views
-now carry an earliest clock-to-output arc for every output (ae31137), so
-that hold at the top is timed on the lane's earliest paths. A held-net ECO
-route is in the flow as a trial option, set at neither level. Figures below name their run. Every miss found is listed in
+**Status: not signed off.** The lane is signed off on its own: run lane-20
+(`runs/twelfth_pass.rst`, flow of bd86971, its ECO in three rounds with
+wire estimates for the nets each round changes) ended SIGNOFF PASS (28
+checks passed) in a whole `signoff run`, with setup +12.96 ps and hold
++4.0 ps; figures in `runs/signoff.csv`. Its ECO stage took 1 h 25 min with
+the final stage and views, on twelve threads beside the top's tree. The
+top has no ECO, final database or sign-off on the corrected outline. Its
+detailed route began with 73,874 violations in top-17, where 192 of the
+spine's 10 um squares held more than 1,200 signal pins (the lane's densest
+holds 1,230); top-19 spreads the spine as the lane is spread (density 0.58,
+one site of padding a side), which cut those squares to 62 at placement
+but left setup at -120.0 ps after global route (top-17: -35.04 ps). Top-19's
+detailed route is the pass's last run (`runs/twelfth_pass.rst`). The lane's
+views carry an earliest clock-to-output arc for every output (ae31137). A
+held-net ECO route is in the flow as a trial option, set at neither level.
+Figures below name their run. Every miss found is listed in
 `signoff/pending` and below.
 
 ## RTL freeze
@@ -63,14 +59,14 @@ each with its report:
 ## Targets
 
 Figures name the run that made them (records in `runs/`). Sign-off figures
-are from the whole `signoff run` of runs lane-18 and top-9 unless a row
+are from the whole `signoff run` of runs lane-20 and top-9 unless a row
 names another, with extracted parasitics and 5% OCV.
 
 | target (customer's requirements) | bound | measured | run |
 |---|---|---|---|
-| setup and hold, func and shift, SS and FF | met | lane: met, setup +15.7 ps (func, SS, `scan_out[0]`), hold +2.2 ps (FF, `in_wcredit`); lane-16: -26.9 / -0.27 ps. Top: setup -301.7 ps (func, SS, crossing-bus input), hold -57.0 ps (FF, a scan input), shift setup -3.44 ns (`scan_en` to the pclk chain). Flat: func -302.3 / -57.0 ps (lane-8, top-9) | lane-18, lane-16, top-9 |
+| setup and hold, func and shift, SS and FF | met | lane: met, setup +12.96 ps, hold +4.0 ps (lane-20; lane-18: +15.7 ps at `scan_out[0]`, +2.2 ps at `in_wcredit`); lane-16: -26.9 / -0.27 ps. Top: setup -301.7 ps (func, SS, crossing-bus input), hold -57.0 ps (FF, a scan input), shift setup -3.44 ns (`scan_en` to the pclk chain). Flat: func -302.3 / -57.0 ps (lane-8, top-9) | lane-20, lane-18, lane-16, top-9 |
 | SLVT share of instances | at most 28% | 0% of 253,087 (LVT and RVT only) | `make slvt-share`, lane-8, top-9 |
-| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.544% (VDD; VSS 0.422%, lane-16, logic 14.59 mW from the workload's activity and 16.4 mW of macros from the requirements' figures, an estimate); top placed 1.514% on the new grid (estimated power). Sign-off's own drop at peak: lane 0.44% (VDD, limit 0.5%, lane-18) | `make ir-map-lane`, lane-16; `make ir-maps`, top-10; sign-off lane-18 |
+| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.544% (VDD; VSS 0.422%, lane-16, logic 14.59 mW from the workload's activity and 16.4 mW of macros from the requirements' figures, an estimate); top placed 1.514% on the new grid (estimated power). Sign-off's own drop at peak: lane 0.44% (VDD, limit 0.5%, lane-20; 0.37% VSS) | `make ir-map-lane`, lane-16; `make ir-maps`, top-10; sign-off lane-20 |
 | page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +368.3 ps on the routed lane, no exception on the path | bench, `make table-path`, lane-8 |
 | watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency`, lane-8, top-9 |
 | MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each) | bench, lane-8, top-9 |
@@ -102,43 +98,48 @@ flat-timing-bad`).
 
 Each item is in `signoff/pending` with its figure.
 
-- Time: lane-18's ECO stage took 3 h 58 min (three rounds of about an
-  hour each, and a 29-minute retry after DRT-1231 in the first). On the
-  machine of the eleventh pass the lane's detailed route took 1 h 47 min
-  and the top's first routing iteration 57 minutes (73,874 violations,
-  32.1 GB on 12 threads), so `make signoff` does not fit in seven hours
-  here (the second iteration took 78 minutes, 16,359 violations, 37.2
-  GB). The router builds and checks every window of the die in its first
-  iteration, whatever the number of changed nets (`runs/tenth_pass.rst`).
-- Top routing: top-17 is in detailed routing with no iteration bound
-  (`runs/eleventh_pass.rst`); top-15's route had 70,245, 16,057, 14,255
-  and 1,325 violations after its first four iterations when its machine
-  was shut down. No top route has converged yet, so the top has no ECO,
-  final database or sign-off on the corrected outline.
+- Time: on the machine of the twelfth pass the lane takes 13 minutes to
+  global route, 1 h 4 min of detailed route and 1 h 25 min of ECO with its
+  final stage and views, and the top 1 h 36 min to global route (lane-20,
+  top-19). The top's detailed route took 57 minutes for its first
+  iteration on the eleventh pass's machine (top-17, 32.1 GB on 12
+  threads), and it cannot run beside the lane's ECO route (16 to 17 GB)
+  in 47 GB. A whole `make signoff` from a clean checkout has not been
+  timed, and the top's route and ECO do not fit in seven hours after the
+  lane's as things stand.
+- Top routing: no top route has converged yet, so the top has no ECO,
+  final database or sign-off on the corrected outline. Top-17's route began
+  with 73,874 violations where the spine was packed at a density of 0.65
+  (192 squares of 10 um over 1,200 signal pins); top-19 spreads it (density
+  0.58, one site of padding a side) and its route is the twelfth pass's
+  last run (`runs/twelfth_pass.rst`).
+- Top timing after spreading: top-19 misses setup by 120.0 ps after global
+  route (estimate; top-17: -35.04 ps), at a clock-gate enable of the
+  dispatch's lane queues, and its tree took 3,263 hold buffers: the spread
+  spine widened the tree's skew (a dispatch-to-parser path launches 129 ps
+  after it captures), and hold repair lengthened paths without setup
+  margin.
 - Clock trees. Each clock-gate domain is delayed to a common latency at its
   entry pin, the lane's clock pin has a buffer of its own, and the lane's
   ECO splits clock leaves with slow or late edges (lane-15 passes clock
   slew and port skew). The top's tree is delayed until the lanes' pins can
   be driven 331 ps early, so its registers see the clock at about 600 ps at
   SS; its tree's repair took 4,344 hold buffers (32,642 in top-10).
-- Top timing: setup -31.45 ps and hold -3.75 ps after top-15's global route
-  (estimates), the worst setup from the DRAM port's inputs into the enable
-  of the page port's write clock gate. The top's ECO may take SLVT cells
-  and moves a late-enabled clock gate's clock up to 60 ps later where its
-  registers leave room; neither has run on the top yet.
+- Top ECO: it may take SLVT cells and moves a late-enabled clock gate's
+  clock up to 60 ps later where its registers leave room; it has not run
+  on the top yet.
 - Static IR: the top's grid was rebuilt from the workload's current, and the
   project's map of the placed top-10 reads 1.514% against 2.375% at 1.25
   times its power, which is an estimate below sign-off's measured power.
-  Sign-off's `ir` check passes on the routed lane (lane-18: 0.44% VDD,
+  Sign-off's `ir` check passes on the routed lane (lane-20: 0.44% VDD,
   0.37% VSS, limit 0.5%) and is still to come on the routed top.
-- Lane views against the routed lane (`make lane-liberty`): with an
-  earliest clock-to-output arc beside the latest for every output
-  (ae31137), views written from lane-19's route differ from it by more
-  than 10 ps on 2 figures at each corner, `disp_qcredit` and
-  `disp_wcredit` at their earliest (11.8, 16.6 and 14.4 ps at SS, FF and
-  TT), whose buffers drive a long wire inside the lane. Lane-18's views,
-  with the latest arc only, failed on 449, 329 and 438 figures (24.7 ps).
-  The check has not run on final views of lane-19.
+- Lane views against the routed lane (`make lane-liberty`): lane-20's
+  final views differ from the routed lane by more than 10 ps on 2 figures
+  at each corner, `disp_qcredit` and `disp_wcredit` at their earliest
+  (11.8, 16.6 and 14.4 ps at SS, FF and TT). Their output buffers stand
+  about 90 to 100 um from their pins, and the long port wire inside the
+  lane is not followed by the view's load tables; placing those buffers at
+  their pins is not yet done.
 - The top is far above the requirements' estimate of about 18,000 cells of
   its own. The front end's lane queues, parser and chunk cut need their cells
   for the throughput bound, so the top is now planned at its synthesized
