@@ -140,7 +140,21 @@ no setup margin to spare.
 Top-19's detailed route
 -----------------------
 
-TOP_ROUTE_PLACEHOLDER
+Top-19's detailed route (12 threads, no iteration bound, a violation
+report after every iteration from 47d79c2 and 2957e14) started at 09:23,
+once the lane's sign-off had ended, since the two levels' routes do not fit
+in memory together. Its first iteration took 33 min 19 s (31.8 GB at its
+peak) and left 64,596 violations, against top-17's 73,874 (57 minutes on
+the eleventh pass's slower machine): 13% fewer, where the squares over 1,200
+pins fell from 192 to 62 (counted after global route in top-18 and after
+placement in top-19, before the tree's 3,263 hold buffers). Spreading the
+cells is therefore not the whole cause. The route was still running when this pass's figures were
+taken, and ends with the session, so top-19 has no routed database either.
+No violation report was written after the first iteration, so the
+violation map (``scripts/drc_map.py``) waits for a later one.
+
+A dry run of ``.ci/run`` on a clean checkout of 35885a6 with an empty HOME
+ended CI PASS in 15 min 31 s beside this route.
 
 What was not run
 ----------------

@@ -21,8 +21,9 @@ detailed route began with 73,874 violations in top-17, where 192 of the
 spine's 10 um squares held more than 1,200 signal pins (the lane's densest
 holds 1,230); top-19 spreads the spine as the lane is spread (density 0.58,
 one site of padding a side), which cut those squares to 62 at placement
-but left setup at -120.0 ps after global route (top-17: -35.04 ps). Top-19's
-detailed route is the pass's last run (`runs/twelfth_pass.rst`). The lane's
+but left setup at -120.0 ps after global route (top-17: -35.04 ps), and its
+route began with 64,596 violations, only 13% fewer; it had not converged
+when the pass's figures were taken (`runs/twelfth_pass.rst`). The lane's
 views carry an earliest clock-to-output arc for every output (ae31137). A
 held-net ECO route is in the flow as a trial option, set at neither level.
 Figures below name their run. Every miss found is listed in
@@ -111,8 +112,9 @@ Each item is in `signoff/pending` with its figure.
   final database or sign-off on the corrected outline. Top-17's route began
   with 73,874 violations where the spine was packed at a density of 0.65
   (192 squares of 10 um over 1,200 signal pins); top-19 spreads it (density
-  0.58, one site of padding a side) and its route is the twelfth pass's
-  last run (`runs/twelfth_pass.rst`).
+  0.58, one site of padding a side), and its route began with 64,596
+  violations (`runs/twelfth_pass.rst`), so the spine's pin density is not
+  the whole cause.
 - Top timing after spreading: top-19 misses setup by 120.0 ps after global
   route (estimate; top-17: -35.04 ps), at a clock-gate enable of the
   dispatch's lane queues, and its tree took 3,263 hold buffers: the spread
