@@ -40,4 +40,4 @@ lane-19,lre_lane,65b1fa1,detailed route (0 violations; as lane-17); ECO not run,
 top-17,lre_top,65b1fa1,global route (lane views with early clock-to-output arcs); detailed route ended with the session after 2 iterations (73874/16359 violations),-35.04,-129.3,+0.002,0,,,,,eleventh_pass.rst
 lane-20,lre_lane,65b1fa1,sign-off (whole run; ECO in three rounds with wire estimates and bd86971; ECO routes 0 violations; SIGNOFF PASS),+12.96,,+4.0,0,0,,4140.1,,twelfth_pass.rst
 top-18,lre_top,65b1fa1,global route (as top-17; placement density 0.65),-35.04,,+0.002,0,,,,,twelfth_pass.rst
-top-19,lre_top,65b1fa1,global route (placement density 0.58 with one site of padding a side; 3263 tree hold buffers); detailed route's first iteration 64596 violations (top-17: 73874); ended with the session,-120.0,,+0.013,0,,100842,17979,,twelfth_pass.rst
+top-19,lre_top,65b1fa1,global route (placement density 0.58 with one site of padding a side; 3263 tree hold buffers); detailed route 64596 then 13173 violations after two iterations (top-17: 73874/16359); ended with the session,-120.0,,+0.013,0,,100842,17979,,twelfth_pass.rst

@@ -150,8 +150,19 @@ pins fell from 192 to 62 (counted after global route in top-18 and after
 placement in top-19, before the tree's 3,263 hold buffers). Spreading the
 cells is therefore not the whole cause. The route was still running when this pass's figures were
 taken, and ends with the session, so top-19 has no routed database either.
-No violation report was written after the first iteration, so the
-violation map (``scripts/drc_map.py``) waits for a later one.
+Its second iteration took about 35 minutes and left 13,173 violations
+(top-17: 16,359). No report was written after the first iteration; the
+report after the second is drawn by ``scripts/drc_map.py`` in
+``runs/images/top19_drc_iter1.png`` (north up, lanes and staging memories
+outlined in blue; summary in ``runs/images/top19_drc_iter1.txt``). Of the
+13,173, 10,420 lie in the north half of the spine, and the densest squares
+lie at x 220 to 260 um, y 200 to 260 um, just north of the staging column
+(which ends at y 192 um) on the spine's east side, and around x 190 um, y
+230 to 250 um. By type: end-of-line keep-outs on M2 (2,919), M4 (980) and
+M3 (853), spacing on M3 (2,898), and 1,598 shorts on M2 to M4. The
+south end, where top-9's violations lay, is no longer the worst. What the
+logic north of the staging column is, and why it routes worse than the
+denser south end, is not yet read.
 
 A dry run of ``.ci/run`` on a clean checkout of 35885a6 with an empty HOME
 ended CI PASS in 15 min 31 s beside this route.
