@@ -50,7 +50,7 @@ module lre_apb_bridge (
     .q    (acknowledge_seen)
   );
 
-  // The error bit may rise while acknowledge is high, when a core reset meets the access; SAMPLE waits one cycle for it.
+  // The error bit changes with acknowledge, and its synchronizer can resolve one edge later, so SAMPLE waits one cycle.
   lre_sync u_error_sync (
     .clk  (pclk),
     .reset(reset),
@@ -97,7 +97,10 @@ module lre_apb_bridge (
     end
   end
 
-  a_no_early_ready: assert property (@(posedge pclk) disable iff (reset) !pready || (psel && penable))
+  // For two pclk edges after presetn falls the bridge still runs and can raise pready while the manager, in reset, has
+  // dropped psel. The check is therefore off from the fall until the synchronized reset takes over.
+  a_no_early_ready: assert property (@(posedge pclk) disable iff (reset || !presetn || !u_reset_sync.stage1)
+    !pready || (psel && penable))
     else $error("pready outside an access phase");
 
 endmodule

@@ -87,8 +87,9 @@ module lre_regs (
   assign access = request_seen && !acknowledge && armed && !core_busy && listed;
   assign write_enable = access && request_write;
 
-  // An access refused here still completes, with an error, so the bridge is never left waiting. The error bit resets
-  // to 1, so that an access whose acknowledge is cut short by dram_aresetn still ends with pslverr.
+  // An access refused here still completes, with an error, so the bridge is never left waiting. The error is decided
+  // with the access, at the edge that raises acknowledge, and held until the next access. It resets to 1, so that an
+  // access whose acknowledge is cut short by dram_aresetn still ends with pslverr.
   always_ff @(posedge clk) begin
     if (por) begin
       acknowledge <= 1'b0;
@@ -106,8 +107,6 @@ module lre_regs (
       if (!request_seen) begin
         acknowledge <= 1'b0;
         armed <= 1'b1;
-      end else if (core_busy) begin
-        response_error <= 1'b1;
       end
     end
   end
