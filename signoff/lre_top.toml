@@ -124,8 +124,13 @@ reason = "in test mode each reset synchronizer is bypassed by its mux (lre_reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.request", "u_regs.acknowledge", "u_regs.response_error", "u_tap.mbist_request", "u_mbist_ctrl.tap_acknowledge", "u_mbist_ctrl.result_done"]
+from = ["u_apb_bridge.request", "u_regs.acknowledge", "u_tap.mbist_request", "u_mbist_ctrl.tap_acknowledge", "u_mbist_ctrl.result_done"]
 reason = "four-phase handshake levels between pclk and clk (APB bridge) and between tck and clk (memory-test request), each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.response_error"]
+reason = "the access's error bit changes only at the clk edge that raises acknowledge and is held until the next access; it passes its own two-flop synchronizer, and the bridge takes it one pclk edge after its acknowledge synchronizer has seen acknowledge, so both have settled"
 
 [[crossing]]
 scheme = "qualified"
@@ -176,4 +181,4 @@ reason = "responses carry the ID of their request, whose upper two bits are alwa
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
-reason = "the bridge starts a request when psel rises and raises pready no earlier than two pclk cycles later, which is always in the access phase of a compliant manager; penable is read only by the assertion that checks this"
+reason = "the bridge starts a request when psel rises and raises pready no earlier than two pclk cycles later, in the access phase of a compliant manager; only in the two pclk edges after presetn falls, before the synchronized reset holds, can it raise pready with psel low, while the manager is in reset and ignores it; penable is read only by the assertion that checks this"
