@@ -234,7 +234,7 @@ top-synth: lane-views
 
 top-floorplan: top-synth
 	LRE_STAGE_SETTINGS="$(TOP_SETTINGS)" $(STAGE) $(TOP_STAMPS)/floorplan.sha $(TOP_STAMPS)/synth.sha $(TOP_RESULTS)/2_floorplan.odb \
-	  flow/lre_top/config.mk flow/lre_top/pins.tcl flow/lre_top/macros.tcl flow/lre_top/keepouts.tcl flow/lre_top/pdn.tcl flow/lre_top/bumps.tcl flow/common/scan_swap.tcl -- \
+	  flow/lre_top/config.mk flow/lre_top/pins.tcl flow/lre_top/macros.tcl flow/lre_top/keepouts.tcl flow/lre_top/pdn.tcl flow/lre_top/bumps.tcl flow/lre_top/fastroute.tcl flow/common/scan_swap.tcl -- \
 	  $(call orfs,lre_top,do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 
 top-place: top-floorplan
