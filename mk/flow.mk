@@ -33,7 +33,9 @@ lre_top_GROUTE_ARGS := HOLD_SLACK_MARGIN=0
 # first round read +17.12 / +5.35 ps after its repair and -59.42 / -17.25 ps
 # once routed and extracted; with it, the same round read -2.91 / -0.78 ps
 # once routed (runs/tenth_pass.rst).
-lre_lane_ECO_ARGS := LRE_ECO_SETUP_MARGIN=12 LRE_ECO_HOLD_MARGIN=10 LRE_ECO_CLOCK_SLEW=50 LRE_ECO_CLOCK_LATE=40 LRE_ECO_SLEW_MARGIN=5 LRE_ECO_ESTIMATE_PASSES=3
+# Output drivers further than 60 um from their pins are placed beside them in
+# the first round (eco.tcl, OUTPUT DRIVERS AT THEIR PINS).
+lre_lane_ECO_ARGS := LRE_ECO_SETUP_MARGIN=12 LRE_ECO_HOLD_MARGIN=10 LRE_ECO_CLOCK_SLEW=50 LRE_ECO_CLOCK_LATE=40 LRE_ECO_SLEW_MARGIN=5 LRE_ECO_ESTIMATE_PASSES=3 LRE_ECO_PORT_DISTANCE=60
 # The top's clock gates whose enables miss setup take their clock up to 60 ps
 # later, one BUFx4f (about 18 ps at SS) at a time (eco_clock.tcl).
 lre_top_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6 LRE_ECO_SLEW_MARGIN=5 LRE_ECO_GATE_SKEW=60 LRE_ECO_GATE_BUFFER=BUFx4f_ASAP7_75t_L LRE_ECO_ESTIMATE_PASSES=3

@@ -319,6 +319,47 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
     report_worst_slack -max
     report_worst_slack -min
   }
+  # OUTPUT DRIVERS AT THEIR PINS
+  # The block's views take each output's clock-to-output at its pin, and
+  # their load tables do not follow a long wire between the pin and its
+  # driver. In run lane-20 the drivers of disp_qcredit and disp_wcredit
+  # stood 100 and 90 um from their pins, which put their earliest arcs 11.8
+  # to 16.6 ps off (make lane-liberty), while every driver within 47.5 um
+  # gave figures within 10 ps. In the first round, every output's single
+  # driver further than LRE_ECO_PORT_DISTANCE um from its pin is placed
+  # beside the pin. Its two nets keep their extracted wires in this session,
+  # so only the next round's extraction times them.
+  if {[info exists ::env(LRE_ECO_PORT_DISTANCE)] && $::env(LRE_ECO_ROUND) == 1} {
+    set limit [ord::microns_to_dbu $::env(LRE_ECO_PORT_DISTANCE)]
+    set core [$block getCoreArea]
+    set count 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+      set drivers {}
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers $iterm
+        }
+      }
+      if {[llength $drivers] != 1} continue
+      set inst [[lindex $drivers 0] getInst]
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      set pin [[lindex [$bterm getBPins] 0] getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= $limit} continue
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set new_x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+      set new_y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+      $inst setLocation $new_x $new_y
+      incr count
+    }
+    utl::info FLW 956 "eco: $count output drivers placed beside their pins"
+  }
   # Slew and capacitance first: lane-15 left two pins of repair buffers over
   # the slew limit.
   # WIRES OF CHANGED NETS
