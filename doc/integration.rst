@@ -265,14 +265,14 @@ Later resets
 reset            seen at the ports
 ================ ==========================================================================
 ``dram_aresetn`` as at power-up, with no drain
-``rst_n``        ``log_tready`` is low from the second ``clk`` edge. Started AXI bursts
-                 finish (remaining W beats with ``wstrb = 0``) and owed responses are
-                 taken. The core reset follows at most 2 cycles after the last of them,
-                 lasts at least 8 cycles and ends two cycles after ``rst_n`` rises at the
-                 earliest
+``rst_n``        ``log_tready`` is low from the second ``clk`` edge, and the page port
+                 drains (*Aegir-LRE interfaces*, Reset behaviour). The core reset
+                 follows at most 2 cycles after the last owed response or ready
+                 handshake, lasts at least 8 cycles and ends two cycles after ``rst_n``
+                 rises at the earliest
 memory test      as ``rst_n``, with the core held in reset until the test has ended
-``presetn``      an APB access in progress is abandoned. The core registers keep their
-                 values
+``presetn``      an APB access in progress is abandoned (*Aegir-LRE interfaces*, Reset
+                 behaviour). The core registers keep their values
 ``trst_n``       none. A running memory test goes on
 ================ ==========================================================================
 
@@ -286,7 +286,8 @@ state                                  kept through                  cleared by
 ====================================== ============================= ==================
 ``PAGE_BASE``, ``FLUSH_LSN``           ``rst_n``, memory test        ``dram_aresetn``
 memory-test result (``MBIST_STAT``)    ``rst_n``                     ``dram_aresetn``,
-                                                                     next test start
+                                                                     next test's
+                                                                     March C-
 crossing bus                           ``rst_n``, memory test        ``dram_aresetn``
 page port AXI state                    ``rst_n``, memory test        ``dram_aresetn``
 APB side of the bridge                 every core reset              ``presetn``
@@ -325,7 +326,8 @@ record:
 #. read ``FLUSH_LSN_LO`` and ``FLUSH_LSN_HI``.
 
 Ingest resumes by itself after the flush, so the stream is stopped first.
-Ingest can take one more beat after the flush starts. A record whose bytes
+The beats that ingest can still take after the write are given in
+*Aegir-LRE interfaces*, Flush. A record whose bytes
 have only partly arrived does not hold up the flush and is not covered by
 ``FLUSH_LSN``. With all eight slots dirty a flush takes at least 2,048 cycles
 plus the interconnect's response time (*Aegir-LRE specification*, Flush). A
@@ -343,11 +345,9 @@ page that the log names before the replay starts (0 for a page never written).
 transfer        channels   bursts                    len     size   write strobes
 =============== ========== ========================= ======= ====== =====================
 page read       AR, R      two, at the page address  127     5
-                           and 4 KB above, back to
-                           back
-page write-back AW, W, B   two, back to back, with   127     5      bytes 0 to 7 masked
-                           their 256 data beats                     on the first beat
-                           contiguous on W
+                           and 4 KB above
+page write-back AW, W, B   two, with their 256 data  127     5      bytes 0 to 7 masked
+                           beats contiguous on W                    on the first beat
 page LSN        AW, W, B   one, at the page address  0       5      ``32'h0000_00FF``
                            after both write-back
                            responses
@@ -356,8 +356,9 @@ drain           W          the rest of a started                    all zero
 =============== ========== ========================= ======= ====== =====================
 
 Every burst is INCR and never crosses a 4 KB boundary. The ordering that the
-interconnect can rely on, and the ordering that it must keep, are given in
-*Aegir-LRE interfaces*, DRAM port. In short:
+interconnect can rely on, the ordering that it must keep, and when
+``dram_rready`` and ``dram_bready`` are high, are given in *Aegir-LRE
+interfaces*, DRAM port. In short:
 
 - A lane uses ID ``{2'b00, lane}`` for reads and writes, and has at most one
   page read and one write-back in flight. The block therefore has at most
@@ -366,8 +367,6 @@ interconnect can rely on, and the ordering that it must keep, are given in
   different IDs may return in any order.
 - A page is never read back before its write-back's last response has
   returned.
-- ``dram_rready`` and ``dram_bready`` are high whenever ``dram_aresetn`` is
-  released, during a drain too.
 
 A response other than OKAY is counted in ``DRAM_ERR_COUNT`` and the transfer
 is taken as done. The host must check that counter.
@@ -376,9 +375,9 @@ Crossing bus
 ------------
 
 ``xbus_out`` repeats ``xbus_in`` two ``clk`` cycles later, with no
-back-pressure. The data is not gated, so ``xbus_out_data`` follows the input
-while valid is low too. Only ``dram_aresetn`` clears the bus. A core reset, a
-flush or a memory test does not touch it.
+back-pressure. Only ``dram_aresetn`` clears the bus, and a core reset, a flush
+or a memory test does not touch it. The outputs around ``dram_aresetn`` are
+given in *Aegir-LRE interfaces*, Crossing bus.
 
 Scan and memory test
 --------------------
@@ -485,9 +484,10 @@ With the drain and the JTAG polling, a test took about 3,780 ``clk`` cycles in
 simulation of the RTL. While it runs, APB accesses end with ``apb_pslverr``
 and a second start is ignored. A start that arrives while ``rst_n`` holds the
 core in reset runs, and the core then stays in reset until ``rst_n`` rises.
-DONE and the result stay until the next test starts or ``dram_aresetn``
-falls. The dirty pages in the lanes are lost, so the replay restarts from
-``FLUSH_LSN`` (Replay after a reset). The bench's ``+test=mbist`` run passes
+When the result is cleared, and what ``dram_aresetn`` does to a test, are
+given in *Aegir-LRE interfaces*, JTAG TAP and MBIST. The dirty pages in the
+lanes are lost, so the replay restarts from ``FLUSH_LSN`` (Replay after a
+reset). The bench's ``+test=mbist`` run passes
 on the RTL and in every gate-level run of the synthesized and final netlists
 of lane-8 and top-9.
 

@@ -29,7 +29,8 @@ bits     header field
 ======== ===================================================
 
 - An 8-byte word of zeros where a record would start is padding. The rest of
-  that beat is empty and the next record starts at byte 0 of the next beat.
+  that beat is ignored, whatever it holds, and the next record starts at byte
+  0 of the next beat.
   Padding is never counted as malformed. A header may start at byte 56 of a
   beat and end in the next one.
 - A record is malformed when ``offset + length > 8192``, ``offset < 8``, its
@@ -111,10 +112,12 @@ Crossing bus
 
 ``xbus_out_valid`` and ``xbus_out_data`` equal ``xbus_in_valid`` and
 ``xbus_in_data`` two ``clk`` cycles earlier. There is no back-pressure. The
-data is not gated, so ``xbus_out_data`` follows ``xbus_in_data`` even while
-valid is low. The bus is cleared by ``dram_aresetn`` only, which holds
-``xbus_out_valid`` low from the second ``clk`` edge after it falls. A core
-reset does not disturb the fabric.
+data is not gated, so ``xbus_out_data`` follows ``xbus_in_data`` throughout,
+during ``dram_aresetn`` too. The bus is cleared by
+``dram_aresetn`` only, which holds ``xbus_out_valid`` low from the second
+``clk`` edge after it falls. ``xbus_out_valid`` repeats ``xbus_in_valid``
+again from the fourth ``clk`` edge after ``dram_aresetn`` rises. A core reset
+does not disturb the fabric.
 
 DRAM port
 ---------
@@ -132,11 +135,14 @@ Outputs: ``dram_awvalid``, ``dram_awid[3:0]``, ``dram_awaddr[47:0]``,
 - Every burst is INCR (``burst = 1``), 32-byte beats (``size = 5``). ID is
   ``{2'b00, lane}`` for both reads and writes of a lane.
 - A page read is two bursts of 128 beats at the page address and the page
-  address plus 4096, issued back to back on AR. Both carry the lane's ID, so the
-  data returns in address order. ``dram_rready`` and ``dram_bready`` are high
-  whenever ``dram_aresetn`` is released, during a drain too.
-- A page write-back is two bursts of 128 beats, issued back to back on AW,
-  whose 256 data beats follow on W without another lane's beats between them.
+  address plus 4096. The second burst's address follows the first on AR, with
+  no other address between them. Both carry the lane's ID, so the data
+  returns in address order.
+- ``dram_rready`` and ``dram_bready`` are high from the third ``clk`` edge
+  after ``dram_aresetn`` rises, during a drain too.
+- A page write-back is two bursts of 128 beats. The second burst's address
+  follows the first on AW, with no other address between them, and the 256
+  data beats follow on W without another lane's beats between them.
   Bytes 0 to 7 of the page are masked (``wstrb[7:0] = 0`` on the first beat).
   After both write responses have returned, the page LSN is written as a
   one-beat burst at the page address with ``wstrb = 32'h0000_00FF``. A page
@@ -149,8 +155,8 @@ Outputs: ``dram_awvalid``, ``dram_awid[3:0]``, ``dram_awaddr[47:0]``,
 - Bursts never cross a 4 KB boundary.
 - Read data of different IDs may interleave beat by beat. Write responses may
   return in any order between IDs.
-- ``bresp`` or ``rresp`` other than OKAY is counted in ``DRAM_ERR_COUNT``; the
-  transfer is otherwise treated as done.
+- Each R beat and each B response other than OKAY adds one to
+  ``DRAM_ERR_COUNT``. The transfer is otherwise treated as done.
 - Between two lanes the order of requests on AR and AW is free (round robin).
 - The address is computed modulo 2^48.
 
@@ -186,13 +192,12 @@ reset                effect
                      reset for at least 8 cycles after it is released, and while
                      ``rst_n`` is low.
 ``rst_n`` low        Draining core reset. ``log_tready`` is low from the second
-                     ``clk`` edge after ``rst_n`` falls. The page port finishes
-                     every started burst, issues nothing new and accepts every
-                     read beat and write response still owed. Every W beat not
-                     yet presented when the drain starts goes out with
-                     ``wstrb = 0``, the beat of a started page-LSN burst
-                     included, and a page's second burst is not issued if its AW
-                     was not yet raised. The core reset reaches the lanes at most
+                     ``clk`` edge after ``rst_n`` falls. From the fourth ``clk``
+                     edge after ``rst_n`` falls, no AR or AW is raised, and every
+                     W beat first presented from then on has ``wstrb = 0``, the
+                     beat of a started page-LSN burst included. Every started
+                     burst is finished, and every read beat and write response
+                     still owed is accepted. The core reset reaches the lanes at most
                      2 cycles after the last owed response or ready handshake.
                      It then lasts at least 8 cycles, and until ``rst_n`` has
                      been high for two cycles. ``rst_n`` must be low for at least
@@ -203,8 +208,12 @@ core release         Staging, parser, dispatch and lanes are empty, the counters
                      Each lane sweeps its page table invalid (256 cycles) before it
                      returns window credits, so records can be taken into staging
                      at once but are applied only after the sweep.
-``presetn`` low      Resets the APB side of the bridge only. An access in progress
-                     is abandoned. The core registers keep their values.
+``presetn`` low      Resets the APB side of the bridge only. The APB side is in
+                     reset from the second ``pclk`` edge after ``presetn`` falls
+                     until the second after it rises. No access may start while
+                     ``presetn`` is low. An access in progress is abandoned, and a
+                     write that ``presetn`` abandons may or may not take effect.
+                     The core registers keep their values.
 ``trst_n`` low       Resets the TAP (IR to IDCODE). A running MBIST goes on.
 ==================== =============================================================
 
@@ -219,7 +228,7 @@ core release         Staging, parser, dispatch and lanes are empty, the counters
 - PAGE_BASE, FLUSH_LSN and the memory-test result keep their values through a
   core reset. PAGE_BASE and FLUSH_LSN also keep them through a memory test.
   Only ``dram_aresetn`` clears them, and the next memory test clears its
-  result when it starts.
+  result (JTAG TAP and MBIST).
 - A core reset or a memory test abandons a running flush. FLUSH_BUSY falls and
   FLUSH_DONE stays low.
 - Dirty pages held in the lanes are lost by a core reset. The host restarts a
@@ -231,11 +240,21 @@ APB registers
 
 Addresses are byte addresses. The register file lies in the ``clk`` domain
 and is reached over a four-phase handshake. An access takes 6 ``pclk``
-cycles from its setup phase to ``apb_pready``, and back-to-back accesses
-start about every 8 cycles. An access to an unaligned or unlisted address
-(0x02C, and 0x040 and above) completes with ``apb_pslverr`` and has no effect.
-A write to a read-only register completes without an error and has no
-effect.
+cycles, counting its setup phase as the first and the cycle with
+``apb_pready`` high as the last. It takes 7 when its setup phase directly
+follows the last cycle of the access before, so back-to-back accesses start
+every 7 cycles. The first access after ``presetn`` or ``dram_aresetn`` takes up
+to 9.
+
+The core side takes an access at the third or fourth ``clk`` edge after the
+access phase begins, one ``pclk`` cycle later for each cycle that the access
+takes beyond 6. A write takes effect there, and a read takes the register's
+value there.
+
+An access to an unaligned or unlisted address (0x02C, and 0x040 and above)
+completes with ``apb_pslverr`` and has no effect. A write to a read-only
+register completes without an error and has no effect. Bits that the table
+does not list read 0 and ignore writes.
 
 Any write to an RW1C counter clears the whole counter, whatever the data. An
 event counted in the same cycle as the clearing write is lost. The other
@@ -260,7 +279,8 @@ offset  name              type reset      function
 0x01C   APPLIED_COUNT     RO   0          records applied in the lanes, wraps
 0x020   SKIPPED_COUNT     RO   0          records skipped in the lanes, wraps
 0x024   SWAP_COUNT        RO   0          page reads completed, wraps
-0x028   DRAM_ERR_COUNT    RW1C 0          non-OKAY responses, saturating, a write clears it
+0x028   DRAM_ERR_COUNT    RW1C 0          non-OKAY R beats and B responses, saturating, a
+                                          write clears it
 0x030   FLUSH_LSN_LO      RO   0          last accepted LSN, written when a flush completes
 0x034   FLUSH_LSN_HI      RO   0
 0x038   WMARK_LO          RO              wmark_lsn[31:0]
@@ -270,16 +290,18 @@ offset  name              type reset      function
 Flush
 ~~~~~
 
-Writing CTRL.FLUSH stops ingest. ``log_tready`` falls one cycle after the
-flush starts, so one more beat can be taken. The flush waits until staging,
-parser, dispatch and every lane are idle and no record is in transit, and
-then has every lane write back each dirty slot. The pages stay resident and
-clean. When the last write-back's responses have returned, the last accepted
-LSN is written to FLUSH_LSN, FLUSH_DONE is set, FLUSH_BUSY falls and ingest
-resumes. A flush requested while one runs is ignored. After FLUSH_DONE, DRAM
-holds every record accepted before the flush. A flush that a reset abandons
-leaves FLUSH_LSN at the last completed flush. A flush requested during the
-page-table sweep waits for the sweep to end and then finds no dirty slot.
+Writing CTRL.FLUSH stops ingest. A log beat can still be taken at the second
+``clk`` edge after the edge at which the write takes effect, and none after it
+until the flush ends. The flush waits until staging, parser, dispatch and
+every lane are idle and no record is in transit, and then has every lane
+write back each dirty slot. The pages stay resident and clean. When the last
+write-back's responses have returned, the last accepted LSN is written to
+FLUSH_LSN, FLUSH_DONE is set, FLUSH_BUSY falls and ingest resumes. A flush
+requested while one runs is ignored. After FLUSH_DONE, DRAM holds every
+record accepted from the beats taken up to that second edge. A flush that a
+reset abandons leaves FLUSH_LSN at the last completed flush. A flush
+requested during the page-table sweep waits for the sweep to end and then
+finds no dirty slot.
 
 JTAG TAP and MBIST
 ------------------
@@ -300,10 +322,16 @@ reset, runs March C- on all 56 SRAMs, keeps the result, releases the core and
 sweeps the page tables. The lanes' test is the longest, at 2,566 ``clk``
 cycles. With the drain and the JTAG polling, a test took about 3,780 ``clk``
 cycles in simulation of the RTL. DONE stays set and the result stays valid
-until the next test starts or ``dram_aresetn`` falls. While the test runs,
-APB accesses end with ``apb_pslverr``, and a second start is ignored. A start
+until ``dram_aresetn`` falls or the next test clears them. The result is
+cleared when March C- begins, after the drain. While the test runs, APB
+accesses end with ``apb_pslverr``, and a second start is ignored. A start
 that arrives while ``rst_n`` holds the core in reset runs, and the core then
 stays in reset until ``rst_n`` rises.
+
+``dram_aresetn`` ends a memory test that is draining or running, without a
+result, and the host starts it again. A start that ``dram_aresetn`` meets
+within about 3 ``tck`` cycles of its Update-DR, or that is made while
+``dram_aresetn`` is low, can run once ``dram_aresetn`` rises.
 
 MBIST_STAT bit ``2 + m`` is set when macro ``m`` failed.
 

@@ -83,27 +83,33 @@ cause every later record to be dropped.
 Front-end pipeline
 ~~~~~~~~~~~~~~~~~~
 
-A beat taken on ``log_*`` in cycle ``h`` reaches a lane as its first
-dispatch word after 9 cycles.
+A record that lies inside one beat taken at ``clk`` edge ``t`` is on
+``disp_*`` after edge ``t + 7``, and its lane takes the header, its first
+dispatch word, at edge ``t + 8``. Each step below is counted in ``clk`` edges
+after ``t``, with the pipeline empty.
 
 ===== =====================================================================
-cycle step
+edge  step
 ===== =====================================================================
-h+1   staging write
-h+2   staging read
-h+3   macro output registered
-h+4   the framer finds the record
-h+5   word select
-h+6   byte shift and header check
-h+7   lane queue write
-h+8   lane send decision, ``transit_valid`` high from here
-h+9   word on ``disp_*``
+t     beat into the ingest register
+t+1   staging write
+t+2   staging read
+t+3   macro output registered
+t+4   the framer finds the record
+t+5   header and chunk words selected
+t+6   chunk byte shift, header check and lane queue write, ``transit_valid``
+      high from here
+t+7   lane send decision, word on ``disp_*``
+t+8   word taken by the lane
 ===== =====================================================================
 
 A record is taken only once the beat holding its last byte has been
-accepted, and its header reaches ``disp_*`` 7 cycles after that beat. The
-front end takes one record a cycle while records are shorter than 64 bytes
-and one beat a cycle while they are longer. A header sent on ``disp_*`` in
+accepted. A record whose header came in an earlier beat can leave sooner,
+because the framer counts the beats taken at ingest and already holds the
+header. With ``t`` the edge that takes the beat holding the last byte, the
+lane then takes the header at edge ``t + 5`` at the earliest. The front end
+takes one record a cycle while records are shorter than 64 bytes and one
+beat a cycle while they are longer. A header sent on ``disp_*`` in
 cycle ``d`` keeps its LSN on ``transit_lsn`` through ``d + TRANSIT_CYCLES +
 1``.
 
