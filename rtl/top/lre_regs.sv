@@ -55,6 +55,7 @@ module lre_regs (
 
   logic        request_seen;
   logic        armed;                  // request seen low since the last access or reset
+  logic [1:0]  settle;
   logic        listed;
   logic [3:0]  index;
   logic        access;
@@ -72,7 +73,8 @@ module lre_regs (
 
   // HANDSHAKE
   // The request synchronizer resets to 1, so that a request still high after dram_aresetn is never seen to fall and
-  // arm the handshake; it is answered with an error instead.
+  // arm the handshake; it is answered with an error instead. Its reset value is not a request, so nothing is answered
+  // until the synchronizer shows the pin again (settle), or a phantom acknowledge could end the bridge's next access.
   lre_sync #(
     .RESET_VALUE(1'b1)
   ) u_request_sync (
@@ -81,6 +83,13 @@ module lre_regs (
     .d    (request),
     .q    (request_seen)
   );
+
+  always_ff @(posedge clk) begin
+    if (por)
+      settle <= 2'b00;
+    else
+      settle <= {settle[0], 1'b1};
+  end
 
   assign index = request_address[5:2];
   assign listed = request_address[11:6] == 6'd0 && request_address[1:0] == 2'd0 && index != 4'hB;
@@ -96,7 +105,9 @@ module lre_regs (
       armed <= 1'b0;
       response_error <= 1'b1;
     end else if (!acknowledge) begin
-      if (request_seen) begin
+      if (!settle[1]) begin
+        armed <= 1'b0;
+      end else if (request_seen) begin
         acknowledge <= 1'b1;
         armed <= 1'b0;
         response_error <= !access;
