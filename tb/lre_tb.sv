@@ -31,6 +31,7 @@ module lre_tb;
   localparam bit [31:0] IDCODE = 32'h1C0D_E4E7;
 
   // CLOCKS
+  localparam real PCLK_NS = 10.0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic tck = 1'b0;
@@ -45,7 +46,7 @@ module lre_tb;
   // Odd offsets keep the three clocks from lining up.
   initial begin
     #0.37;
-    forever #5.0 pclk = ~pclk;
+    forever #(PCLK_NS / 2.0) pclk = ~pclk;
   end
 
   initial begin
@@ -960,6 +961,210 @@ module lre_tb;
     finish_run();
   endtask
 
+  // RESET RACES
+  // Fall points are offsets from the rising pclk edge that starts the setup phase. The window boundary is the first clk
+  // edge after RACE_BOUNDARY_PCLK, where the core first samples the request. An access met by rst_n before that edge
+  // ends with PSLVERR and no effect, and one met after it ends normally with its effect. In silicon a synchronizer that
+  // resolves one edge late moves the boundary by a clk period; the simulation has no such uncertainty, so the boundary
+  // is held exactly.
+  localparam int RACE_FIRST_STEP = -5;       // clk periods from the setup edge
+  localparam int RACE_LAST_STEP = 60;
+  localparam real RACE_BOUNDARY_PCLK = 1.0;  // the access phase begins
+
+  function automatic bit [31:0] base_bits(input bit [31:0] value);
+    return {value[31:13], 13'h0};
+  endfunction
+
+  // Returns one clk period after a rising pclk edge, with the time of the next one, at which an access begun now starts
+  // its setup phase.
+  task automatic next_setup_edge(output real setup_edge);
+    @(posedge pclk);
+    #(period_ns);
+    setup_edge = $realtime - period_ns + PCLK_NS;
+  endtask
+
+  // An access of PAGE_BASE_LO with rst_n falling offset ns after its setup edge and held low for 20 clk periods, then
+  // the wait until the core answers again.
+  task automatic race_core_reset(input bit write, input bit [31:0] wdata, input real offset, output bit [31:0] rdata,
+                                 output bit error, output real boundary_offset, output real ready_offset);
+    real setup_edge;
+    real started_at;
+    bit aborted;
+    next_setup_edge(setup_edge);
+    fork
+      u_apb.access(write, PAGE_BASE_LO, wdata, rdata, error, aborted);
+      begin
+        #(setup_edge + offset - $realtime);
+        rst_n = 1'b0;
+        #(20.0 * period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        wait (u_apb.started);
+        started_at = $realtime;
+        wait (apb_pready);
+        ready_offset = $realtime - setup_edge;
+      end
+      begin
+        #(setup_edge + RACE_BOUNDARY_PCLK * PCLK_NS - $realtime);
+        @(posedge clk);
+        boundary_offset = $realtime - setup_edge;
+      end
+    join
+    if (started_at < setup_edge || started_at > setup_edge + PCLK_NS)
+      fail("apb_race", $sformatf("setup phase driven at %0.2f ns, expected in the pclk cycle from %0.2f ns",
+                                 started_at, setup_edge));
+    if (aborted)
+      fail("apb_race", "access abandoned with presetn high");
+    new_epoch();
+    wait_core();
+  endtask
+
+  task automatic run_apb_race();
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] data;
+    bit [31:0] value;
+    bit error;
+    bit normal_expected;
+    string held;
+    real offset;
+    real boundary_offset;
+    real ready_offset;
+    real last_refused [2];
+    real first_normal [2];
+    string kind_name;
+    string problem;
+    int mixed;
+    int outside;
+    deadline = cycle + 100_000;
+    power_up();
+    mixed = 0;
+    outside = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      kind_name = kind == 0 ? "write" : "read";
+      last_refused[kind] = -1.0e9;
+      first_normal[kind] = 1.0e9;
+      for (int step = RACE_FIRST_STEP; step <= RACE_LAST_STEP; step++) begin
+        offset = step * period_ns;
+        old_value = 32'hA000_0000 ^ (32'(step + 100) << 13);
+        new_value = old_value ^ 32'h5FFF_E000;
+        u_apb.write(PAGE_BASE_LO, old_value);
+        race_core_reset(kind == 0, new_value, offset, data, error, boundary_offset, ready_offset);
+        u_apb.read(PAGE_BASE_LO, value);
+        held = value == base_bits(old_value) ? "old" : value == base_bits(new_value) ? "new" : "neither";
+        note($sformatf("apb_race %s, rst_n at %0.1f ns (%0.2f pclk): PSLVERR %0d, PREADY at %0.1f ns, PAGE_BASE_LO %s",
+                       kind_name, offset, offset / PCLK_NS, error, ready_offset, held));
+
+        // one outcome or the other, never a mix
+        problem = "";
+        if (kind == 0 && error && value != base_bits(old_value))
+          problem = $sformatf("PSLVERR, PAGE_BASE_LO %h, written %h over %h", value, new_value, old_value);
+        if (kind == 0 && !error && value != base_bits(new_value))
+          problem = $sformatf("normal end, PAGE_BASE_LO %h, written %h over %h", value, new_value, old_value);
+        if (kind == 1 && !error && data != base_bits(old_value))
+          problem = $sformatf("normal end with %h, PAGE_BASE_LO holds %h", data, base_bits(old_value));
+        if (kind == 1 && value != base_bits(old_value))
+          problem = $sformatf("PAGE_BASE_LO %h afterwards, expected %h", value, base_bits(old_value));
+        if (problem != "") begin
+          mixed++;
+          if (mixed <= 3)
+            fail("apb_race", $sformatf("%s met by rst_n at %0.1f ns: %s", kind_name, offset, problem));
+        end
+
+        // the stated window
+        normal_expected = offset > boundary_offset;
+        if (error == normal_expected) begin
+          outside++;
+          if (outside <= 3)
+            fail("apb_race", $sformatf("%s met by rst_n at %0.1f ns: PSLVERR %0d, the boundary at %0.2f ns gives %0d",
+                                       kind_name, offset, error, boundary_offset, !normal_expected));
+        end
+        if (error && offset > last_refused[kind])
+          last_refused[kind] = offset;
+        if (!error && offset < first_normal[kind])
+          first_normal[kind] = offset;
+      end
+      note($sformatf("apb_race %s: last PSLVERR at %0.1f ns (%0.2f pclk), first normal end at %0.1f ns (%0.2f pclk)",
+                     kind_name, last_refused[kind], last_refused[kind] / PCLK_NS, first_normal[kind],
+                     first_normal[kind] / PCLK_NS));
+      note($sformatf("apb_race %s: window boundary at %0.2f ns (%0.3f pclk)", kind_name, boundary_offset,
+                     boundary_offset / PCLK_NS));
+      if (first_normal[kind] < last_refused[kind])
+        fail("apb_race", $sformatf("%s: a normal end at %0.1f ns comes before PSLVERR at %0.1f ns", kind_name,
+                                   first_normal[kind], last_refused[kind]));
+    end
+    if (mixed > 3)
+      fail("apb_race", $sformatf("%0d accesses in all ended with the wrong effect for their PSLVERR", mixed));
+    if (outside > 3)
+      fail("apb_race", $sformatf("%0d accesses in all ended outside the window", outside));
+  endtask
+
+  // presetn falls offset ns after the setup edge of a write and stays low for two pclk periods and 3 ns, with the
+  // manager in reset too. An access in the first pclk cycle after the release must then complete.
+  task automatic run_presetn_race();
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] data;
+    bit [31:0] value;
+    bit error;
+    bit aborted;
+    bit after_error;
+    bit after_aborted;
+    real setup_edge;
+    real offset;
+    string ending;
+    string held;
+    int landed;
+    deadline = cycle + 100_000;
+    power_up();
+    u_apb.reset_drops = 1'b1;
+    landed = 0;
+    for (int step = RACE_FIRST_STEP; step <= RACE_LAST_STEP + 5; step++) begin
+      // half a period off, so that no fall meets a pclk edge or a bench drive point in the same time step
+      offset = (step + 0.5) * period_ns;
+      old_value = 32'h3000_0000 ^ (32'(step + 100) << 13);
+      new_value = old_value ^ 32'h4FFF_E000;
+      u_apb.write(PAGE_BASE_LO, old_value);
+      next_setup_edge(setup_edge);
+      fork
+        u_apb.access(1'b1, PAGE_BASE_LO, new_value, data, error, aborted);
+        begin
+          #(setup_edge + offset - $realtime);
+          presetn = 1'b0;
+          #(2.0 * PCLK_NS + 3.0);
+          presetn = 1'b1;
+        end
+      join
+
+      // first cycle after the release
+      u_apb.access(1'b0, PAGE_BASE_LO, 32'h0, value, after_error, after_aborted);
+      ending = aborted ? "abandoned" : error ? "PSLVERR" : "normal end";
+      held = value == base_bits(old_value) ? "old" : value == base_bits(new_value) ? "new" : "neither";
+      note($sformatf("presetn_race, presetn at %0.1f ns (%0.2f pclk): %s, PAGE_BASE_LO then %s", offset,
+                     offset / PCLK_NS, ending, held));
+      if (!aborted && error)
+        fail("presetn_race", $sformatf("write ended with PSLVERR, presetn at %0.1f ns", offset));
+      if (after_error || after_aborted)
+        fail("presetn_race", $sformatf("read in the first cycle after presetn at %0.1f ns: PSLVERR %0d, abandoned %0d",
+                                       offset, after_error, after_aborted));
+      else if (!aborted && value != base_bits(new_value))
+        fail("presetn_race", $sformatf("write that ended normally before presetn at %0.1f ns is lost, reads %h",
+                                       offset, value));
+      else if (value != base_bits(old_value) && value != base_bits(new_value))
+        fail("presetn_race", $sformatf("PAGE_BASE_LO reads %h after presetn at %0.1f ns, written %h over %h",
+                                       value, offset, new_value, old_value));
+      if (aborted && value == base_bits(new_value))
+        landed++;
+
+      // a later access of its own
+      u_apb.write(PAGE_BASE_LO, ~old_value);
+      u_apb.expect_value(PAGE_BASE_LO, base_bits(~old_value), "PAGE_BASE_LO after presetn");
+    end
+    note($sformatf("presetn_race: %0d abandoned writes took effect", landed));
+    u_apb.reset_drops = 1'b0;
+  endtask
+
   task automatic run_jtag_reset();
     bit [3:0] captured_ir;
     bit [63:0] captured;
@@ -1212,6 +1417,9 @@ module lre_tb;
   // MAIN
   initial begin
     bit [63:0] seed;
+    string names;
+    string name;
+    int split;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1221,20 +1429,32 @@ module lre_tb;
     log = new(model, rng);
     note($sformatf("test %s seed %0d", test_name, seed));
 
-    case (test_name)
-      "workload":   run_workload();
-      "hotpage":    run_hotpage();
-      "mbist":      run_mbist();
-      "parser":     run_parser();
-      "alias":      run_alias();
-      "window":     run_window();
-      "core_reset": run_core_reset();
-      "apb_reset":  run_apb_reset();
-      "jtag_reset": run_jtag_reset();
-      "flush":      run_flush();
-      "power_on":   run_power_on();
-      default:      fail("bench", $sformatf("no test named %s", test_name));
-    endcase
+    // Tests named together (+test=apb_race,presetn_race) run one after the other. This suits only tests that start from
+    // power_up and send no log, and it keeps the bench within the twelve runs that sign-off takes.
+    names = test_name;
+    while (names.len() > 0) begin
+      split = 0;
+      while (split < names.len() && names[split] != ",")
+        split++;
+      name = names.substr(0, split - 1);
+      names = split < names.len() - 1 ? names.substr(split + 1, names.len() - 1) : "";
+      case (name)
+        "workload":   run_workload();
+        "hotpage":    run_hotpage();
+        "mbist":      run_mbist();
+        "parser":     run_parser();
+        "alias":      run_alias();
+        "window":     run_window();
+        "core_reset": run_core_reset();
+        "apb_reset":  run_apb_reset();
+        "jtag_reset": run_jtag_reset();
+        "flush":      run_flush();
+        "power_on":   run_power_on();
+        "apb_race":   run_apb_race();
+        "presetn_race": run_presetn_race();
+        default:      fail("bench", $sformatf("no test named %s", name));
+      endcase
+    end
 
     tick(10);
     if (errors == 0)

@@ -22,6 +22,7 @@ module lre_tb_apb (
   bit busy = 1'b0;
   bit started = 1'b0;                 // setup phase is on the bus
   bit entered = 1'b0;                 // access phase is on the bus
+  bit reset_drops = 1'b0;             // the manager is reset by presetn, with psel and penable low from its fall
 
   initial begin
     apb_psel = 1'b0;
@@ -30,6 +31,12 @@ module lre_tb_apb (
     apb_paddr = '0;
     apb_pwdata = '0;
   end
+
+  always @(negedge presetn)
+    if (reset_drops) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
 
   // One transfer. An APB reset abandons it (aborted set).
   task automatic access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
@@ -43,20 +50,28 @@ module lre_tb_apb (
     // setup
     @(posedge pclk);
     #(DRIVE_NS);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = addr;
-    apb_pwdata = wdata;
-    started = 1'b1;
+    if (reset_drops && !presetn)
+      aborted = 1'b1;
+    else begin
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = addr;
+      apb_pwdata = wdata;
+      started = 1'b1;
 
-    // access
-    @(posedge pclk);
-    #(DRIVE_NS);
-    apb_penable = 1'b1;
-    entered = 1'b1;
+      // access
+      @(posedge pclk);
+      #(DRIVE_NS);
+      if (reset_drops && !presetn)
+        aborted = 1'b1;
+      else begin
+        apb_penable = 1'b1;
+        entered = 1'b1;
+      end
+    end
     waited = 0;
-    forever begin
+    while (!aborted) begin
       #(SAMPLE_NS - DRIVE_NS);
       if (!presetn) begin
         aborted = 1'b1;
@@ -76,7 +91,10 @@ module lre_tb_apb (
       #(DRIVE_NS);
     end
 
+    // A manager reset before the edge that completes the transfer abandons it, though PREADY was already sampled.
     @(posedge pclk);
+    if (reset_drops && !presetn)
+      aborted = 1'b1;
     #(DRIVE_NS);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
