@@ -294,11 +294,10 @@ APB side of the bridge                 every core reset              ``presetn``
 TAP                                    every core reset              ``trst_n``
 ====================================== ============================= ==================
 
-An APB access that meets a core reset ends with ``apb_pslverr`` and no
-effect, unless the reset request arrives in the last 2 ``pclk`` cycles of the
-access, in which case it completes normally. After either side's reset the
-core side takes a new request only once it has seen the request low. The
-rules are given in *Aegir-LRE interfaces*, Reset behaviour.
+An APB access that meets a core reset ends either with ``apb_pslverr`` and
+no effect, or normally with its effect, depending on when ``rst_n`` falls
+(*Aegir-LRE interfaces*, Reset behaviour). After either side's reset the core
+side takes a new request only once it has seen the request low.
 
 Replay after a reset
 ~~~~~~~~~~~~~~~~~~~~

@@ -218,10 +218,15 @@ core release         Staging, parser, dispatch and lanes are empty, the counters
 ==================== =============================================================
 
 - While the core is in reset or draining, an APB access completes with
-  ``apb_pslverr`` high and has no effect. An access that is in progress when a
-  core reset request arrives completes the same way, unless the request
-  arrives in the last 2 ``pclk`` cycles of the access. The core side has then
-  answered, and the access completes normally with its effect.
+  ``apb_pslverr`` high and has no effect. When ``rst_n`` falls before the
+  first ``clk`` edge of an access phase, one ``pclk`` cycle after the setup
+  phase began, the access completes the same way. When it falls later, the
+  access completes normally with its effect. In an access longer than 6
+  cycles (APB registers) that point is one ``pclk`` cycle later for each
+  cycle beyond 6. Within one ``clk`` cycle of it either outcome can occur,
+  because ``rst_n`` passes a synchronizer. The error and the effect are
+  decided together, so an access never ends with ``apb_pslverr`` after taking
+  effect.
 - After either reset, the core side of the APB bridge takes a new request only
   once it has seen the request low. An access whose request was already high
   when a reset ended is answered with ``apb_pslverr`` and has no effect.
