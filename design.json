@@ -20,7 +20,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=hotpage", "+test=mbist", "+test=parser", "+test=alias", "+test=window",
-                 "+test=core_reset", "+test=apb_reset", "+test=jtag_reset", "+test=flush", "+test=power_on"]
+                 "+test=core_reset", "+test=apb_reset", "+test=jtag_reset", "+test=flush", "+test=power_on",
+                 "+test=aresetn_race"]
   },
   "spec": "doc/spec.rst",
   "model": "model/lre_model_pkg.sv",

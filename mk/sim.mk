@@ -9,8 +9,8 @@ SIM_RTL_ALL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.
 SIM_RTL := $(sort $(wildcard rtl/pkg/*.sv)) $(filter %_pkg.sv,$(SIM_RTL_ALL)) $(filter-out %_pkg.sv,$(SIM_RTL_ALL))
 SIM_MODELS := $(sort $(wildcard sim/*.v))
 SIM_BENCH := model/lre_model_pkg.sv tb/lre_tb_pkg.sv tb/lre_tb_log.sv tb/lre_tb_dram.sv \
-             tb/lre_tb_apb.sv tb/lre_tb_jtag.sv tb/lre_tb_check.sv tb/lre_tb.sv
-SIM_TESTS := workload hotpage mbist parser alias window core_reset apb_reset jtag_reset flush power_on
+             tb/lre_tb_apb.sv tb/lre_tb_jtag.sv tb/lre_tb_check.sv tb/lre_tb_aresetn.sv tb/lre_tb.sv
+SIM_TESTS := workload hotpage mbist parser alias window core_reset apb_reset jtag_reset flush power_on aresetn_race
 SIM_BIN := $(SIM_DIR)/obj/Vlre_tb
 
 $(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)

@@ -257,6 +257,13 @@ module lre_tb;
     .wmark_valid    (wmark_valid)
   );
 
+  lre_tb_aresetn u_aresetn (
+    .pclk        (pclk),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pready  (apb_pready)
+  );
+
   // RUN STATE
   string test_name = "workload";
   longint unsigned deadline = 100_000;  // watchdog, core cycles
@@ -1233,6 +1240,7 @@ module lre_tb;
       "jtag_reset": run_jtag_reset();
       "flush":      run_flush();
       "power_on":   run_power_on();
+      "aresetn_race": u_aresetn.run();
       default:      fail("bench", $sformatf("no test named %s", test_name));
     endcase
 
