@@ -258,6 +258,13 @@ module lre_tb;
     .wmark_valid    (wmark_valid)
   );
 
+  lre_tb_aresetn u_aresetn (
+    .pclk        (pclk),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pready  (apb_pready)
+  );
+
   // RUN STATE
   string test_name = "workload";
   longint unsigned deadline = 100_000;  // watchdog, core cycles
@@ -1429,8 +1436,8 @@ module lre_tb;
     log = new(model, rng);
     note($sformatf("test %s seed %0d", test_name, seed));
 
-    // Tests named together (+test=apb_race,presetn_race) run one after the other. This suits only tests that start from
-    // power_up and send no log, and it keeps the bench within the twelve runs that sign-off takes.
+    // Tests named together (+test=apb_race,presetn_race,aresetn_race) run one after the other. This suits only tests
+    // that start from power_up and send no log, and it keeps the bench within the twelve runs that sign-off takes.
     names = test_name;
     while (names.len() > 0) begin
       split = 0;
@@ -1452,6 +1459,7 @@ module lre_tb;
         "power_on":   run_power_on();
         "apb_race":   run_apb_race();
         "presetn_race": run_presetn_race();
+        "aresetn_race": u_aresetn.run();
         default:      fail("bench", $sformatf("no test named %s", name));
       endcase
     end
