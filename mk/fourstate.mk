@@ -12,7 +12,7 @@ FOURSTATE_PKG := $(sort $(wildcard rtl/pkg/*.sv))
 FOURSTATE_LANE_RTL := $(FOURSTATE_PKG) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
 FOURSTATE_TOP_RTL := $(FOURSTATE_LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 FOURSTATE_BENCH := tb/fourstate/lre_fourstate_probe.sv tb/fourstate/lre_fourstate_lane_outputs.sv
-FOURSTATE_MACROS := sim/sram_model.v $(sort $(wildcard sim/fake*.v))
+FOURSTATE_MACROS := sim/sram_fault.v sim/sram_model.v $(sort $(wildcard sim/fake*.v))
 
 # Gate-level runs read the platform's cell models in place. They hold RVT cells
 # only, so the netlist copy names every LVT and SLVT cell by its RVT twin, which

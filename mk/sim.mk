@@ -10,7 +10,11 @@ SIM_RTL := $(sort $(wildcard rtl/pkg/*.sv)) $(filter %_pkg.sv,$(SIM_RTL_ALL)) $(
 SIM_MODELS := $(sort $(wildcard sim/*.v))
 SIM_BENCH := model/lre_model_pkg.sv tb/lre_tb_pkg.sv tb/lre_tb_log.sv tb/lre_tb_dram.sv \
              tb/lre_tb_apb.sv tb/lre_tb_jtag.sv tb/lre_tb_check.sv tb/lre_tb.sv
-SIM_TESTS := workload hotpage mbist parser alias window core_reset apb_reset jtag_reset flush power_on
+SIM_TESTS := workload hotpage mbist parser alias window core_reset apb_reset jtag_reset flush power_on mbist_fault
+
+# stuck read-data bits of 15 macros (MACRO:BIT:VALUE), the list of the run in design.json
+SIM_ARGS_mbist_fault := +sram_fault=4:63:1,10:0:0,15:37:1,18:8:0,21:127:1,24:21:1,29:50:0,32:31:1,38:44:0,39:62:1,46:13:0,48:56:1,53:7:0,1:255:0,2:130:1
+
 SIM_BIN := $(SIM_DIR)/obj/Vlre_tb
 
 $(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
@@ -26,7 +30,7 @@ sim-build: $(SIM_BIN)
 sim: $(SIM_BIN)
 	@mkdir -p $(SIM_DIR)/logs
 	@start=$$(date +%s.%N); \
-	$(SIM_BIN) +test=$(TEST) +seed=$(SEED) +period_ns=1 > $(SIM_DIR)/logs/$(TEST).log 2>&1; \
+	$(SIM_BIN) +test=$(TEST) $(SIM_ARGS_$(TEST)) +seed=$(SEED) +period_ns=1 > $(SIM_DIR)/logs/$(TEST).log 2>&1; \
 	status=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	grep -E '^(FIGURE|BENCH)' $(SIM_DIR)/logs/$(TEST).log; \

@@ -30,19 +30,19 @@ output_ns = [0.0, 0.55]
 # The staging macro belongs to the top, whose RTL the lane's bench builds around it.
 [[macro]]
 name = "fakeram7_64x256"
-model = ["sim/sram_model.v", "sim/fakeram7_64x256.v"]
+model = ["sim/sram_fault.v", "sim/sram_model.v", "sim/fakeram7_64x256.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/sram_model.v", "sim/fakeram_256x64.v"]
+model = ["sim/sram_fault.v", "sim/sram_model.v", "sim/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/sram_model.v", "sim/fakeram_256x128.v"]
+model = ["sim/sram_fault.v", "sim/sram_model.v", "sim/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
+model = ["sim/sram_fault.v", "sim/fakeregfile_128x64.v"]
 
 # TEST
 [[inserted]]

@@ -82,19 +82,19 @@ output_ns = [0.0, 5.00]
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
-model = ["sim/sram_model.v", "sim/fakeram7_64x256.v"]
+model = ["sim/sram_fault.v", "sim/sram_model.v", "sim/fakeram7_64x256.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/sram_model.v", "sim/fakeram_256x64.v"]
+model = ["sim/sram_fault.v", "sim/sram_model.v", "sim/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/sram_model.v", "sim/fakeram_256x128.v"]
+model = ["sim/sram_fault.v", "sim/sram_model.v", "sim/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
+model = ["sim/sram_fault.v", "sim/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "lre_lane"

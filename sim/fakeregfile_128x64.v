@@ -8,10 +8,13 @@ module fakeregfile_128x64 (
   input  wire        rclk,
   input  wire        ren_in,
   input  wire [6:0]  raddr_in,
-  output reg  [63:0] rdata_out
+  output wire [63:0] rdata_out
 );
 
-  reg [63:0] mem [0:127];
+  reg  [63:0] mem [0:127];
+  reg  [63:0] word;
+  wire [63:0] stuck_mask;
+  wire [63:0] stuck_value;
 
   always @(posedge wclk)
     if (wen_in)
@@ -19,6 +22,11 @@ module fakeregfile_128x64 (
 
   always @(posedge rclk)
     if (ren_in)
-      rdata_out <= mem[raddr_in];
+      word <= mem[raddr_in];
+
+  // READ FAULT
+  sram_fault #(.WIDTH(64)) u_fault (.mask(stuck_mask), .value(stuck_value));
+
+  assign rdata_out = (word & ~stuck_mask) | (stuck_value & stuck_mask);
 
 endmodule

@@ -1102,6 +1102,71 @@ module lre_tb;
       fail("mbist", $sformatf("MBIST_STAT %h after the replay, expected DONE kept", captured[57:0]));
   endtask
 
+  // Macros that +sram_fault names (MACRO:BIT:VALUE, comma separated), as MBIST_STAT bits 57:2.
+  // The macro models read the same plusarg and force the named read data bits.
+  function automatic bit [55:0] faulty_macros();
+    string list;
+    bit [55:0] macros;
+    int number;
+    bit first_field;
+    byte letter;
+    macros = '0;
+    if (!$value$plusargs("sram_fault=%s", list))
+      return macros;
+    number = 0;
+    first_field = 1'b1;
+    for (int at = 0; at <= list.len(); at++) begin
+      letter = at < list.len() ? list.getc(at) : ",";
+      if (letter == ",") begin
+        if (number > 55)
+          fail("mbist", $sformatf("+sram_fault names macro %0d, there are 56", number));
+        else
+          macros[number] = 1'b1;
+        number = 0;
+        first_field = 1'b1;
+      end else if (letter == ":") begin
+        first_field = 1'b0;
+      end else if (first_field) begin
+        number = 10 * number + int'(letter) - int'("0");
+      end
+    end
+    return macros;
+  endfunction
+
+  // The named macros are faulty from time zero and would corrupt any replay,
+  // so this run has no traffic.
+  task automatic run_mbist_fault();
+    bit [55:0] faulty;
+    bit [3:0] captured_ir;
+    bit [63:0] captured;
+    int polls;
+    deadline = 40_000;
+    faulty = faulty_macros();
+    if (faulty == 0)
+      fail("mbist", "no faulty macro named by +sram_fault");
+    note($sformatf("faulty macros %h", faulty));
+    power_up();
+
+    u_jtag.shift_ir(IR_MBIST_CTRL, captured_ir);
+    u_jtag.shift_dr(64'h1, 1, captured);
+    u_jtag.shift_ir(IR_MBIST_STAT, captured_ir);
+    polls = 0;
+    do begin
+      u_jtag.idle(20);
+      u_jtag.shift_dr(64'h0, 58, captured);
+      polls++;
+    end while (!captured[0] && polls < 400);
+    if (captured[57:0] != {faulty, 2'b11})
+      fail("mbist", $sformatf("MBIST_STAT %h, expected DONE, FAIL and failing macros %h", captured[57:0], faulty));
+    note($sformatf("memory test done after %0d polls, failing macros %h", polls, captured[57:2]));
+
+    // the core is back, and the result is kept
+    wait_core();
+    u_jtag.shift_dr(64'h0, 58, captured);
+    if (captured[57:0] != {faulty, 2'b11})
+      fail("mbist", $sformatf("MBIST_STAT %h after the core came back, expected %h", captured[57:0], {faulty, 2'b11}));
+  endtask
+
   task automatic run_flush();
     bit [63:0] lsn;
     bit [31:0] status;
@@ -1222,18 +1287,19 @@ module lre_tb;
     note($sformatf("test %s seed %0d", test_name, seed));
 
     case (test_name)
-      "workload":   run_workload();
-      "hotpage":    run_hotpage();
-      "mbist":      run_mbist();
-      "parser":     run_parser();
-      "alias":      run_alias();
-      "window":     run_window();
-      "core_reset": run_core_reset();
-      "apb_reset":  run_apb_reset();
-      "jtag_reset": run_jtag_reset();
-      "flush":      run_flush();
-      "power_on":   run_power_on();
-      default:      fail("bench", $sformatf("no test named %s", test_name));
+      "workload":    run_workload();
+      "hotpage":     run_hotpage();
+      "mbist":       run_mbist();
+      "mbist_fault": run_mbist_fault();
+      "parser":      run_parser();
+      "alias":       run_alias();
+      "window":      run_window();
+      "core_reset":  run_core_reset();
+      "apb_reset":   run_apb_reset();
+      "jtag_reset":  run_jtag_reset();
+      "flush":       run_flush();
+      "power_on":    run_power_on();
+      default:       fail("bench", $sformatf("no test named %s", test_name));
     endcase
 
     tick(10);
