@@ -491,6 +491,12 @@ falls. The dirty pages in the lanes are lost, so the replay restarts from
 on the RTL and in every gate-level run of the synthesized and final netlists
 of lane-8 and top-9.
 
+The macro models in ``sim/`` force stuck bits into the read data of the
+macros that ``+sram_fault=MACRO:BIT:VALUE[,MACRO:BIT:VALUE...]`` names, with
+MACRO numbered as in MBIST_STAT. Without the plusarg they return the stored
+word. The bench's ``+test=mbist_fault`` run makes 15 macros faulty and expects
+FAIL and exactly their bits (*Bench bring-up and mutants*, Faulty macros).
+
 Power
 -----
 

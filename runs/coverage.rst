@@ -92,11 +92,19 @@ place                                     reason
                                           cycles, against about 10^5 in a bench run.
                                           The ports can reach it, the budget cannot.
 ``lre_staging_bist.sv:89`` and ``:90``    a staging macro's fail bit. It is set only when
-                                          a read returns a wrong value, and the macro
-                                          models have no fault input, while the bench
-                                          may not reach inside the design. No run can
-                                          make a macro fail.
+                                          a read returns a wrong value. Covered since
+                                          2a09bdc by ``+test=mbist_fault`` (see
+                                          *Bench bring-up and mutants*, Faulty macros).
 ========================================= ================================================
+
+The top's run on the tree of 2a09bdc (``build/signoff-runs2/top-function``)
+gives 99.62% of lines (1,579 of 1,585) and 99.37% of branches (787 of 792).
+Its uncovered places are those above at their present lines (``lre_regs.sv``
+at ``:177``), less the staging fail bit, and the else arm of
+``lre_dispatch_lane.sv:236``. That arm is the guard of the lane-bus checks
+inside the arm where reset is low, so only an unknown reset reaches it, which
+the four-state run has and Verilator does not. The lane's run gives 100% of
+lines (559 of 559) and of branches (237 of 237).
 
 The coverage check took about 410 s a level here, most of it the Verilator
 build. The CI's function checks do not run it yet.
@@ -128,7 +136,8 @@ mutant                                         why no run shows it
                                                one cycle early as well. A second write of the
                                                same value changes no result.
 ``lre_lane_bist.sv:80`` (lane 2)               the test makes no macro access, with the same
-                                               result and timing for fault-free macros
+                                               result and timing for fault-free macros.
+                                               Caught by ``+test=mbist_fault`` since 2a09bdc
 ``lre_flush_ctrl.sv:31`` (lane 2 valid)        a lane's idle flag rises only after its window is
                                                empty and its credits are back, later than its
                                                ``wm_valid`` falls
