@@ -175,7 +175,7 @@ module lre_tb_aresetn (
 
   // RUN
   task automatic run();
-    lre_tb.deadline = 150_000;
+    lre_tb.deadline = lre_tb_pkg::cycle + 150_000;
 
     // The sweep is counted whole, so the run does not stop at the tenth error.
     error_limit = 1000;
