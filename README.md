@@ -14,20 +14,22 @@ oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 (`runs/twelfth_pass.rst`, flow of bd86971, its ECO in three rounds with
 wire estimates for the nets each round changes) ended SIGNOFF PASS (28
 checks passed) in a whole `signoff run`, with setup +12.96 ps and hold
-+4.0 ps; figures in `runs/signoff.csv`. Its ECO stage took 1 h 25 min with
-the final stage and views, on twelve threads beside the top's tree. The
-top has no ECO, final database or sign-off on the corrected outline. Its
-detailed route began with 73,874 violations in top-17, where 192 of the
-spine's 10 um squares held more than 1,200 signal pins (the lane's densest
-holds 1,230); top-19 spreads the spine as the lane is spread (density 0.58,
-one site of padding a side), which cut those squares to 62 at placement
-but left setup at -120.0 ps after global route (top-17: -35.04 ps), and its
-route began with 64,596 violations, only 13% fewer; it had not converged
-when the pass's figures were taken (`runs/twelfth_pass.rst`). The lane's
-views carry an earliest clock-to-output arc for every output (ae31137). A
-held-net ECO route is in the flow as a trial option, set at neither level.
-Figures below name their run. Every miss found is listed in
-`signoff/pending` and below.
++4.0 ps; figures in `runs/signoff.csv`. Lane-21 (`runs/thirteenth_pass.rst`) repeats it
+with the ECO of 676cb0a, which places the two output drivers that stood 90
+to 100 um from their pins beside them: its final views now pass `make
+lane-liberty` at every corner (worst 6.5, 8.4 and 6.9 ps at SS, FF and TT,
+limit 10 ps; lane-20: 2 figures over it). Lane-21 has had no whole sign-off run. The top has no ECO,
+final database or sign-off on the corrected outline. Its detailed route
+began with 73,874 violations in top-17 (placement density 0.65) and 64,596
+in top-19 (0.58, one site of padding a side), mostly M2 end-of-line
+keep-outs and M3 spacing, with no global-route overflow at a flat 25%
+reserve. Top-20 gives global route the lane's reserves (40% on M2, 30% on
+M3) and is of the mended APB RTL: no overflow, setup -55.16 ps after global
+route (top-19: -120.0 ps), and its detailed route has not been run
+(`runs/thirteenth_pass.rst`). The lane's views carry an earliest
+clock-to-output arc for every output (ae31137). A held-net ECO route is in
+the flow as a trial option, set at neither level. Figures below name their
+run. Every miss found is listed in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -51,6 +53,17 @@ each with its report:
 - Known: the dispatch path from the record check's header to each lane
   queue's bank counter is 18 to 20 gate levels and misses setup by 58.3 ps
   at the top's placement (run top-6, `runs/top_layout.rst`).
+- Made in e77b002 and d706a5a, from failing bench tests (`apb_race`,
+  `presetn_race`, `aresetn_race`; `runs/thirteenth_pass.rst`): an APB
+  access met by a core reset request after the register file had answered,
+  or a write whose setup phase fell just after `dram_aresetn` rose, could
+  end with `apb_pslverr` and still take effect. The register file now
+  decides the error once, with the effect, and answers nothing until its
+  request synchronizer shows the pin after `dram_aresetn`. The bridge's
+  `a_no_early_ready` check, which fired when `presetn` fell in mid-access,
+  is off from the pin's fall until the synchronized reset holds (not
+  synthesized). The change is in top-20 up to global route; no routed or
+  signed-off top has it yet.
 - Made in 65b1fa1: the lane-bus checks in `rtl/top/lre_dispatch_lane.sv`
   printed 60 assertion errors while the front-end reset was still unknown
   in the four-state run (`runs/fourstate.rst`). They now wait for a known
@@ -78,11 +91,12 @@ names another, with extracted parasitics and 5% OCV.
 | top cells of its own | about 18,000 estimated, 86,078 planned; the specification's limit is 90,000, and the size check allows 1.5 times it | 78,425 counted by the size check at sign-off (synthesized netlist, buffers and ties aside) | top-9 |
 
 "bench" is `signoff run --only lock,design,bench,coverage,mutants` at both
-levels on the RTL of 8929d9b, as CI runs it: all eleven runs pass, coverage
-is 100% of lines and branches in the lane and 99.49% of lines and 99.37% of
-branches at the top (`runs/coverage.rst`), and the mutant check passes at
-both levels (lane 27 of 30 and 18 of 20 in control logic, top 27 of 30 and
-17 of 20). The mutants that survive are listed with the reason in
+levels on the RTL of ec19309, as CI runs it (a dry run of `.ci/run` with an
+empty HOME, CI PASS in 28 min beside the layout runs): all twelve runs of
+each bench pass, coverage is 100% of lines and branches in the lane and
+99.62% of lines and 99.37% of branches at the top, and the mutant check
+passes at both levels (lane 27 of 30 and 18 of 20 in control logic, top 27
+of 30 and 18 of 20). The mutants that survive are listed with the reason in
 `runs/coverage.rst` and `runs/bench_and_mutants.rst`. `make model` passes
 both protocol models.
 
@@ -99,10 +113,11 @@ flat-timing-bad`).
 
 Each item is in `signoff/pending` with its figure.
 
-- Time: on the machine of the twelfth pass the lane takes 13 minutes to
-  global route, 1 h 4 min of detailed route and 1 h 25 min of ECO with its
-  final stage and views, and the top 1 h 36 min to global route (lane-20,
-  top-19). The top's detailed route took 57 minutes for its first
+- Time: on the machine of the thirteenth pass, with bench and CI runs
+  beside, the lane takes 2 h 0 min of detailed route and 3 h 4 min of ECO
+  with its final stage, and the top 3 h 14 min to global route, 1 h 50 min
+  of it the tree (lane-21, top-20); the twelfth pass's machine was about
+  twice as fast. The top's detailed route took 57 minutes for its first
   iteration on the eleventh pass's machine (top-17, 32.1 GB on 12
   threads), and it cannot run beside the lane's ECO route (16 to 17 GB)
   in 47 GB. A whole `make signoff` from a clean checkout has not been
@@ -114,13 +129,14 @@ Each item is in `signoff/pending` with its figure.
   (192 squares of 10 um over 1,200 signal pins); top-19 spreads it (density
   0.58, one site of padding a side), and its route began with 64,596
   violations (`runs/twelfth_pass.rst`), so the spine's pin density is not
-  the whole cause.
-- Top timing after spreading: top-19 misses setup by 120.0 ps after global
-  route (estimate; top-17: -35.04 ps), at a clock-gate enable of the
-  dispatch's lane queues, and its tree took 3,263 hold buffers: the spread
-  spine widened the tree's skew (a dispatch-to-parser path launches 129 ps
-  after it captures), and hold repair lengthened paths without setup
-  margin.
+  the whole cause. Both saw no global-route overflow at a flat 25% reserve
+  while most violations were M2 end-of-line keep-outs and M3 spacing, as
+  in the lane before its reserves were raised; top-20 takes the lane's
+  reserves (40% on M2, 30% on M3), and its detailed route has not run.
+- Top timing after spreading: top-20 misses setup by 55.16 ps after global
+  route (estimate, 19 endpoints, the dispatch's lane-3 queue; top-19:
+  -120.0 ps, top-17 at a density of 0.65: -35.04 ps) and hold by 3.71 ps.
+  Its tree took 1,383 hold buffers, top-19's 3,263.
 - Clock trees. Each clock-gate domain is delayed to a common latency at its
   entry pin, the lane's clock pin has a buffer of its own, and the lane's
   ECO splits clock leaves with slow or late edges (lane-15 passes clock
@@ -135,13 +151,14 @@ Each item is in `signoff/pending` with its figure.
   times its power, which is an estimate below sign-off's measured power.
   Sign-off's `ir` check passes on the routed lane (lane-20: 0.44% VDD,
   0.37% VSS, limit 0.5%) and is still to come on the routed top.
-- Lane views against the routed lane (`make lane-liberty`): lane-20's
-  final views differ from the routed lane by more than 10 ps on 2 figures
-  at each corner, `disp_qcredit` and `disp_wcredit` at their earliest
-  (11.8, 16.6 and 14.4 ps at SS, FF and TT). Their output buffers stand
-  about 90 to 100 um from their pins, and the long port wire inside the
-  lane is not followed by the view's load tables; placing those buffers at
-  their pins is not yet done.
+- The APB fixes are in top-20 up to global route only. The faulty-macro
+  run (`+test=mbist_fault`) has not run on the lane's final netlist or on
+  the top's netlists (pending row `mbist_fault_netlists`).
+- Known gaps of the bench: no `CTRL.FLUSH` or RW1C write is raced by a core
+  reset, and whether a write abandoned by `presetn` takes effect is left
+  open by the interface and not checked. The integration notes' memory-test
+  procedure polls DONE, which a second test can read from the previous
+  test before its own March C- begins.
 - The top is far above the requirements' estimate of about 18,000 cells of
   its own. The front end's lane queues, parser and chunk cut need their cells
   for the throughput bound, so the top is now planned at its synthesized
@@ -177,7 +194,7 @@ the repository. `build/` holds every generated file.
 |---|---|
 | `.ci/run` | the test command: `make ci` on a clean checkout |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through global placement with its checks, the floorplan check, and `signoff run --early` at both levels |
-| `make sim TEST=workload` | one bench run in Verilator (`make sim-all` for all twelve) |
+| `make sim TEST=workload` | one bench test in Verilator (`make sim-all` for all fifteen; sign-off runs the top's last four as one run) |
 | `make model` | both protocol models (outside CI, about a minute) |
 | `make lane-place`, `make top-place` | the flow of a level through placement |
 | `make lane-final`, `make top-final` | the flow of a level through clock tree, routing, fill and GDS (`-cts`, `-groute`, `-route` stop earlier) |
