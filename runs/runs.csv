@@ -42,4 +42,4 @@ lane-20,lre_lane,65b1fa1,sign-off (whole run; ECO in three rounds with wire esti
 top-18,lre_top,65b1fa1,global route (as top-17; placement density 0.65),-35.04,,+0.002,0,,,,,twelfth_pass.rst
 top-19,lre_top,65b1fa1,global route (placement density 0.58 with one site of padding a side; 3263 tree hold buffers); detailed route 64596 then 13173 violations after two iterations (top-17: 73874/16359); ended with the session,-120.0,,+0.013,0,,100842,17979,,twelfth_pass.rst
 top-20,lre_top,d706a5a,global route (lane's reserves of 40% on M2 and 30% on M3 from 38902ba; density 0.58 padded; 1383 tree hold buffers); detailed route not run,-55.16,,-3.71,0,,103437,,,thirteenth_pass.rst
-lane-21,lre_lane,e77b002,final views (ECO of 676cb0a in three rounds: two output drivers placed beside their pins; ECO routes 0 violations; make lane-liberty passes at SS/FF/TT; slack is the third round's estimate before its route); no whole sign-off run,+16.22,,+3.35,0,0,,,,thirteenth_pass.rst
+lane-21,lre_lane,e77b002,final views (ECO of 676cb0a in three rounds: two output drivers placed beside their pins; ECO routes 0 violations; make lane-liberty passes at SS/FF/TT); sign-off timing group only (8 checks pass),+15.24,,+2.34,0,0,,,,thirteenth_pass.rst

@@ -79,8 +79,8 @@ and exactly those bits of ``MBIST_STAT``. Results and the bad inputs that
 it fails on are in ``runs/bench_and_mutants.rst``: it passes on the RTL at
 both levels and on the lane's synthesized netlist (all four starts), kills
 the top's surviving mutant in which lane 2's memory test makes no macro
-access, and covers the staging fail bit. It has not run on the lane's final
-netlist or on either of the top's netlists.
+access, and covers the staging fail bit. Its runs on lane-21's netlists
+are under Lane-21; it has not run on either of the top's netlists.
 
 Lane-21
 -------
@@ -123,7 +123,16 @@ FF     8.4 ps (``pp_req_lsn[16]`` earliest) 2 over (16.6 ps)
 TT     6.9 ps (``pp_req_lsn[16]`` earliest) 2 over (14.4 ps)
 ====== ==================================== ==============================
 
-Every corner compared 980 ports, none missing. Lane-21 has had no whole sign-off run.
+Every corner compared 980 ports, none missing.
+
+Sign-off's timing group alone (``signoff run signoff/lre_lane.toml --only
+timing -j 5``) on lane-21's final database passed all eight of its checks
+(slack, corners, clocks, electrical, parasitics, sdc, constrained,
+exceptions): setup +15.24 ps and hold +2.34 ps over 24,783 timed endpoints
+(lane-20's whole run: +12.96 and +4.00 ps). Sign-off's gate-level group alone (``--only gatesim``) passed all 24
+items: the lane's bench, ``+test=mbist_fault`` included, on the synthesized
+and the final netlist, each from three random starts and from all ones. No whole sign-off
+run of lane-21 was made.
 
 Top-20
 ------
@@ -170,8 +179,8 @@ ended too late in the session for its first iteration to finish.
 What was not run
 ----------------
 
-- No whole sign-off run of lane-21; lane-20's SIGNOFF PASS is of the ECO
-  before 676cb0a.
+- No whole sign-off run of lane-21 (only its timing group and gate-level
+  runs); lane-20's SIGNOFF PASS is of the ECO before 676cb0a.
 - Top-20's detailed route, and so no top ECO, final database, views or
   sign-off; no flat timing, top IR map, ``make handoff`` or release; no
   timed ``make signoff`` from a clean checkout.

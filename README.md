@@ -18,7 +18,7 @@ checks passed) in a whole `signoff run`, with setup +12.96 ps and hold
 with the ECO of 676cb0a, which places the two output drivers that stood 90
 to 100 um from their pins beside them: its final views now pass `make
 lane-liberty` at every corner (worst 6.5, 8.4 and 6.9 ps at SS, FF and TT,
-limit 10 ps; lane-20: 2 figures over it). Lane-21 has had no whole sign-off run. The top has no ECO,
+limit 10 ps; lane-20: 2 figures over it). Sign-off's timing group on lane-21 (`signoff run --only timing`: slack, corners, clocks, electrical, parasitics, sdc, constrained, exceptions) passes, setup +15.24 ps and hold +2.34 ps; its whole sign-off run has not been made. The top has no ECO,
 final database or sign-off on the corrected outline. Its detailed route
 began with 73,874 violations in top-17 (placement density 0.65) and 64,596
 in top-19 (0.58, one site of padding a side), mostly M2 end-of-line
@@ -78,12 +78,12 @@ names another, with extracted parasitics and 5% OCV.
 
 | target (customer's requirements) | bound | measured | run |
 |---|---|---|---|
-| setup and hold, func and shift, SS and FF | met | lane: met, setup +12.96 ps, hold +4.0 ps (lane-20; lane-18: +15.7 ps at `scan_out[0]`, +2.2 ps at `in_wcredit`); lane-16: -26.9 / -0.27 ps. Top: setup -301.7 ps (func, SS, crossing-bus input), hold -57.0 ps (FF, a scan input), shift setup -3.44 ns (`scan_en` to the pclk chain). Flat: func -302.3 / -57.0 ps (lane-8, top-9) | lane-20, lane-18, lane-16, top-9 |
+| setup and hold, func and shift, SS and FF | met | lane: met, setup +12.96 ps, hold +4.0 ps (lane-20; lane-21's timing group alone: +15.24 / +2.34 ps; lane-18: +15.7 ps at `scan_out[0]`, +2.2 ps at `in_wcredit`); lane-16: -26.9 / -0.27 ps. Top: setup -301.7 ps (func, SS, crossing-bus input), hold -57.0 ps (FF, a scan input), shift setup -3.44 ns (`scan_en` to the pclk chain). Flat: func -302.3 / -57.0 ps (lane-8, top-9) | lane-20, lane-18, lane-16, top-9 |
 | SLVT share of instances | at most 28% | 0% of 253,087 (LVT and RVT only) | `make slvt-share`, lane-8, top-9 |
 | static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.544% (VDD; VSS 0.422%, lane-16, logic 14.59 mW from the workload's activity and 16.4 mW of macros from the requirements' figures, an estimate); top placed 1.514% on the new grid (estimated power). Sign-off's own drop at peak: lane 0.44% (VDD, limit 0.5%, lane-20; 0.37% VSS) | `make ir-map-lane`, lane-16; `make ir-maps`, top-10; sign-off lane-20 |
 | page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +368.3 ps on the routed lane, no exception on the path | bench, `make table-path`, lane-8 |
 | watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency`, lane-8, top-9 |
-| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each). `+test=mbist_fault`, with stuck read bits in 15 macros, reads FAIL and exactly those macros' bits on the RTL at both levels and on the lane's synthesized netlist (4 of 4 starts); not yet run on the final lane netlist or the top's netlists | bench, lane-8, top-9; 2a09bdc (`runs/bench_and_mutants.rst`) |
+| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each). `+test=mbist_fault`, with stuck read bits in 15 macros, reads FAIL and exactly those macros' bits on the RTL at both levels and on lane-21's synthesized and final netlists (sign-off's gatesim, 4 of 4 starts each); not yet run on the top's netlists | bench, lane-8, top-9, lane-21 (`runs/bench_and_mutants.rst`, `runs/thirteenth_pass.rst`) |
 | applied beats per 1,000 cycles (hotpage) | at least 1,900 | 1,928 | bench |
 | cycles per 8 KB page transfer | at most 256 | 256 | bench |
 | lane utilization at RTL freeze | 54% | 54.03% at placement on the derived outline (56.09% on the first one) | lane-10 (lane-8) |
@@ -152,8 +152,8 @@ Each item is in `signoff/pending` with its figure.
   Sign-off's `ir` check passes on the routed lane (lane-20: 0.44% VDD,
   0.37% VSS, limit 0.5%) and is still to come on the routed top.
 - The APB fixes are in top-20 up to global route only. The faulty-macro
-  run (`+test=mbist_fault`) has not run on the lane's final netlist or on
-  the top's netlists (pending row `mbist_fault_netlists`).
+  run (`+test=mbist_fault`) has not run on the top's netlists (pending row
+  `mbist_fault_netlists`).
 - Known gaps of the bench: no `CTRL.FLUSH` or RW1C write is raced by a core
   reset, and whether a write abandoned by `presetn` takes effect is left
   open by the interface and not checked. The integration notes' memory-test
