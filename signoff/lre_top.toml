@@ -4,12 +4,17 @@ patience = 4
 
 # The lane's views: sign-off reads those of the routed lane, and CI's early
 # run, which has only the placed lane, reads those (-D lane_views=views).
+# top_database names the top's database: sign-off reads the final one. A run
+# of the logic groups (gatesim, structure, crossings) on a top that is not yet
+# routed reads an earlier stage's (-D top_database=5_1_grt) and is a partial
+# run, never a sign-off.
 [vars]
 lane_views = "final_views"
+top_database = "6_final"
 
 [files]
 synth = "build/flow/lre_top/results/asap7/lre_top/base/1_2_yosys.v"
-odb = "build/flow/lre_top/results/asap7/lre_top/base/6_final.odb"
+odb = "build/flow/lre_top/results/asap7/lre_top/base/$top_database.odb"
 gds = "build/flow/lre_top/results/asap7/lre_top/base/6_final.gds"
 
 # MODES
