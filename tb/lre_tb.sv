@@ -990,20 +990,31 @@ module lre_tb;
     setup_edge = $realtime - period_ns + PCLK_NS;
   endtask
 
-  // An access of PAGE_BASE_LO with rst_n falling offset ns after its setup edge and held low for 20 clk periods, then
-  // the wait until the core answers again.
-  task automatic race_core_reset(input bit write, input bit [31:0] wdata, input real offset, output bit [31:0] rdata,
-                                 output bit error, output real boundary_offset, output real ready_offset);
+  // An access with rst_n falling offset ns after its setup edge and held low for 20 clk periods, then the wait until
+  // the core answers again. LOG_TREADY is watched from before the setup edge. closed_offset is the first clk edge after
+  // which it is low, and reset_offset the second clk edge after the fall, from which the reset alone holds it low.
+  task automatic race_core_reset(input bit write, input bit [11:0] address, input bit [31:0] wdata, input real offset,
+                                 output bit [31:0] rdata, output bit error, output real boundary_offset,
+                                 output real ready_offset, output real closed_offset, output real reset_offset);
     real setup_edge;
     real started_at;
+    real fell_at;
+    real edge_at;
     bit aborted;
     next_setup_edge(setup_edge);
+    if (!log_tready)
+      fail("apb_race", "LOG_TREADY low before the access");
+    closed_offset = 1.0e9;
+    reset_offset = 0.0;
     fork
-      u_apb.access(write, PAGE_BASE_LO, wdata, rdata, error, aborted);
+      u_apb.access(write, address, wdata, rdata, error, aborted);
       begin
         #(setup_edge + offset - $realtime);
         rst_n = 1'b0;
-        #(20.0 * period_ns);
+        fell_at = $realtime;
+        repeat (2) @(posedge clk);
+        reset_offset = $realtime - setup_edge;
+        #(fell_at + 20.0 * period_ns - $realtime);
         rst_n = 1'b1;
       end
       begin
@@ -1017,6 +1028,15 @@ module lre_tb;
         @(posedge clk);
         boundary_offset = $realtime - setup_edge;
       end
+
+      // ingest
+      while (closed_offset > 1.0e8 && $realtime < setup_edge + offset + 10.0 * period_ns) begin
+        @(posedge clk);
+        edge_at = $realtime;
+        #(period_ns * 0.5);
+        if (!log_tready)
+          closed_offset = edge_at - setup_edge;
+      end
     join
     if (started_at < setup_edge || started_at > setup_edge + PCLK_NS)
       fail("apb_race", $sformatf("setup phase driven at %0.2f ns, expected in the pclk cycle from %0.2f ns",
@@ -1027,63 +1047,164 @@ module lre_tb;
     wait_core();
   endtask
 
+  // One malformed record (type 0), which the record check counts in ERR_COUNT. No lane sees it.
+  task automatic count_malformed();
+    bit [31:0] count;
+    int first;
+    int polls;
+    first = log.items.size();
+    void'(log.add_raw(log.next_lsn, 32'h0, 8, 8, 3'd0));
+    u_log.start(first);
+    tick();
+    while (!u_log.drained())
+      tick();
+    polls = 0;
+    do begin
+      u_apb.read(ERR_COUNT, count);
+      polls++;
+    end while (count == 0 && polls < 10);
+    if (count != 32'h1)
+      fail("apb_race", $sformatf("ERR_COUNT %0d after one malformed record", count));
+  endtask
+
+  // Kinds of access raced: a write and a read of PAGE_BASE_LO, a clearing write of ERR_COUNT (RW1C) and a CTRL.FLUSH
+  // write. A core reset clears ERR_COUNT before any access can read it again, so only the clear's window is checked.
+  // A flush is seen at the ingest port, which it closes two clk edges after it is taken, and it can be told from the
+  // reset only where the reset alone would close ingest later.
   task automatic run_apb_race();
     bit [31:0] old_value;
     bit [31:0] new_value;
     bit [31:0] data;
     bit [31:0] value;
+    bit [31:0] status;
+    bit [11:0] address;
+    bit [31:0] wdata;
     bit error;
     bit normal_expected;
-    string held;
+    bit flush_seen;
+    string effect;
     real offset;
     real boundary_offset;
     real ready_offset;
-    real last_refused [2];
-    real first_normal [2];
+    real closed_offset;
+    real reset_offset;
+    real flush_first;
+    real flush_last;
+    real last_refused [4];
+    real first_normal [4];
     string kind_name;
+    string ingest;
     string problem;
-    int mixed;
-    int outside;
-    deadline = cycle + 100_000;
+    int mixed [4];
+    int outside [4];
+    int flushes_seen;
+    int flushes_hidden;
+    int unsigned saved_limit;
+    deadline = cycle + 200_000;
+
+    // The sweep is counted whole, so the run does not stop at the tenth error.
+    saved_limit = error_limit;
+    error_limit = 1000;
     power_up();
-    mixed = 0;
-    outside = 0;
-    for (int kind = 0; kind < 2; kind++) begin
-      kind_name = kind == 0 ? "write" : "read";
+    flushes_seen = 0;
+    flushes_hidden = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      case (kind)
+        0: kind_name = "write";
+        1: kind_name = "read";
+        2: kind_name = "ERR_COUNT clear";
+        default: kind_name = "flush";
+      endcase
+      mixed[kind] = 0;
+      outside[kind] = 0;
       last_refused[kind] = -1.0e9;
       first_normal[kind] = 1.0e9;
       for (int step = RACE_FIRST_STEP; step <= RACE_LAST_STEP; step++) begin
         offset = step * period_ns;
         old_value = 32'hA000_0000 ^ (32'(step + 100) << 13);
         new_value = old_value ^ 32'h5FFF_E000;
-        u_apb.write(PAGE_BASE_LO, old_value);
-        race_core_reset(kind == 0, new_value, offset, data, error, boundary_offset, ready_offset);
-        u_apb.read(PAGE_BASE_LO, value);
-        held = value == base_bits(old_value) ? "old" : value == base_bits(new_value) ? "new" : "neither";
-        note($sformatf("apb_race %s, rst_n at %0.1f ns (%0.2f pclk): PSLVERR %0d, PREADY at %0.1f ns, PAGE_BASE_LO %s",
-                       kind_name, offset, offset / PCLK_NS, error, ready_offset, held));
+        case (kind)
+          0, 1: begin
+            address = PAGE_BASE_LO;
+            wdata = new_value;
+            u_apb.write(PAGE_BASE_LO, old_value);
+          end
+          2: begin
+            address = ERR_COUNT;
+            wdata = 32'hFFFF_FFFF;
+            count_malformed();
+          end
+          default: begin
+            address = CTRL;
+            wdata = 32'h1;
+          end
+        endcase
+        race_core_reset(kind != 1, address, wdata, offset, data, error, boundary_offset, ready_offset, closed_offset,
+                        reset_offset);
+        flush_first = boundary_offset + 4.0 * period_ns;
+        flush_last = boundary_offset + 5.0 * period_ns;
+        ingest = closed_offset > 1.0e8 ? "open" : $sformatf("closed at %0.2f ns", closed_offset);
 
         // one outcome or the other, never a mix
         problem = "";
-        if (kind == 0 && error && value != base_bits(old_value))
-          problem = $sformatf("PSLVERR, PAGE_BASE_LO %h, written %h over %h", value, new_value, old_value);
-        if (kind == 0 && !error && value != base_bits(new_value))
-          problem = $sformatf("normal end, PAGE_BASE_LO %h, written %h over %h", value, new_value, old_value);
-        if (kind == 1 && !error && data != base_bits(old_value))
-          problem = $sformatf("normal end with %h, PAGE_BASE_LO holds %h", data, base_bits(old_value));
-        if (kind == 1 && value != base_bits(old_value))
-          problem = $sformatf("PAGE_BASE_LO %h afterwards, expected %h", value, base_bits(old_value));
+        effect = "";
+        case (kind)
+          0, 1: begin
+            u_apb.read(PAGE_BASE_LO, value);
+            effect = value == base_bits(old_value) ? "old" : value == base_bits(new_value) ? "new" : "neither";
+            effect = {", PAGE_BASE_LO ", effect};
+            if (kind == 0 && error && value != base_bits(old_value))
+              problem = $sformatf("PSLVERR, PAGE_BASE_LO %h, written %h over %h", value, new_value, old_value);
+            if (kind == 0 && !error && value != base_bits(new_value))
+              problem = $sformatf("normal end, PAGE_BASE_LO %h, written %h over %h", value, new_value, old_value);
+            if (kind == 1 && !error && data != base_bits(old_value))
+              problem = $sformatf("normal end with %h, PAGE_BASE_LO holds %h", data, base_bits(old_value));
+            if (kind == 1 && value != base_bits(old_value))
+              problem = $sformatf("PAGE_BASE_LO %h afterwards, expected %h", value, base_bits(old_value));
+          end
+          2:
+            u_apb.expect_value(ERR_COUNT, 32'h0, "ERR_COUNT after the core reset");
+          default: begin
+            // The reset closes ingest at reset_offset, and a flush taken at the third or fourth clk edge of the access
+            // phase closes it two edges later. Half a period of slack absorbs rounding of the offsets.
+            flush_seen = closed_offset < reset_offset - 0.5 * period_ns;
+            effect = flush_seen ? ", flush seen" : "";
+            if (closed_offset > reset_offset + 0.5 * period_ns)
+              problem = $sformatf("ingest %s, the reset closes it at %0.2f ns", ingest, reset_offset);
+            else if (flush_seen && (closed_offset < flush_first - 0.5 * period_ns
+                                    || closed_offset > flush_last + 0.5 * period_ns))
+              problem = $sformatf(
+                  "ingest closed at %0.2f ns, neither by the reset at %0.2f ns nor by a flush (%0.2f to %0.2f ns)",
+                  closed_offset, reset_offset, flush_first, flush_last);
+            else if (error && flush_seen)
+              problem = $sformatf("PSLVERR, and a flush closed ingest at %0.2f ns, before the reset at %0.2f ns",
+                                  closed_offset, reset_offset);
+            else if (!error && !flush_seen && reset_offset > flush_last + 0.5 * period_ns)
+              problem = $sformatf("normal end and no flush, ingest open until the reset closed it at %0.2f ns",
+                                  reset_offset);
+            if (!error && flush_seen)
+              flushes_seen++;
+            if (!error && !flush_seen)
+              flushes_hidden++;
+            u_apb.read(STATUS, status);
+            if (status[2:1] != 2'b00)
+              fail("apb_race", $sformatf(
+                  "STATUS %h after a core reset met a flush, expected FLUSH_BUSY and FLUSH_DONE low", status));
+          end
+        endcase
+        note($sformatf("apb_race %s, rst_n at %0.1f ns (%0.2f pclk): PSLVERR %0d, PREADY at %0.1f ns, ingest %s%s",
+                       kind_name, offset, offset / PCLK_NS, error, ready_offset, ingest, effect));
         if (problem != "") begin
-          mixed++;
-          if (mixed <= 3)
+          mixed[kind]++;
+          if (mixed[kind] <= 3)
             fail("apb_race", $sformatf("%s met by rst_n at %0.1f ns: %s", kind_name, offset, problem));
         end
 
         // the stated window
         normal_expected = offset > boundary_offset;
         if (error == normal_expected) begin
-          outside++;
-          if (outside <= 3)
+          outside[kind]++;
+          if (outside[kind] <= 3)
             fail("apb_race", $sformatf("%s met by rst_n at %0.1f ns: PSLVERR %0d, the boundary at %0.2f ns gives %0d",
                                        kind_name, offset, error, boundary_offset, !normal_expected));
         end
@@ -1100,11 +1221,21 @@ module lre_tb;
       if (first_normal[kind] < last_refused[kind])
         fail("apb_race", $sformatf("%s: a normal end at %0.1f ns comes before PSLVERR at %0.1f ns", kind_name,
                                    first_normal[kind], last_refused[kind]));
+      if (mixed[kind] > 3)
+        fail("apb_race", $sformatf("%0d %s accesses ended with the wrong effect for their PSLVERR", mixed[kind],
+                                   kind_name));
+      if (outside[kind] > 3)
+        fail("apb_race", $sformatf("%0d %s accesses ended outside the window", outside[kind], kind_name));
     end
-    if (mixed > 3)
-      fail("apb_race", $sformatf("%0d accesses in all ended with the wrong effect for their PSLVERR", mixed));
-    if (outside > 3)
-      fail("apb_race", $sformatf("%0d accesses in all ended outside the window", outside));
+    note($sformatf("apb_race flush: %0d normal ends seen at the ingest port, %0d hidden behind the reset",
+                   flushes_seen, flushes_hidden));
+    if (flushes_seen == 0)
+      fail("apb_race", "no flush told apart from the reset at the ingest port");
+
+    // the malformed records are not left for a later test in the same run
+    log.items.delete();
+    log.position = 0;
+    error_limit = saved_limit;
   endtask
 
   // presetn falls offset ns after the setup edge of a write and stays low for two pclk periods and 3 ns, with the
@@ -1502,8 +1633,9 @@ module lre_tb;
     note($sformatf("test %s seed %0d", test_name, seed));
 
     // Tests named together (+test=apb_race,presetn_race,aresetn_race) run one after the other. This suits only tests
-    // that start from power_up and send no log, and it keeps the bench within the twelve runs that sign-off takes. The
-    // stuck bits that mbist_fault needs stay on for the others in its run, which check registers only.
+    // that start from power_up and leave no log behind, and it keeps the bench within the twelve runs that sign-off
+    // takes. The stuck bits that mbist_fault needs stay on for the others in its run, which check registers only. The
+    // malformed records of apb_race pass the staging macros, where no stuck bit falls in a record header.
     names = test_name;
     while (names.len() > 0) begin
       split = 0;
