@@ -154,11 +154,16 @@ Each item is in `signoff/pending` with its figure.
 - The APB fixes are in top-20 up to global route only. The faulty-macro
   run (`+test=mbist_fault`) has not run on the top's netlists (pending row
   `mbist_fault_netlists`).
-- Known gaps of the bench: no `CTRL.FLUSH` or RW1C write is raced by a core
-  reset, and whether a write abandoned by `presetn` takes effect is left
-  open by the interface and not checked. The integration notes' memory-test
-  procedure polls DONE, which a second test can read from the previous
-  test before its own March C- begins.
+- Known gaps of the bench: an RW1C clear raced by a core reset is checked
+  for its window only, because the reset clears both RW1C counters before
+  any access can read them. A raced `CTRL.FLUSH` write is seen at the ingest
+  port only where `rst_n` falls more than three `clk` cycles after the
+  window boundary, since for any earlier fall, those that end with
+  `apb_pslverr` included, the reset closes ingest first
+  (`runs/apb_aresetn_race.rst`). Whether a write abandoned by `presetn`
+  takes effect is left open by the interface and not checked. The
+  integration notes' memory-test procedure polls DONE, which a second test
+  can read from the previous test before its own March C- begins.
 - The top is far above the requirements' estimate of about 18,000 cells of
   its own. The front end's lane queues, parser and chunk cut need their cells
   for the throughput bound, so the top is now planned at its synthesized
