@@ -1,18 +1,18 @@
 name,figure,value
 lre_lane,bench_apply_beats_per_kcycle,1928
 lre_lane,bench_swap_page_cycles,256
-lre_lane,cell_area_um2,4140.1
+lre_lane,cell_area_um2,4140.01
 lre_lane,core_area_um2,22054.3
 lre_lane,die_area_um2,22701.4
 lre_lane,excepted_endpoints,0
 lre_lane,exceptions,3
-lre_lane,hold_slack_ns,0.003995
+lre_lane,hold_slack_ns,0.002343
 lre_lane,period_ns,1
-lre_lane,power_mw,69.003
-lre_lane,setup_slack_ns,0.012962
+lre_lane,power_mw,69.0031
+lre_lane,setup_slack_ns,0.015237
 lre_lane,synth_cells,26227
 lre_lane,timed_endpoints,24783
-lre_lane,wire_length_um,439110
+lre_lane,wire_length_um,439094
 lre_top,bench_apply_beats_per_kcycle,1928
 lre_top,bench_swap_page_cycles,256
 lre_top,cell_area_um2,18547

@@ -10,26 +10,23 @@ oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 
 ![lre_top routed, run top-9, with its remaining routing violations marked](doc/images/lre_top_final.png)
 
-**Status: not signed off.** The lane is signed off on its own: run lane-20
-(`runs/twelfth_pass.rst`, flow of bd86971, its ECO in three rounds with
-wire estimates for the nets each round changes) ended SIGNOFF PASS (28
-checks passed) in a whole `signoff run`, with setup +12.96 ps and hold
-+4.0 ps; figures in `runs/signoff.csv`. Lane-21 (`runs/thirteenth_pass.rst`) repeats it
-with the ECO of 676cb0a, which places the two output drivers that stood 90
-to 100 um from their pins beside them: its final views now pass `make
-lane-liberty` at every corner (worst 6.5, 8.4 and 6.9 ps at SS, FF and TT,
-limit 10 ps; lane-20: 2 figures over it). Sign-off's timing group on lane-21 (`signoff run --only timing`: slack, corners, clocks, electrical, parasitics, sdc, constrained, exceptions) passes, setup +15.24 ps and hold +2.34 ps; its whole sign-off run has not been made. The top has no ECO,
-final database or sign-off on the corrected outline. Its detailed route
-began with 73,874 violations in top-17 (placement density 0.65) and 64,596
-in top-19 (0.58, one site of padding a side), mostly M2 end-of-line
-keep-outs and M3 spacing, with no global-route overflow at a flat 25%
-reserve. Top-20 gives global route the lane's reserves (40% on M2, 30% on
-M3) and is of the mended APB RTL: no overflow, setup -55.16 ps after global
-route (top-19: -120.0 ps), and its detailed route has not been run
-(`runs/thirteenth_pass.rst`). The lane's views carry an earliest
-clock-to-output arc for every output (ae31137). A held-net ECO route is in
-the flow as a trial option, set at neither level. Figures below name their
-run. Every miss found is listed in `signoff/pending` and below.
+**Status: not signed off.** The lane is signed off on its own: run lane-21
+(`runs/fourteenth_pass.rst`, ECO of 676cb0a in three rounds, with the two
+output drivers that stood 90 to 100 um from their pins placed beside them)
+ended SIGNOFF PASS (28 checks passed) in a whole `signoff run`, with setup
++15.24 ps and hold +2.34 ps; figures in `runs/signoff.csv`. Its final views
+pass `make lane-liberty` at every corner (worst 6.5, 8.4 and 6.9 ps at SS,
+FF and TT, limit 10 ps; `runs/thirteenth_pass.rst`). The top has no ECO,
+final database or sign-off on the corrected outline. Top-20, of the mended
+APB RTL with the lane's global-route reserves (40% on M2, 30% on M3), is
+the first top whose detailed route came near convergence: 57,470 violations
+after its first iteration (top-19: 64,596, top-17: 73,874), then 10,603,
+8,082, 436, 41, 19 and 13, and it was still routing when these figures were
+taken (`runs/fourteenth_pass.rst`). The top's structure and crossings
+checks pass on top-20's global-route netlist. The lane's views carry an
+earliest clock-to-output arc for every output (ae31137). A held-net ECO
+route is in the flow as a trial option, set at neither level. Figures below
+name their run. Every miss found is listed in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -62,7 +59,8 @@ each with its report:
   request synchronizer shows the pin after `dram_aresetn`. The bridge's
   `a_no_early_ready` check, which fired when `presetn` fell in mid-access,
   is off from the pin's fall until the synchronized reset holds (not
-  synthesized). The change is in top-20 up to global route; no routed or
+  synthesized). The change is in top-20, whose detailed route had not
+  ended when the fourteenth pass's figures were taken; no routed or
   signed-off top has it yet.
 - Made in 65b1fa1: the lane-bus checks in `rtl/top/lre_dispatch_lane.sv`
   printed 60 assertion errors while the front-end reset was still unknown
@@ -73,14 +71,14 @@ each with its report:
 ## Targets
 
 Figures name the run that made them (records in `runs/`). Sign-off figures
-are from the whole `signoff run` of runs lane-20 and top-9 unless a row
+are from the whole `signoff run` of runs lane-21 and top-9 unless a row
 names another, with extracted parasitics and 5% OCV.
 
 | target (customer's requirements) | bound | measured | run |
 |---|---|---|---|
-| setup and hold, func and shift, SS and FF | met | lane: met, setup +12.96 ps, hold +4.0 ps (lane-20; lane-21's timing group alone: +15.24 / +2.34 ps; lane-18: +15.7 ps at `scan_out[0]`, +2.2 ps at `in_wcredit`); lane-16: -26.9 / -0.27 ps. Top: setup -301.7 ps (func, SS, crossing-bus input), hold -57.0 ps (FF, a scan input), shift setup -3.44 ns (`scan_en` to the pclk chain). Flat: func -302.3 / -57.0 ps (lane-8, top-9) | lane-20, lane-18, lane-16, top-9 |
+| setup and hold, func and shift, SS and FF | met | lane: met, setup +15.24 ps, hold +2.34 ps (lane-21; lane-20: +12.96 / +4.0 ps; lane-18: +15.7 ps at `scan_out[0]`, +2.2 ps at `in_wcredit`); lane-16: -26.9 / -0.27 ps. Top: setup -301.7 ps (func, SS, crossing-bus input), hold -57.0 ps (FF, a scan input), shift setup -3.44 ns (`scan_en` to the pclk chain). Flat: func -302.3 / -57.0 ps (lane-8, top-9) | lane-21, lane-20, lane-18, lane-16, top-9 |
 | SLVT share of instances | at most 28% | 0% of 253,087 (LVT and RVT only) | `make slvt-share`, lane-8, top-9 |
-| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.544% (VDD; VSS 0.422%, lane-16, logic 14.59 mW from the workload's activity and 16.4 mW of macros from the requirements' figures, an estimate); top placed 1.514% on the new grid (estimated power). Sign-off's own drop at peak: lane 0.44% (VDD, limit 0.5%, lane-20; 0.37% VSS) | `make ir-map-lane`, lane-16; `make ir-maps`, top-10; sign-off lane-20 |
+| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.544% (VDD; VSS 0.422%, lane-16, logic 14.59 mW from the workload's activity and 16.4 mW of macros from the requirements' figures, an estimate); top placed 1.514% on the new grid (estimated power). Sign-off's own drop at peak: lane 0.44% (VDD, limit 0.5%, lane-21 and lane-20; 0.37% VSS in lane-20) | `make ir-map-lane`, lane-16; `make ir-maps`, top-10; sign-off lane-21 |
 | page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +368.3 ps on the routed lane, no exception on the path | bench, `make table-path`, lane-8 |
 | watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency`, lane-8, top-9 |
 | MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each). `+test=mbist_fault`, with stuck read bits in 15 macros, reads FAIL and exactly those macros' bits on the RTL at both levels and on lane-21's synthesized and final netlists (sign-off's gatesim, 4 of 4 starts each); not yet run on the top's netlists | bench, lane-8, top-9, lane-21 (`runs/bench_and_mutants.rst`, `runs/thirteenth_pass.rst`) |
@@ -91,8 +89,8 @@ names another, with extracted parasitics and 5% OCV.
 | top cells of its own | about 18,000 estimated, 86,078 planned; the specification's limit is 90,000, and the size check allows 1.5 times it | 78,425 counted by the size check at sign-off (synthesized netlist, buffers and ties aside) | top-9 |
 
 "bench" is `signoff run --only lock,design,bench,coverage,mutants` at both
-levels on the RTL of ec19309, as CI runs it (a dry run of `.ci/run` with an
-empty HOME, CI PASS in 28 min beside the layout runs): all twelve runs of
+levels on the RTL and bench of a24d39d, as CI runs it (a dry run of `.ci/run`
+with an empty HOME, CI PASS in 29 min beside the top's route): all twelve runs of
 each bench pass, coverage is 100% of lines and branches in the lane and
 99.62% of lines and 99.37% of branches at the top, and the mutant check
 passes at both levels (lane 27 of 30 and 18 of 20 in control logic, top 27
@@ -113,18 +111,19 @@ flat-timing-bad`).
 
 Each item is in `signoff/pending` with its figure.
 
-- Time: on the machine of the thirteenth pass, with bench and CI runs
-  beside, the lane takes 2 h 0 min of detailed route and 3 h 4 min of ECO
-  with its final stage, and the top 3 h 14 min to global route, 1 h 50 min
-  of it the tree (lane-21, top-20); the twelfth pass's machine was about
-  twice as fast. The top's detailed route took 57 minutes for its first
-  iteration on the eleventh pass's machine (top-17, 32.1 GB on 12
+- Time: on the machines of the thirteenth and fourteenth passes, with
+  bench and CI runs beside, the lane takes 2 h 0 min of detailed route and
+  3 h 4 min of ECO with its final stage, and the top 3 h 14 min to global
+  route, 1 h 50 min of it the tree (lane-21, top-20); the twelfth pass's
+  machine was about twice as fast. The top's detailed route took about 4 h
+  40 min for its first seven iterations (top-20, 38.0 GB at most on 12
   threads), and it cannot run beside the lane's ECO route (16 to 17 GB)
   in 47 GB. A whole `make signoff` from a clean checkout has not been
   timed, and the top's route and ECO do not fit in seven hours after the
   lane's as things stand.
-- Top routing: no top route has converged yet, so the top has no ECO,
-  final database or sign-off on the corrected outline. Top-17's route began
+- Top routing: no top route had converged when these figures were taken,
+  so the top has no ECO, final database or sign-off on the corrected
+  outline. Top-17's route began
   with 73,874 violations where the spine was packed at a density of 0.65
   (192 squares of 10 um over 1,200 signal pins); top-19 spreads it (density
   0.58, one site of padding a side), and its route began with 64,596
@@ -132,7 +131,8 @@ Each item is in `signoff/pending` with its figure.
   the whole cause. Both saw no global-route overflow at a flat 25% reserve
   while most violations were M2 end-of-line keep-outs and M3 spacing, as
   in the lane before its reserves were raised; top-20 takes the lane's
-  reserves (40% on M2, 30% on M3), and its detailed route has not run.
+  reserves (40% on M2, 30% on M3), and its detailed route fell from 57,470
+  violations to 13 in seven iterations (`runs/fourteenth_pass.rst`).
 - Top timing after spreading: top-20 misses setup by 55.16 ps after global
   route (estimate, 19 endpoints, the dispatch's lane-3 queue; top-19:
   -120.0 ps, top-17 at a density of 0.65: -35.04 ps) and hold by 3.71 ps.
@@ -149,11 +149,12 @@ Each item is in `signoff/pending` with its figure.
 - Static IR: the top's grid was rebuilt from the workload's current, and the
   project's map of the placed top-10 reads 1.514% against 2.375% at 1.25
   times its power, which is an estimate below sign-off's measured power.
-  Sign-off's `ir` check passes on the routed lane (lane-20: 0.44% VDD,
-  0.37% VSS, limit 0.5%) and is still to come on the routed top.
-- The APB fixes are in top-20 up to global route only. The faulty-macro
-  run (`+test=mbist_fault`) has not run on the top's netlists (pending row
-  `mbist_fault_netlists`).
+  Sign-off's `ir` check passes on the routed lane (lane-21: 0.44% VDD,
+  limit 0.5%) and is still to come on the routed top.
+- The APB fixes are in top-20, which is not yet routed to the end. The
+  top's structure and crossings checks pass on its global-route netlist,
+  not yet on a final one. The faulty-macro run (`+test=mbist_fault`) has
+  not run on the top's netlists (pending row `mbist_fault_netlists`).
 - Known gaps of the bench: an RW1C clear raced by a core reset is checked
   for its window only, because the reset clears both RW1C counters before
   any access can read them. A raced `CTRL.FLUSH` write is seen at the ingest
