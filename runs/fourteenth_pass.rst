@@ -75,7 +75,8 @@ Top-20 detailed route
 
 Top-20 is top-19's spread placement with the lane's global-route reserves
 (40% on M2, 30% on M3) and the mended APB RTL. Its detailed route ran on 12
-threads with no iteration bound, from 02:13.
+threads, from 02:13, with the flow's bound of 64 iterations, which a route
+reaches only when it cannot converge.
 
 ========== ================= ================= ================= ==========
 iteration  top-17 (0.65)     top-19 (0.58,     top-20 (0.58,     top-20 time
@@ -88,11 +89,14 @@ iteration  top-17 (0.65)     top-19 (0.58,     top-20 (0.58,     top-20 time
 4                                              41                19 min
 5                                              19                4.5 min
 6                                              13                1.5 min
-7                                                                over 14 min
+7 to 64                                        4, then 3 (5      31 min
+                                               once)
 ========== ================= ================= ================= ==========
 
-The router's peak was 38.0 GB, in the second iteration, and 31.6 to 35.2 GB
-after it. Top-17 and top-19 were stopped with their sessions after two
+The detailed route took 5 h 9 min in all, to the flow's bound of 64
+iterations; the router's peak was 38.0 GB, in the second iteration, and
+31.5 to 35.2 GB after it. No antenna violation was found after it, and
+fill placed 197,270 cells. Top-17 and top-19 were stopped with their sessions after two
 iterations, so their later counts are not known; top-20's first two are 11%
 and 20% below top-19's, and its third iteration's fall, from 8,082 to 436,
 is the one that the lane's routes show (1,524 to 51 in lane-21).
@@ -109,12 +113,41 @@ north of the staging column (x 240 um, y 200 to 230 um: 222, 211, 124 and
 spacing (2,569) and M2 end-of-line keep-outs (2,088) lead, as in top-19
 (2,898 and 2,919); summary in ``runs/images/top20_drc_iter1.txt``.
 
-In the third iteration and after, the router works only in the windows
-that still hold violations. Iteration 7 had 8 violations left at 90% of its
-windows after 14 minutes when this record was written; its end, the
-antenna repair and fill that follow, and so a converged ``5_route.odb``,
-are still to come. The route's log is the flow's ``5_2_route.log`` of
-top-20.
+From the fourth iteration on, the router works only in the windows that
+still hold violations. Three violations were left over the last 30-odd
+iterations, up to the bound, all M2 metal spacing at the west edge of staging
+memories 0 and 1 (the first pair), where the wires end 13 nm short of the
+macro's edge at x = 247.968 um:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: net:u_frontend.read_data\[75\] inst:u_frontend.u_staging.g_pair\[0\].g_half\[0\].u_sram/g_64x256.u_macro
+     bbox = (247.9550, 17.1540) - (247.9680, 17.1720) on Layer M2
+   violation type: Metal Spacing
+     srcs: net:g_receive\[2\].u_receive.pp_req_lsn\[47\] inst:u_frontend.u_staging.g_pair\[0\].g_half\[1\].u_sram/g_64x256.u_macro
+     bbox = (247.9550, 77.1300) - (247.9680, 77.1480) on Layer M2
+   (and a second one of pp_req_lsn[47] at y = 82.926 um)
+
+The 2 um halos round the macros (``flow/lre_top/keepouts.tcl``) are
+placement blockages and leave every routing layer free up to the macro's
+edge, and the router's last 40-odd iterations did not move these ends. Not yet done: destroy these two nets' wires and route them again
+in the top's ECO, or keep M2 a spacing away from the staging memories'
+edges in the next run. So the top's route came within three violations of
+convergence for the first time; the result is ``5_route.odb`` of top-20
+(no ECO yet).
+
+The routed top (``runs/images/top20_routed.png``, signal routing and cells,
+lanes as their abstracts):
+
+.. image:: images/top20_routed.png
+
+Logic checks on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same partial run on the routed database (``-D top_database=5_route``)
+passed too: structure 7 of 7 items (74 s), crossings 12 of 12 (167 s). It is
+the netlist before the top's ECO, not a final one.
 
 CI
 --
@@ -127,12 +160,12 @@ branches and mutants 27 of 30 and 18 of 20.
 What was not run
 ----------------
 
-- Top-20's route had not ended when this record was written, so there is
-  no routed top database of it yet, and no top ECO, final database, views
-  or sign-off; no flat timing, top IR map, ``make handoff`` or release.
+- Top-20's ECO, which would take the routed database with its three
+  violations, and so no final top database, views or sign-off; no flat
+  timing, top IR map, ``make handoff`` or release.
 - ``+test=mbist_fault`` on the top's synthesized and final netlists
   (stopped for memory, above).
 - ``structure`` and ``crossings`` on a final top netlist; they passed on
-  top-20's global-route netlist only.
+  top-20's global-route and routed netlists only.
 - The lane's floorplan stage still does not list its ``fastroute.tcl`` among
   its inputs, which is left for the lane's next full run.

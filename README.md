@@ -21,9 +21,11 @@ final database or sign-off on the corrected outline. Top-20, of the mended
 APB RTL with the lane's global-route reserves (40% on M2, 30% on M3), is
 the first top whose detailed route came near convergence: 57,470 violations
 after its first iteration (top-19: 64,596, top-17: 73,874), then 10,603,
-8,082, 436, 41, 19 and 13, and it was still routing when these figures were
-taken (`runs/fourteenth_pass.rst`). The top's structure and crossings
-checks pass on top-20's global-route netlist. The lane's views carry an
+8,082, 436, 41, 19 and 13, and 3 at the flow's bound of 64 iterations
+(5 h 9 min), all M2 spacing at the west edge of the first pair of staging
+memories (`runs/fourteenth_pass.rst`). Its ECO has not run. The top's
+structure and crossings checks pass on top-20's global-route and routed
+netlists. The lane's views carry an
 earliest clock-to-output arc for every output (ae31137). A held-net ECO
 route is in the flow as a trial option, set at neither level. Figures below
 name their run. Every miss found is listed in `signoff/pending` and below.
@@ -59,9 +61,8 @@ each with its report:
   request synchronizer shows the pin after `dram_aresetn`. The bridge's
   `a_no_early_ready` check, which fired when `presetn` fell in mid-access,
   is off from the pin's fall until the synchronized reset holds (not
-  synthesized). The change is in top-20, whose detailed route had not
-  ended when the fourteenth pass's figures were taken; no routed or
-  signed-off top has it yet.
+  synthesized). The change is in top-20, routed to 3 violations with no
+  ECO yet; no final or signed-off top has it.
 - Made in 65b1fa1: the lane-bus checks in `rtl/top/lre_dispatch_lane.sv`
   printed 60 assertion errors while the front-end reset was still unknown
   in the four-state run (`runs/fourstate.rst`). They now wait for a known
@@ -115,15 +116,14 @@ Each item is in `signoff/pending` with its figure.
   bench and CI runs beside, the lane takes 2 h 0 min of detailed route and
   3 h 4 min of ECO with its final stage, and the top 3 h 14 min to global
   route, 1 h 50 min of it the tree (lane-21, top-20); the twelfth pass's
-  machine was about twice as fast. The top's detailed route took about 4 h
-  40 min for its first seven iterations (top-20, 38.0 GB at most on 12
+  machine was about twice as fast. The top's detailed route took 5 h 9 min
+  to the flow's bound of 64 iterations (top-20, 38.0 GB at most on 12
   threads), and it cannot run beside the lane's ECO route (16 to 17 GB)
   in 47 GB. A whole `make signoff` from a clean checkout has not been
   timed, and the top's route and ECO do not fit in seven hours after the
   lane's as things stand.
-- Top routing: no top route had converged when these figures were taken,
-  so the top has no ECO, final database or sign-off on the corrected
-  outline. Top-17's route began
+- Top routing: no top route has converged yet, so the top has no ECO,
+  final database or sign-off on the corrected outline. Top-17's route began
   with 73,874 violations where the spine was packed at a density of 0.65
   (192 squares of 10 um over 1,200 signal pins); top-19 spreads it (density
   0.58, one site of padding a side), and its route began with 64,596
@@ -132,7 +132,11 @@ Each item is in `signoff/pending` with its figure.
   while most violations were M2 end-of-line keep-outs and M3 spacing, as
   in the lane before its reserves were raised; top-20 takes the lane's
   reserves (40% on M2, 30% on M3), and its detailed route fell from 57,470
-  violations to 13 in seven iterations (`runs/fourteenth_pass.rst`).
+  violations to 3 at the bound of 64 iterations. The three are M2 spacing
+  where wires end 13 nm short of the west edge of staging memories 0 and 1,
+  whose 2 um halos block placement only (`runs/fourteenth_pass.rst`). Not
+  yet done: route those two nets again in the top's ECO, or keep M2 back
+  from the staging memories' edges.
 - Top timing after spreading: top-20 misses setup by 55.16 ps after global
   route (estimate, 19 endpoints, the dispatch's lane-3 queue; top-19:
   -120.0 ps, top-17 at a density of 0.65: -35.04 ps) and hold by 3.71 ps.
@@ -151,9 +155,9 @@ Each item is in `signoff/pending` with its figure.
   times its power, which is an estimate below sign-off's measured power.
   Sign-off's `ir` check passes on the routed lane (lane-21: 0.44% VDD,
   limit 0.5%) and is still to come on the routed top.
-- The APB fixes are in top-20, which is not yet routed to the end. The
-  top's structure and crossings checks pass on its global-route netlist,
-  not yet on a final one. The faulty-macro run (`+test=mbist_fault`) has
+- The APB fixes are in top-20, routed to 3 violations, with no ECO, final
+  database or sign-off. The top's structure and crossings checks pass on
+  its global-route and routed netlists, not yet on a final one. The faulty-macro run (`+test=mbist_fault`) has
   not run on the top's netlists (pending row `mbist_fault_netlists`).
 - Known gaps of the bench: an RW1C clear raced by a core reset is checked
   for its window only, because the reset clears both RW1C counters before
