@@ -56,7 +56,8 @@ The gate-level group on the same database (``--only gatesim -D
 top_database=5_1_grt -j 2``) was started and stopped while it was still
 compiling its first netlist, since the top's detailed route then held 37 GB
 of the 47 and the compile would have put the route at risk of being killed
-for memory. So ``+test=mbist_fault`` has still not run on a top netlist.
+for memory. It ran once the route had ended, on the routed database (see
+Logic checks on the routed top).
 
 Bench
 -----
@@ -149,6 +150,21 @@ The same partial run on the routed database (``-D top_database=5_route``)
 passed too: structure 7 of 7 items (74 s), crossings 12 of 12 (167 s). It is
 the netlist before the top's ECO, not a final one.
 
+The gate-level group then ran on the top's synthesized netlist and this
+routed one (``--only gatesim -D top_database=5_route -j 12``), the lanes
+simulated as their RTL as sign-off does at the top:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 860 s
+
+That is all twelve runs of the top's bench on both netlists from three
+random starts and from all ones, the joined run
+``+test=apb_race,presetn_race,aresetn_race,mbist_fault`` with its 15 stuck
+bits included: two of them in staging macros 1 and 2 of the top's own
+netlist, the other 13 in the lanes, which are simulated as RTL. So ``+test=mbist_fault`` has now passed
+on the top's synthesized netlist; its final netlist does not exist yet.
+
 CI
 --
 
@@ -163,8 +179,8 @@ What was not run
 - Top-20's ECO, which would take the routed database with its three
   violations, and so no final top database, views or sign-off; no flat
   timing, top IR map, ``make handoff`` or release.
-- ``+test=mbist_fault`` on the top's synthesized and final netlists
-  (stopped for memory, above).
+- ``+test=mbist_fault`` on a final top netlist (it passed on the
+  synthesized and routed ones).
 - ``structure`` and ``crossings`` on a final top netlist; they passed on
   top-20's global-route and routed netlists only.
 - The lane's floorplan stage still does not list its ``fastroute.tcl`` among

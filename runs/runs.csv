@@ -41,5 +41,5 @@ top-17,lre_top,65b1fa1,global route (lane views with early clock-to-output arcs)
 lane-20,lre_lane,65b1fa1,sign-off (whole run; ECO in three rounds with wire estimates and bd86971; ECO routes 0 violations; SIGNOFF PASS),+12.96,,+4.0,0,0,,4140.1,,twelfth_pass.rst
 top-18,lre_top,65b1fa1,global route (as top-17; placement density 0.65),-35.04,,+0.002,0,,,,,twelfth_pass.rst
 top-19,lre_top,65b1fa1,global route (placement density 0.58 with one site of padding a side; 3263 tree hold buffers); detailed route 64596 then 13173 violations after two iterations (top-17: 73874/16359); ended with the session,-120.0,,+0.013,0,,100842,17979,,twelfth_pass.rst
-top-20,lre_top,d706a5a,detailed route (lane's reserves of 40% on M2 and 30% on M3 from 38902ba; density 0.58 padded): 57470 10603 8082 436 41 19 13 violations in iterations 0 to 6 and 3 at the bound of 64 (5 h 9 min); no ECO; structure and crossings pass on its global-route and routed netlists,-55.16,,-3.71,0,3,103437,,,fourteenth_pass.rst
+top-20,lre_top,d706a5a,detailed route (lane's reserves of 40% on M2 and 30% on M3 from 38902ba; density 0.58 padded): 57470 10603 8082 436 41 19 13 violations in iterations 0 to 6 and 3 at the bound of 64 (5 h 9 min); no ECO; structure, crossings and gatesim (mbist_fault included) pass on its routed netlist,-55.16,,-3.71,0,3,103437,,,fourteenth_pass.rst
 lane-21,lre_lane,e77b002,sign-off (ECO of 676cb0a in three rounds: two output drivers placed beside their pins; make lane-liberty passes at SS/FF/TT); whole signoff run SIGNOFF PASS (28 checks; IR 0.44% VDD),+15.24,,+2.34,0,0,,,,fourteenth_pass.rst
