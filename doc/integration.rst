@@ -287,7 +287,7 @@ state                                  kept through                  cleared by
 ``PAGE_BASE``, ``FLUSH_LSN``           ``rst_n``, memory test        ``dram_aresetn``
 memory-test result (``MBIST_STAT``)    ``rst_n``                     ``dram_aresetn``,
                                                                      next test's
-                                                                     March C-
+                                                                     start
 crossing bus                           ``rst_n``, memory test        ``dram_aresetn``
 page port AXI state                    ``rst_n``, memory test        ``dram_aresetn``
 APB side of the bridge                 every core reset              ``presetn``

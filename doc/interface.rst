@@ -327,9 +327,14 @@ reset, runs March C- on all 56 SRAMs, keeps the result, releases the core and
 sweeps the page tables. The lanes' test is the longest, at 2,566 ``clk``
 cycles. With the drain and the JTAG polling, a test took about 3,780 ``clk``
 cycles in simulation of the RTL. DONE stays set and the result stays valid
-until ``dram_aresetn`` falls or the next test clears them. The result is
-cleared when March C- begins, after the drain. While the test runs, APB
-accesses end with ``apb_pslverr``, and a second start is ignored. A start
+until ``dram_aresetn`` falls or the next test starts. A start clears DONE and
+FAIL once it has crossed to ``clk``, before the drain, and every MBIST_STAT
+capture from the third rising ``tck`` edge after the one that leaves
+Update-DR reads DONE = 0 until that test has ended. Since MBIST_STAT must be
+loaded into the instruction register after the start, a capture made by the
+integration notes' procedure never reads the previous test's result. While
+the test runs, APB accesses end with ``apb_pslverr``, and a second start is
+ignored and clears nothing. A start
 that arrives while ``rst_n`` holds the core in reset runs, and the core then
 stays in reset until ``rst_n`` rises.
 

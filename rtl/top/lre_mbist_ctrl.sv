@@ -63,15 +63,18 @@ module lre_mbist_ctrl (
   assign test_finished = bist_start && started && (&finished);
 
   // RESULT
-  // The macro bits are written as each unit ends and the TAP reads them only while DONE is set. The first unit ends
-  // hundreds of cycles after DONE falls, long after the TAP's synchronizer has seen it fall, so no bit is sampled changing.
+  // DONE and FAIL are cleared when a start is taken, before the drain, so that the TAP never reads the last test's
+  // result for this one. A request that comes while bist_start is high is not taken by the reset control and clears
+  // nothing. The macro bits are written as each unit ends and the TAP reads them only while DONE is set. The first
+  // unit ends hundreds of cycles after DONE falls, long after the TAP's synchronizer has seen it fall, so no bit is
+  // sampled changing.
   always_ff @(posedge clk) begin
     if (por) begin
       result_done <= 1'b0;
       result_fail <= 1'b0;
       result_macros <= '0;
     end else begin
-      if (bist_start && !started) begin
+      if ((test_request && !bist_start) || (bist_start && !started)) begin
         result_done <= 1'b0;
         result_fail <= 1'b0;
       end else if (test_finished) begin

@@ -98,7 +98,9 @@ module lre_regs (
 
   // An access refused here still completes, with an error, so the bridge is never left waiting. The error is decided
   // with the access, at the edge that raises acknowledge, and held until the next access. It resets to 1, so that an
-  // access whose acknowledge is cut short by dram_aresetn still ends with pslverr.
+  // access that dram_aresetn cuts short before the bridge has seen its acknowledge ends with pslverr. An access whose
+  // acknowledge the bridge has already seen can still end normally, because the bridge may sample the error before the
+  // reset value has passed its synchronizer.
   always_ff @(posedge clk) begin
     if (por) begin
       acknowledge <= 1'b0;

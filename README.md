@@ -167,9 +167,7 @@ Each item is in `signoff/pending` with its figure.
   window boundary, since for any earlier fall, those that end with
   `apb_pslverr` included, the reset closes ingest first
   (`runs/apb_aresetn_race.rst`). Whether a write abandoned by `presetn`
-  takes effect is left open by the interface and not checked. The
-  integration notes' memory-test procedure polls DONE, which a second test
-  can read from the previous test before its own March C- begins.
+  takes effect is left open by the interface and not checked.
 - The top is far above the requirements' estimate of about 18,000 cells of
   its own. The front end's lane queues, parser and chunk cut need their cells
   for the throughput bound, so the top is now planned at its synthesized
