@@ -38,7 +38,11 @@ lre_top_GROUTE_ARGS := HOLD_SLACK_MARGIN=0
 lre_lane_ECO_ARGS := LRE_ECO_SETUP_MARGIN=12 LRE_ECO_HOLD_MARGIN=10 LRE_ECO_CLOCK_SLEW=50 LRE_ECO_CLOCK_LATE=40 LRE_ECO_SLEW_MARGIN=5 LRE_ECO_ESTIMATE_PASSES=3 LRE_ECO_PORT_DISTANCE=60
 # The top's clock gates whose enables miss setup take their clock up to 60 ps
 # later, one BUFx4f (about 18 ps at SS) at a time (eco_clock.tcl).
-lre_top_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6 LRE_ECO_SLEW_MARGIN=5 LRE_ECO_GATE_SKEW=60 LRE_ECO_GATE_BUFFER=BUFx4f_ASAP7_75t_L LRE_ECO_ESTIMATE_PASSES=3
+lre_top_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6 LRE_ECO_SLEW_MARGIN=5 LRE_ECO_GATE_SKEW=60 LRE_ECO_GATE_BUFFER=BUFx4f_ASAP7_75t_L LRE_ECO_ESTIMATE_PASSES=3 \
+  LRE_ECO_CHANGE=flow/lre_top/eco_change.tcl
+# The top's ECO also makes the change of eco/lre_top_rtl.patch, and keeps the
+# router back from the staging memories' edges (flow/lre_top/eco_change.tcl).
+lre_top_ECO_FILES := flow/lre_top/eco_change.tcl eco/lre_top_rtl.patch
 ECO_HELD_FILES := flow/common/eco_held.tcl flow/common/eco_held.py flow/common/eco_held_route.tcl flow/common/eco_held_check.tcl
 lre_lane_ECO_ROUNDS := 3
 lre_top_ECO_ROUNDS := 2
@@ -101,12 +105,31 @@ $(shell mkdir -p $(FLOW_SRC_NEW) && git archive $(FLOW_RTL_REV) rtl | tar -x -C 
   else rm -rf $(FLOW_BUILD)/src && mv $(FLOW_SRC_NEW) $(FLOW_BUILD)/src; fi)
 endif
 
+# FROZEN TOP RTL
+# The top's layout is routed top-20, of the RTL before eco/lre_top_rtl.patch.
+# The top's ECO makes that patch's change of the memory-test result in the
+# routed database (flow/lre_top/eco_change.tcl), so the top's synthesis reads
+# the RTL with the patch taken out, which rebuilds top-20's database, and
+# top-resynth synthesizes the RTL as it stands for sign-off to compare the
+# final netlist with. Make stops if the patch does not take out cleanly.
+TOP_FROZEN := $(FLOW_BUILD)/src_top
+TOP_FROZEN_NEW := $(FLOW_BUILD)/src_top.$(shell echo $$$$)
+TOP_FROZEN_MADE := $(shell mkdir -p $(TOP_FROZEN_NEW) && cp -r $(FLOW_RTL) $(TOP_FROZEN_NEW)/rtl && \
+  patch -s -R -p1 -F0 --no-backup-if-mismatch -d $(TOP_FROZEN_NEW) < eco/lre_top_rtl.patch > $(TOP_FROZEN_NEW).log 2>&1 && \
+  rm -f $(TOP_FROZEN_NEW).log && \
+  if diff -rq $(TOP_FROZEN_NEW)/rtl $(TOP_FROZEN)/rtl > /dev/null 2>&1; then rm -rf $(TOP_FROZEN_NEW); \
+  else rm -rf $(TOP_FROZEN) && mv $(TOP_FROZEN_NEW) $(TOP_FROZEN); fi && echo made)
+ifneq ($(TOP_FROZEN_MADE),made)
+$(error eco/lre_top_rtl.patch does not take out of the RTL cleanly: see $(TOP_FROZEN_NEW).log)
+endif
+lre_top_RTL := $(TOP_FROZEN)/rtl
+
 # orfs LEVEL TARGETS...
 # The targets name the flow's steps in order, so they run one at a time even
 # when the calling make runs with -j.
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-  LRE_ROOT=$(CURDIR) LRE_RTL=$(FLOW_RTL) NUM_CORES=$(or $($(1)_CORES),4) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  LRE_ROOT=$(CURDIR) LRE_RTL=$(or $($(1)_RTL),$(FLOW_RTL)) NUM_CORES=$(or $($(1)_CORES),4) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   $(2)
 
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
@@ -219,7 +242,8 @@ lane-check-floorplan-bad: lane-place
 .PHONY: lane-report lane-views lane-views-run lane-view-typical ci-flow ci-flow-bad lane-check-floorplan lane-check-floorplan-bad
 
 # TOP
-TOP_SOURCES = $(sort $(wildcard $(FLOW_RTL)/pkg/*.sv)) $(sort $(wildcard $(FLOW_RTL)/common/*.sv)) $(sort $(wildcard $(FLOW_RTL)/top/*.sv))
+top_sources = $(sort $(wildcard $(1)/pkg/*.sv)) $(sort $(wildcard $(1)/common/*.sv)) $(sort $(wildcard $(1)/top/*.sv))
+TOP_SOURCES = $(call top_sources,$(lre_top_RTL))
 TOP_SETTINGS = $(lre_top_CORES) $(FLOW_DONT_USE) $(OPENROAD_VERSION)
 TOP_RESULTS = $(call results,lre_top)
 TOP_REPORTS = $(FLOW_BUILD)/lre_top/reports/asap7/lre_top/base
@@ -233,6 +257,13 @@ top-synth: lane-views
 	LRE_STAGE_SETTINGS="$(TOP_SETTINGS) $(call synth_settings,lre_top)" $(STAGE) $(TOP_STAMPS)/synth.sha - $(TOP_RESULTS)/1_synth.odb \
 	  flow/lre_top/func.sdc $(TOP_SOURCES) $(FLOW_BUILD)/lre_lane/views/lre_lane.lef -- \
 	  $(call orfs,lre_top,do-yosys-canonicalize do-yosys do-1_synth)
+
+# The RTL as it stands, synthesized as the top is (FLOW_VARIANT mended).
+TOP_MENDED_RESULTS = $(FLOW_BUILD)/lre_top/results/asap7/lre_top/mended
+top-resynth: lane-views
+	LRE_STAGE_SETTINGS="$(TOP_SETTINGS) $(call synth_settings,lre_top)" $(STAGE) $(TOP_STAMPS)/resynth.sha - $(TOP_MENDED_RESULTS)/1_2_yosys.v \
+	  flow/lre_top/func.sdc $(call top_sources,$(FLOW_RTL)) $(FLOW_BUILD)/lre_lane/views/lre_lane.lef -- \
+	  $(call orfs,lre_top,do-yosys-canonicalize do-yosys FLOW_VARIANT=mended LRE_RTL=$(FLOW_RTL))
 
 top-floorplan: top-synth
 	LRE_STAGE_SETTINGS="$(TOP_SETTINGS)" $(STAGE) $(TOP_STAMPS)/floorplan.sha $(TOP_STAMPS)/synth.sha $(TOP_RESULTS)/2_floorplan.odb \
@@ -275,7 +306,7 @@ top-power-sources: top-floorplan
 	cmp $(FLOW_BUILD)/lre_top/power_sources.toml signoff/lre_top.sources.toml || \
 	  { echo "signoff/lre_top.sources.toml differs from the floorplan's bumps"; exit 1; }
 
-.PHONY: top-synth top-floorplan top-place top-congestion top-report top-check-floorplan top-check-floorplan-bad top-power-sources
+.PHONY: top-synth top-resynth top-floorplan top-place top-congestion top-report top-check-floorplan top-check-floorplan-bad top-power-sources
 
 # CLOCK TREE, ROUTING AND FINISHING
 # The same stages at both levels: the tree with its timing repair, global
@@ -320,7 +351,7 @@ $(1)-route: $(1)-groute
 # runs/ninth_pass.rst for what it gave on lane-17's first round.
 $(1)-eco: $(1)-route $(8)
 	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ECO_ARGS) $$($(4)_ECO_ROUNDS) $$($(4)_LATE_ARGS) $$($(4)_ECO_CORES)" $$(STAGE) $$($(2)_STAMPS)/eco.sha $$($(2)_STAMPS)/route.sha $$($(2)_RESULTS)/5_route.odb \
-	  flow/common/eco.tcl flow/common/eco_clock.tcl $(ECO_HELD_FILES) $(7) -- \
+	  flow/common/eco.tcl flow/common/eco_clock.tcl $(ECO_HELD_FILES) $$($(4)_ECO_FILES) $(7) -- \
 	  sh -c 'round=1; while [ $$$$round -le $$($(4)_ECO_ROUNDS) ]; do \
 	  for step in extract constraints repair; do env LRE_ECO_STEP=$$$$step LRE_ECO_ROUND=$$$$round $$($(4)_ECO_ARGS) \
 	    $$(call orfs_run,$(4),flow/common/eco.tcl,5_4_eco_r$$$${round}_$$$$step) $(6) $$($(4)_LATE_ARGS) || exit 1; done; \

@@ -280,6 +280,12 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
     exit 0
   }
   remove_fillers
+  # A level's own change of its netlist or layout (LRE_ECO_CHANGE, a script
+  # of the level) is made in the first round, ahead of the repair, so that
+  # the repair sizes its cells and its nets count as touched.
+  if {[info exists ::env(LRE_ECO_CHANGE)] && $::env(LRE_ECO_ROUND) == 1} {
+    source $::env(LRE_ROOT)/$::env(LRE_ECO_CHANGE)
+  }
   source $::env(LRE_ROOT)/flow/common/eco_clock.tcl
   # The reference registers of the port budgets in the written SDC.
   set stream [open $::env(RESULTS_DIR)/5_4_eco.sdc]
