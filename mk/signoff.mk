@@ -12,6 +12,8 @@ OWN_CHECKS ?= scan-shift fourstate flat-timing checks
 
 # The top's flow runs beside the lane's from the lane's clock tree to its
 # global route, since it needs only the lane's views until its GDS is merged.
+# The synthesis of the top's RTL as it stands, which sign-off compares the
+# final netlist with (mk/flow.mk, FROZEN TOP RTL), runs in the same step.
 # Its detailed route waits for the lane's ECO (memory, see mk/flow.mk), and
 # the lane's sign-off runs beside it and the rest of the top's flow. The
 # top's own sign-off waits for its detailed route: together the two ran the
@@ -19,7 +21,7 @@ OWN_CHECKS ?= scan-shift fourstate flat-timing checks
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@rm -f $(SIGNOFF_LOG)/results.txt
-	@$(MAKE) --no-print-directory signoff-step STEP=layout TARGET="-j2 lane-final lane-final-views top-groute"
+	@$(MAKE) --no-print-directory signoff-step STEP=layout TARGET="-j2 lane-final lane-final-views top-groute top-resynth"
 	@$(MAKE) --no-print-directory -j2 signoff-lane signoff-top-layout
 	@$(MAKE) --no-print-directory signoff-level LEVEL=lre_top
 	@for check in $(OWN_CHECKS); do \

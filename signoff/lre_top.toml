@@ -12,10 +12,21 @@ patience = 4
 lane_views = "final_views"
 top_database = "6_final"
 
+# The top's layout is routed top-20 with the ECO's change of the memory-test
+# result (eco/lre_top_rtl.patch), so the synthesized netlist that the final
+# one is compared with is that of the RTL as it stands (make top-resynth).
 [files]
-synth = "build/flow/lre_top/results/asap7/lre_top/base/1_2_yosys.v"
+synth = "build/flow/lre_top/results/asap7/lre_top/mended/1_2_yosys.v"
 odb = "build/flow/lre_top/results/asap7/lre_top/base/$top_database.odb"
 gds = "build/flow/lre_top/results/asap7/lre_top/base/6_final.gds"
+
+# ECO
+# The ECO repairs timing and makes the RTL change on the routed top, whose
+# ports, pins and outline it keeps.
+[frozen]
+start = "build/flow/lre_top/results/asap7/lre_top/base/5_3_fillcell.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top's ECO resizes, buffers and adds the memory-test result gates inside routed top-20, and leaves its ports, their pins and the die as they are"
 
 # MODES
 [[mode]]
