@@ -45,7 +45,10 @@ lre_top_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6 LRE_ECO_SLEW_MA
 lre_top_ECO_FILES := flow/lre_top/eco_change.tcl eco/lre_top_rtl.patch
 ECO_HELD_FILES := flow/common/eco_held.tcl flow/common/eco_held.py flow/common/eco_held_route.tcl flow/common/eco_held_check.tcl
 lre_lane_ECO_ROUNDS := 3
-lre_top_ECO_ROUNDS := 2
+# One round at the top: its first round took about an hour to repair (33
+# clock gates moved at about a minute each, then three estimate passes), and
+# a second would not end within a working session on this machine.
+lre_top_ECO_ROUNDS := 1
 
 # Last iteration of detailed routing (counted from 0), and whether antenna
 # repair follows it. Both levels route to the flow's own bound of 64, which

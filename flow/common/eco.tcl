@@ -447,6 +447,19 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
   set m2 [$tech findLayer M2]
   set m3 [$tech findLayer M3]
   set m4 [$tech findLayer M4]
+  # Highest routing level of an instance pin's shapes.
+  proc pin_level {iterm} {
+    set level 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          set level [expr {max($level, [$layer getRoutingLevel])}]
+        }
+      }
+    }
+    return $level
+  }
   foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -461,6 +474,18 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
       set box [cell_box $x $y $gcell $die]
       guide $net $m1 $m2 $box 1
       guide $net $m2 $m3 $box 0
+      # A block's pin above M4, where the box around the pins ends, gets its
+      # cell on every layer from M2 up to the pin's, as a port does: the
+      # router stopped with DRT-0218 on two nets that the top's first ECO
+      # round had put between a lane's M6 output pin and a new buffer.
+      set top_level [pin_level $iterm]
+      if {$top_level > 4} {
+        for {set level 2} {$level <= $top_level} {incr level} {
+          set layer [$tech findRoutingLayer $level]
+          set upper [expr {$level < $top_level ? [$tech findRoutingLayer [expr {$level + 1}]] : $layer}]
+          guide $net $layer $upper $box [expr {$level == $top_level}]
+        }
+      }
       lappend pin_boxes $box
     }
     # Ports: the new wiring must reach the port's pin too, where the repair
