@@ -19,7 +19,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=hotpage", "+test=mbist", "+test=parser", "+test=alias", "+test=window",
+    "plusargs": ["+test=workload", "+test=hotpage",
+                 "+test=mbist,mbist_again +sram_fault=42:17:1 +sram_fault_ns=46500:47900",
+                 "+test=parser", "+test=alias", "+test=window",
                  "+test=core_reset", "+test=apb_reset", "+test=jtag_reset", "+test=flush", "+test=power_on",
                  "+test=apb_race,presetn_race,aresetn_race,mbist_fault +sram_fault=4:63:1,10:0:0,15:37:1,18:8:0,21:127:1,24:21:1,29:50:0,32:31:1,38:44:0,39:62:1,46:13:0,48:56:1,53:7:0,1:255:0,2:130:1"]
   },

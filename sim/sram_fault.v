@@ -8,8 +8,14 @@ module sram_fault #(
 
   // +sram_fault=MACRO:BIT:VALUE[,MACRO:BIT:VALUE...], where MACRO is the
   // macro's number in MBIST_STAT (bit 2 + MACRO) and VALUE is 0 or 1.
+  // +sram_fault_ns=FROM:TO holds the named bits stuck only from FROM to TO ns,
+  // so that a macro can fail in one memory test of a run and pass the others.
   string  path;
   string  list;
+  string  window;
+  integer from_ns;
+  integer to_ns;
+  reg [WIDTH-1:0] named;
   integer own;
   integer field;
   integer numbers [0:2];
@@ -90,6 +96,21 @@ module sram_fault #(
         end else begin
           $error("sram_fault: %s is not MACRO:BIT:VALUE[,...]", list);
         end
+      end
+    end
+
+    // TIME WINDOW
+    if (mask != 0 && $value$plusargs("sram_fault_ns=%s", window)) begin
+      if ($sscanf(window, "%d:%d", from_ns, to_ns) != 2 || from_ns < 0 || to_ns <= from_ns) begin
+        $error("sram_fault: %s is not FROM:TO in ns", window);
+      end else begin
+        $display("SRAM FAULT macro %0d (%m) stuck bits act from %0d to %0d ns", own, from_ns, to_ns);
+        named = mask;
+        mask = {WIDTH{1'b0}};
+        #(from_ns * 1ns);
+        mask = named;
+        #((to_ns - from_ns) * 1ns);
+        mask = {WIDTH{1'b0}};
       end
     end
   end

@@ -1510,6 +1510,183 @@ module lre_tb;
       fail("mbist", $sformatf("MBIST_STAT %h after the core came back, expected %h", captured[57:0], {faulty, 2'b11}));
   endtask
 
+  // SECOND MEMORY TEST
+  // Each MBIST_STAT capture after a start must read DONE 0 until that test has ended. The test cannot end before
+  // its drain, which waits for the last owed page-port response, and the lanes' March C- after it.
+  localparam int LANE_TEST_CYCLES = 2566;
+
+  bit drain_watch = 1'b0;
+  longint unsigned drain_end = 0;       // cycle of the last owed response after a start, 0 while one is owed
+
+  always @(posedge clk) begin
+    #(period_ns * 0.5);
+    if (drain_watch && drain_end == 0 && u_dram.idle())
+      drain_end = cycle;
+  end
+
+  // A test that follows another in its run starts from a new model and log, with DRAM at its power-on images.
+  task automatic fresh_bench();
+    model = new(mix64(rng.next()));
+    log = new(model, rng);
+    u_dram.restore();
+    u_log.records_taken = 0;
+    u_log.beats_taken = 0;
+    u_log.hold_before.delete();
+    flush_point = '0;
+    exact_counts = 1'b1;
+  endtask
+
+  // The +sram_fault_ns window, in ns, or 0 for none.
+  task automatic fault_window(output int from_ns, output int to_ns);
+    string window;
+    from_ns = 0;
+    to_ns = 0;
+    if ($value$plusargs("sram_fault_ns=%s", window))
+      if ($sscanf(window, "%d:%d", from_ns, to_ns) != 2) begin
+        fail("mbist_again", $sformatf("+sram_fault_ns=%s is not FROM:TO", window));
+        from_ns = 0;
+        to_ns = 0;
+      end
+  endtask
+
+  // IR = MBIST_STAT, then Capture-DR and a 58-bit shift until DONE.
+  task automatic poll_mbist(input int most, output bit [63:0] captured, output int polls);
+    bit [3:0] captured_ir;
+    u_jtag.shift_ir(IR_MBIST_STAT, captured_ir);
+    polls = 0;
+    do begin
+      u_jtag.shift_dr(64'h0, 58, captured);
+      polls++;
+      if (!captured[0])
+        u_jtag.idle(10);
+    end while (!captured[0] && polls < most);
+  endtask
+
+  // A first test on the idle engine, replay with page reads answered late, and a second test while they are owed.
+  // With +sram_fault_ns the stuck bits of +sram_fault act only within the second test, after its drain.
+  task automatic run_mbist_again();
+    bit [55:0] faulty;
+    bit [57:0] expected;
+    bit [3:0] captured_ir;
+    bit [63:0] captured;
+    int from_ns;
+    int to_ns;
+    int polls;
+    int early;
+    int owed;
+    bit owed_then;
+    int unsigned mark;
+    longint unsigned started;
+    longint unsigned limit;
+    deadline = cycle + 120_000;
+    fresh_bench();
+    fault_window(from_ns, to_ns);
+    faulty = to_ns > 0 ? faulty_macros() : 56'h0;
+    if (to_ns == 0 && faulty_macros() != 0)
+      fail("mbist_again", "+sram_fault without +sram_fault_ns makes the first test fail too");
+    expected = {faulty, faulty != 0, 1'b1};
+    u_dram.stalls = 1'b1;
+    u_dram.latency_min = 12;
+    u_dram.latency_max = 40;
+    log.next_lsn = 64'd400;
+    add_scattered(160, 12, 8, 160, 5, 10);
+    power_up();
+    wait_core();
+
+    // first test, engine idle
+    u_jtag.shift_ir(IR_MBIST_CTRL, captured_ir);
+    u_jtag.shift_dr(64'h1, 1, captured);
+    poll_mbist(400, captured, polls);
+    if (captured[57:0] != 58'h1)
+      fail("mbist_again", $sformatf("first test: MBIST_STAT %h, expected DONE and no FAIL", captured[57:0]));
+    note($sformatf("first memory test done after %0d polls", polls));
+    wait_core();
+
+    // traffic over 48 pages
+    program_base(48'h0000_0C40_0000);
+    u_log.start(0);
+    wait_records(40);
+    checkpoint("before the second memory test");
+
+    // reads answered late, and the second test started while some are owed
+    u_dram.latency_min = 1500;
+    u_dram.latency_max = 3000;
+    mark = u_dram.read_starts;
+    limit = cycle + 20_000;
+    while (u_dram.read_starts < mark + 2 && !u_log.drained() && cycle < limit)
+      tick();
+    exact_counts = 1'b0;
+    u_log.stop();
+    drain_end = 0;
+    drain_watch = 1'b1;
+    u_jtag.shift_ir(IR_MBIST_CTRL, captured_ir);
+    u_jtag.shift_dr(64'h1, 1, captured);
+    bist_drain = 1'b1;
+    started = cycle;
+    owed = u_dram.reads.size();
+    note($sformatf("second memory test started with %0d read bursts owed", owed));
+    if (owed == 0)
+      fail("mbist_again", "no page read owed when the second test started");
+
+    // DONE only once the drain and the lanes' test can have ended
+    early = 0;
+    u_jtag.shift_ir(IR_MBIST_STAT, captured_ir);
+    polls = 0;
+    forever begin
+      u_jtag.shift_dr(64'h0, 58, captured);
+      polls++;
+      // The drain end is known only after the shift, so a later end means a response was owed at the capture.
+      owed_then = drain_end == 0 || drain_end > u_jtag.capture_cycle;
+      if (captured[0] && !owed_then && u_jtag.capture_cycle >= drain_end + LANE_TEST_CYCLES)
+        break;
+      if (captured[0]) begin
+        early++;
+        if (early <= 3)
+          fail("mbist_again", owed_then
+              ? $sformatf("MBIST_STAT %h (DONE %0d FAIL %0d) captured %0d cycles after the second start, with responses still owed, so this test's March C- has not run",
+                          captured[57:0], captured[0], captured[1], u_jtag.capture_cycle - started)
+              : $sformatf("MBIST_STAT %h (DONE %0d FAIL %0d) captured %0d cycles after the second start, %0d after the last owed response, under the lanes' %0d",
+                          captured[57:0], captured[0], captured[1], u_jtag.capture_cycle - started,
+                          u_jtag.capture_cycle - drain_end, LANE_TEST_CYCLES));
+      end
+      if (polls >= 200) begin
+        fail("mbist_again", "DONE never set by the second test");
+        break;
+      end
+      u_jtag.idle(10);
+    end
+    note($sformatf("second memory test: drain ended %0d cycles after the start, DONE read at poll %0d, %0d cycles after the start, %0d early",
+                   drain_end - started, polls, u_jtag.capture_cycle - started, early));
+    if (captured[57:0] != expected)
+      fail("mbist_again", $sformatf("second test: MBIST_STAT %h, expected %h", captured[57:0], expected));
+
+    // the stuck bits act after the drain and before the result is read
+    if (to_ns > 0) begin
+      note($sformatf("stuck bits from %0d to %0d ns; drain ended at cycle %0d, DONE captured at cycle %0d",
+                     from_ns, to_ns, drain_end, u_jtag.capture_cycle));
+      if (real'(from_ns) < real'(drain_end) * period_ns || real'(to_ns) > real'(u_jtag.capture_cycle) * period_ns)
+        fail("mbist_again", $sformatf("+sram_fault_ns=%0d:%0d lies outside the second test, from the drain's end at %0.1f ns to DONE at %0.1f ns",
+                                      from_ns, to_ns, real'(drain_end) * period_ns, real'(u_jtag.capture_cycle) * period_ns));
+    end
+    drain_watch = 1'b0;
+    bist_drain = 1'b0;
+
+    // the engine works again
+    wait_core();
+    if (!u_dram.idle())
+      fail("mbist_again", "AXI transfers open after the second memory test");
+    u_apb.expect_value(PAGE_BASE_LO, 32'h0C40_0000, "PAGE_BASE_LO kept through the memory test");
+    u_apb.expect_value(FLUSH_LSN_LO, flush_point[31:0], "FLUSH_LSN_LO kept through the memory test");
+    new_epoch();
+    u_dram.latency_min = 12;
+    u_dram.latency_max = 40;
+    u_log.start(log.restart_index(flush_point));
+    finish_run();
+    u_jtag.shift_dr(64'h0, 58, captured);
+    if (captured[57:0] != expected)
+      fail("mbist_again", $sformatf("MBIST_STAT %h after the replay, expected %h kept", captured[57:0], expected));
+  endtask
+
   task automatic run_flush();
     bit [63:0] lsn;
     bit [31:0] status;
@@ -1635,7 +1812,8 @@ module lre_tb;
     // Tests named together (+test=apb_race,presetn_race,aresetn_race) run one after the other. This suits only tests
     // that start from power_up and leave no log behind, and it keeps the bench within the twelve runs that sign-off
     // takes. The stuck bits that mbist_fault needs stay on for the others in its run, which check registers only. The
-    // malformed records of apb_race pass the staging macros, where no stuck bit falls in a record header.
+    // malformed records of apb_race pass the staging macros, where no stuck bit falls in a record header. mbist_again
+    // follows mbist with a new model and log, and +sram_fault_ns keeps its stuck bit off outside its second test.
     names = test_name;
     while (names.len() > 0) begin
       split = 0;
@@ -1648,6 +1826,7 @@ module lre_tb;
         "hotpage":    run_hotpage();
         "mbist":      run_mbist();
         "mbist_fault": run_mbist_fault();
+        "mbist_again": run_mbist_again();
         "parser":     run_parser();
         "alias":      run_alias();
         "window":     run_window();

@@ -49,6 +49,8 @@ module lre_tb_jtag (
     step(1'b0, 1'b0, unused);
   endtask
 
+  longint unsigned capture_cycle = 0;   // clk cycle of the last Capture-DR edge
+
   // Shift length bits, LSB first, and update; from Run-Test/Idle back to it.
   task automatic shift_dr(input bit [63:0] data, input int length, output bit [63:0] captured);
     bit unused;
@@ -56,6 +58,8 @@ module lre_tb_jtag (
     step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);
     step(1'b0, 1'b0, unused);
+    @(posedge tck);
+    capture_cycle = cycle;
     for (int i = 0; i < length; i++)
       step(i == length - 1, data[i], captured[i]);
     step(1'b1, 1'b0, unused);
