@@ -493,8 +493,13 @@ of lane-8 and top-9.
 The macro models in ``sim/`` force stuck bits into the read data of the
 macros that ``+sram_fault=MACRO:BIT:VALUE[,MACRO:BIT:VALUE...]`` names, with
 MACRO numbered as in MBIST_STAT. Without the plusarg they return the stored
-word. The bench's ``+test=mbist_fault`` run makes 15 macros faulty and expects
-FAIL and exactly their bits (*Bench bring-up and mutants*, Faulty macros).
+word. ``+sram_fault_ns=FROM:TO`` holds the stuck bits only from FROM to TO ns
+of the run. The bench's ``+test=mbist_fault`` run makes 15 macros faulty and
+expects FAIL and exactly their bits (*Bench bring-up and mutants*, Faulty
+macros). ``+test=mbist_again`` starts a second test while page reads are
+owed, fails on any capture of DONE before the drain and the lanes' test can
+have ended, and expects FAIL and exactly the bit of a macro that is faulty in
+that test alone (*Second memory test*).
 
 Power
 -----

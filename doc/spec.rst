@@ -1009,7 +1009,8 @@ page-table check                one cycle                                lane as
 watermark latency               at most 8 cycles after an apply          assertions in the lane and the top, in every
                                                                          bench run
 memory test and TAP             56 SRAMs, passing on the final netlist   ``+test=mbist`` in gate-level simulation, and
-                                                                         ``+test=mbist_fault`` with faulty macros
+                                                                         ``+test=mbist_fault`` with faulty macros,
+                                                                         ``+test=mbist_again`` for a second test
 lane utilization                54% at RTL freeze                        our placement check
 apply rate                      at least 1,900 beats per 1,000 cycles    ``FIGURE apply_beats_per_kcycle``,
                                                                          ``+test=hotpage``

@@ -82,7 +82,7 @@ names another, with extracted parasitics and 5% OCV.
 | static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.544% (VDD; VSS 0.422%, lane-16, logic 14.59 mW from the workload's activity and 16.4 mW of macros from the requirements' figures, an estimate); top placed 1.514% on the new grid (estimated power). Sign-off's own drop at peak: lane 0.44% (VDD, limit 0.5%, lane-21 and lane-20; 0.37% VSS in lane-20) | `make ir-map-lane`, lane-16; `make ir-maps`, top-10; sign-off lane-21 |
 | page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +368.3 ps on the routed lane, no exception on the path | bench, `make table-path`, lane-8 |
 | watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency`, lane-8, top-9 |
-| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each). `+test=mbist_fault`, with stuck read bits in 15 macros, reads FAIL and exactly those macros' bits on the RTL at both levels, on lane-21's synthesized and final netlists and on top-20's synthesized and routed netlists (sign-off's gatesim, 4 of 4 starts each; top-20 has no final netlist yet) | bench, lane-8, top-9, lane-21, top-20 (`runs/bench_and_mutants.rst`, `runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`) |
+| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each). `+test=mbist_fault`, with stuck read bits in 15 macros, reads FAIL and exactly those macros' bits on the RTL at both levels, on lane-21's synthesized and final netlists and on top-20's synthesized and routed netlists (sign-off's gatesim, 4 of 4 starts each; top-20 has no final netlist yet). `+test=mbist_again`, a second test started while page reads are owed, reads DONE only after its own test and FAIL for a macro faulty in that test alone, on the RTL; not yet run on netlists | bench, lane-8, top-9, lane-21, top-20 (`runs/bench_and_mutants.rst`, `runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`, `runs/mbist_again.rst`) |
 | applied beats per 1,000 cycles (hotpage) | at least 1,900 | 1,928 | bench |
 | cycles per 8 KB page transfer | at most 256 | 256 | bench |
 | lane utilization at RTL freeze | 54% | 54.03% at placement on the derived outline (56.09% on the first one) | lane-10 (lane-8) |
