@@ -39,15 +39,19 @@ lre_lane_ECO_ARGS := LRE_ECO_SETUP_MARGIN=12 LRE_ECO_HOLD_MARGIN=10 LRE_ECO_CLOC
 # The top's clock gates whose enables miss setup take their clock up to 60 ps
 # later, one BUFx4f (about 18 ps at SS) at a time (eco_clock.tcl).
 lre_top_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6 LRE_ECO_SLEW_MARGIN=5 LRE_ECO_GATE_SKEW=60 LRE_ECO_GATE_BUFFER=BUFx4f_ASAP7_75t_L LRE_ECO_ESTIMATE_PASSES=3 \
-  LRE_ECO_CHANGE=flow/lre_top/eco_change.tcl
+  LRE_ECO_CHANGE=flow/lre_top/eco_change.tcl LRE_ECO_REPAIR_FROM=2
 # The top's ECO also makes the change of eco/lre_top_rtl.patch, and keeps the
 # router back from the staging memories' edges (flow/lre_top/eco_change.tcl).
 lre_top_ECO_FILES := flow/lre_top/eco_change.tcl eco/lre_top_rtl.patch
 ECO_HELD_FILES := flow/common/eco_held.tcl flow/common/eco_held.py flow/common/eco_held_route.tcl flow/common/eco_held_check.tcl
 lre_lane_ECO_ROUNDS := 3
-# One round at the top: its first round took about an hour to repair (33
-# clock gates moved at about a minute each, then three estimate passes), and
-# a second would not end within a working session on this machine.
+# The top's first round makes only its change (eco_change.tcl) and the
+# repair starts from the second, so that the change lands on few nets. With
+# the repair in the first round (33 clock gates moved at about a minute each,
+# then three estimate passes: about an hour, 4,125 cells and 8,140 nets), the
+# route had 23,734 violations at 60% of its first iteration after 32 minutes
+# (runs/fifteenth_pass.rst). The top runs that round alone for now: a round
+# with the repair does not end within a working session on this machine.
 lre_top_ECO_ROUNDS := 1
 
 # Last iteration of detailed routing (counted from 0), and whether antenna

@@ -286,6 +286,9 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
   if {[info exists ::env(LRE_ECO_CHANGE)] && $::env(LRE_ECO_ROUND) == 1} {
     source $::env(LRE_ROOT)/$::env(LRE_ECO_CHANGE)
   }
+  # Rounds before LRE_ECO_REPAIR_FROM (1 unless set) make no timing repair:
+  # their cells are only legalized and their touched nets routed.
+  set repair_round [expr {$::env(LRE_ECO_ROUND) >= ([info exists ::env(LRE_ECO_REPAIR_FROM)] ? $::env(LRE_ECO_REPAIR_FROM) : 1)}]
   source $::env(LRE_ROOT)/flow/common/eco_clock.tcl
   # The reference registers of the port budgets in the written SDC.
   set stream [open $::env(RESULTS_DIR)/5_4_eco.sdc]
@@ -307,7 +310,7 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
   eco_reference_offset core_clk $references
   # The clock leaves are split in the first round only, so that a later round
   # changes few nets and its timing stays close to the extraction's.
-  if {[info exists ::env(LRE_ECO_CLOCK_SLEW)] && [info exists ::env(LRE_ECO_CLOCK_LATE)] && $::env(LRE_ECO_ROUND) == 1} {
+  if {$repair_round && [info exists ::env(LRE_ECO_CLOCK_SLEW)] && [info exists ::env(LRE_ECO_CLOCK_LATE)] && $::env(LRE_ECO_ROUND) == 1} {
     eco_clock_split core_clk $::env(LRE_ECO_CLOCK_SLEW) $::env(LRE_ECO_CLOCK_LATE) $references
     report_worst_slack -max
     report_worst_slack -min
@@ -319,7 +322,7 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
   global_route -start_incremental
   # Clock gates whose enables miss setup take their clock later, where their
   # registers leave room (eco_clock.tcl), up to LRE_ECO_GATE_SKEW ps.
-  if {[info exists ::env(LRE_ECO_GATE_SKEW)]} {
+  if {$repair_round && [info exists ::env(LRE_ECO_GATE_SKEW)]} {
     set margin [expr {max($::env(LRE_ECO_SETUP_MARGIN), $::env(LRE_ECO_HOLD_MARGIN))}]
     eco_gate_skew $::env(LRE_ECO_GATE_SKEW) $margin $::env(LRE_ECO_GATE_BUFFER) 20 $references
     report_worst_slack -max
@@ -335,7 +338,7 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
   # driver further than LRE_ECO_PORT_DISTANCE um from its pin is placed
   # beside the pin. Its two nets keep their extracted wires in this session,
   # so only the next round's extraction times them.
-  if {[info exists ::env(LRE_ECO_PORT_DISTANCE)] && $::env(LRE_ECO_ROUND) == 1} {
+  if {$repair_round && [info exists ::env(LRE_ECO_PORT_DISTANCE)] && $::env(LRE_ECO_ROUND) == 1} {
     set limit [ord::microns_to_dbu $::env(LRE_ECO_PORT_DISTANCE)]
     set core [$block getCoreArea]
     set count 0
@@ -387,8 +390,10 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
     repair_timing -setup -setup_margin $::env(LRE_ECO_SETUP_MARGIN) -max_buffer_percent 2 -verbose
     repair_timing -hold -hold_margin $::env(LRE_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
   }
-  eco_repair
-  set passes [expr {[info exists ::env(LRE_ECO_ESTIMATE_PASSES)] ? $::env(LRE_ECO_ESTIMATE_PASSES) : 0}]
+  if {$repair_round} {
+    eco_repair
+  }
+  set passes [expr {$repair_round && [info exists ::env(LRE_ECO_ESTIMATE_PASSES)] ? $::env(LRE_ECO_ESTIMATE_PASSES) : 0}]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set count [eco_wire_estimate [eco_touched $block $before $places]]
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
