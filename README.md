@@ -23,9 +23,12 @@ the first top whose detailed route came near convergence: 57,470 violations
 after its first iteration (top-19: 64,596, top-17: 73,874), then 10,603,
 8,082, 436, 41, 19 and 13, and 3 at the flow's bound of 64 iterations
 (5 h 9 min), all M2 spacing at the west edge of the first pair of staging
-memories (`runs/fourteenth_pass.rst`). Its ECO has not run. The top's
-structure and crossings checks pass on top-20's global-route and routed
-netlists. The lane's views carry an
+memories (`runs/fourteenth_pass.rst`). The top's ECO on top-20 makes the
+memory-test result change of f1e68f8 and routes the nets at the staging
+memories' edges again, with no timing repair yet (bf1ad34). Its detailed route had 742 violations after
+its first iteration and was still running when this pass ended, so the top
+has no final database yet (`runs/fifteenth_pass.rst`). The top's structure and crossings checks pass
+on top-20's global-route and routed netlists. The lane's views carry an
 earliest clock-to-output arc for every output (ae31137). A held-net ECO
 route is in the flow as a trial option, set at neither level. Figures below
 name their run. Every miss found is listed in `signoff/pending` and below.
@@ -63,6 +66,19 @@ each with its report:
   is off from the pin's fall until the synchronized reset holds (not
   synthesized). The change is in top-20, routed to 3 violations with no
   ECO yet; no final or signed-off top has it.
+- Made in f1e68f8, from a failing bench test (`mbist_again`,
+  `runs/mbist_again.rst`): a second memory test started by the integration
+  notes' procedure while page reads were owed read DONE with the previous
+  test's result, because DONE and FAIL were cleared only when March C- began,
+  after the drain. They are now cleared when the reset control takes the
+  start. Top-20 is of the RTL before this change, so the top's ECO makes it
+  in the routed database (`flow/lre_top/eco_change.tcl`: one OR3 and two
+  AND2 cells), and the top's synthesis reads the committed RTL with
+  `eco/lre_top_rtl.patch` taken out, which rebuilds top-20 (`mk/flow.mk`,
+  FROZEN TOP RTL). Sign-off compares the final netlist with a synthesis of
+  the RTL as it stands (`make top-resynth`). Once a top run is synthesized
+  from the mended RTL, the patch and that part of the change script are no
+  longer needed; they apply to top-20 as of commit 4a7147c.
 - Made in 65b1fa1: the lane-bus checks in `rtl/top/lre_dispatch_lane.sv`
   printed 60 assertion errors while the front-end reset was still unknown
   in the four-state run (`runs/fourstate.rst`). They now wait for a known
@@ -82,7 +98,7 @@ names another, with extracted parasitics and 5% OCV.
 | static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.544% (VDD; VSS 0.422%, lane-16, logic 14.59 mW from the workload's activity and 16.4 mW of macros from the requirements' figures, an estimate); top placed 1.514% on the new grid (estimated power). Sign-off's own drop at peak: lane 0.44% (VDD, limit 0.5%, lane-21 and lane-20; 0.37% VSS in lane-20) | `make ir-map-lane`, lane-16; `make ir-maps`, top-10; sign-off lane-21 |
 | page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +368.3 ps on the routed lane, no exception on the path | bench, `make table-path`, lane-8 |
 | watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency`, lane-8, top-9 |
-| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each). `+test=mbist_fault`, with stuck read bits in 15 macros, reads FAIL and exactly those macros' bits on the RTL at both levels, on lane-21's synthesized and final netlists and on top-20's synthesized and routed netlists (sign-off's gatesim, 4 of 4 starts each; top-20 has no final netlist yet). `+test=mbist_again`, a second test started while page reads are owed, reads DONE only after its own test and FAIL for a macro faulty in that test alone, on the RTL; not yet run on netlists | bench, lane-8, top-9, lane-21, top-20 (`runs/bench_and_mutants.rst`, `runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`, `runs/mbist_again.rst`) |
+| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each). `+test=mbist_fault`, with stuck read bits in 15 macros, reads FAIL and exactly those macros' bits on the RTL at both levels, on lane-21's synthesized and final netlists and on top-20's synthesized and routed netlists (sign-off's gatesim, 4 of 4 starts each; top-20 has no final netlist yet). `+test=mbist_again`, a second test started while page reads are owed, reads DONE only after its own test and FAIL for a macro faulty in that test alone, on the RTL and on the synthesized netlist of the RTL as it stands (4 of 4 starts), and fails on top-20's routed netlist from before the ECO, as it must (`runs/fifteenth_pass.rst`) | bench, lane-8, top-9, lane-21, top-20 (`runs/bench_and_mutants.rst`, `runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`, `runs/mbist_again.rst`) |
 | applied beats per 1,000 cycles (hotpage) | at least 1,900 | 1,928 | bench |
 | cycles per 8 KB page transfer | at most 256 | 256 | bench |
 | lane utilization at RTL freeze | 54% | 54.03% at placement on the derived outline (56.09% on the first one) | lane-10 (lane-8) |
@@ -122,8 +138,8 @@ Each item is in `signoff/pending` with its figure.
   in 47 GB. A whole `make signoff` from a clean checkout has not been
   timed, and the top's route and ECO do not fit in seven hours after the
   lane's as things stand.
-- Top routing: no top route has converged yet, so the top has no ECO,
-  final database or sign-off on the corrected outline. Top-17's route began
+- Top routing: no top route has converged yet, so the top has no final
+  database or sign-off on the corrected outline. Top-17's route began
   with 73,874 violations where the spine was packed at a density of 0.65
   (192 squares of 10 um over 1,200 signal pins); top-19 spreads it (density
   0.58, one site of padding a side), and its route began with 64,596
@@ -134,9 +150,10 @@ Each item is in `signoff/pending` with its figure.
   reserves (40% on M2, 30% on M3), and its detailed route fell from 57,470
   violations to 3 at the bound of 64 iterations. The three are M2 spacing
   where wires end 13 nm short of the west edge of staging memories 0 and 1,
-  whose 2 um halos block placement only (`runs/fourteenth_pass.rst`). Not
-  yet done: route those two nets again in the top's ECO, or keep M2 back
-  from the staging memories' edges.
+  whose 2 um halos block placement only (`runs/fourteenth_pass.rst`). The
+  top's ECO puts a 20 nm M2 obstruction along the side edges of each staging
+  memory and routes those two nets again; that route had not ended when this pass
+  ended.
 - Top timing after spreading: top-20 misses setup by 55.16 ps after global
   route (estimate, 19 endpoints, the dispatch's lane-3 queue; top-19:
   -120.0 ps, top-17 at a density of 0.65: -35.04 ps) and hold by 3.71 ps.
@@ -147,19 +164,27 @@ Each item is in `signoff/pending` with its figure.
   slew and port skew). The top's tree is delayed until the lanes' pins can
   be driven 331 ps early, so its registers see the clock at about 600 ps at
   SS; its tree's repair took 4,344 hold buffers (32,642 in top-10).
-- Top ECO: it may take SLVT cells and moves a late-enabled clock gate's
-  clock up to 60 ps later where its registers leave room; it has not run
-  on the top yet.
+- Top ECO: its repair may take SLVT cells and moves a late-enabled clock
+  gate's clock up to 60 ps later where its registers leave room. On top-20
+  it moved 33 clock gates' clocks by up to 59.8 ps (the dispatch's lane-3
+  queue banks); that repair's route was stopped (see Top ECO timing).
 - Static IR: the top's grid was rebuilt from the workload's current, and the
   project's map of the placed top-10 reads 1.514% against 2.375% at 1.25
   times its power, which is an estimate below sign-off's measured power.
   Sign-off's `ir` check passes on the routed lane (lane-21: 0.44% VDD,
   limit 0.5%) and is still to come on the routed top.
-- The APB fixes are in top-20, routed to 3 violations, with no ECO, final
-  database or sign-off. The top's structure and crossings checks pass on
-  its global-route and routed netlists, not yet on a final one. The faulty-macro run (`+test=mbist_fault`)
-  passes on top-20's synthesized and routed netlists and waits for a final
-  one (pending row `mbist_fault_netlists`).
+- The APB fixes are in top-20, and the memory-test result change is made
+  in its routed database by the top's ECO, whose route had not ended when this pass ended. Neither has a
+  final database or a whole sign-off run yet (pending row
+  `rtl_mends_layout`). The top's structure and crossings checks pass on
+  top-20's global-route and routed netlists, not yet on a final one. The
+  faulty-macro runs (`+test=mbist_fault`, `+test=mbist_again`) wait for a
+  final top netlist (pending row `mbist_fault_netlists`).
+- Top ECO timing: the extraction of routed top-20 misses setup by 70.09 ps
+  and hold by 23.73 ps. The ECO's timing repair took these to -1.52 and
+  -6.32 ps estimated (4,125 cells, 8,140 nets), but its route did not end
+  within the session, so the top's one ECO round makes the change alone for
+  now (`LRE_ECO_REPAIR_FROM=2`, `runs/fifteenth_pass.rst`).
 - Known gaps of the bench: an RW1C clear raced by a core reset is checked
   for its window only, because the reset clears both RW1C counters before
   any access can read them. A raced `CTRL.FLUSH` write is seen at the ingest
