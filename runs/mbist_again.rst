@@ -147,4 +147,8 @@ What it cannot see
   must be loaded with MBIST_STAT first.
 - ``make sim-all`` does not list the test, and ``make sim TEST=mbist_again``
   runs it without a faulty macro.
-- The run has not been simulated on netlists.
+- On netlists, sign-off's gate-level group (``-D top_database=5_route``)
+  passes the run on the synthesized netlist of the RTL as it stands from all
+  four starts and fails it on top-20's routed netlist from before the ECO,
+  with the same two early captures (*Fifteenth pass*, Gate-level runs before
+  the ECO). It has not run on a final top netlist.
