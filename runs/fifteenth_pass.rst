@@ -139,9 +139,11 @@ spacing:
    Short                0     17      1     24      1      4
    eolKeepOut           0     13      0     13      0      9
 
-Its second iteration was at 30% with 727 violations after 12.5 minutes when
-this record was written, and the route had not ended when the pass ended,
-so the stage has no stamp and will run again from its extraction.
+Its second iteration had reached 50% with 694 violations after 27 minutes
+when it was stopped by hand: at that pace neither the route nor the final
+stage would have ended within the pass, and the CI run beside it was down to
+3 GB of free memory. The stage has no stamp and runs again from its
+extraction.
 
 Not run
 -------

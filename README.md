@@ -26,7 +26,7 @@ after its first iteration (top-19: 64,596, top-17: 73,874), then 10,603,
 memories (`runs/fourteenth_pass.rst`). The top's ECO on top-20 makes the
 memory-test result change of f1e68f8 and routes the nets at the staging
 memories' edges again, with no timing repair yet (bf1ad34). Its detailed route had 742 violations after
-its first iteration and was still running when this pass ended, so the top
+its first iteration and was stopped in its second (694 at 50%), so the top
 has no final database yet (`runs/fifteenth_pass.rst`). The top's structure and crossings checks pass
 on top-20's global-route and routed netlists. The lane's views carry an
 earliest clock-to-output arc for every output (ae31137). A held-net ECO
@@ -152,8 +152,8 @@ Each item is in `signoff/pending` with its figure.
   where wires end 13 nm short of the west edge of staging memories 0 and 1,
   whose 2 um halos block placement only (`runs/fourteenth_pass.rst`). The
   top's ECO puts a 20 nm M2 obstruction along the side edges of each staging
-  memory and routes those two nets again; that route had not ended when this pass
-  ended.
+  memory and routes those two nets again; that route was stopped in its second
+  iteration (694 violations at 50%).
 - Top timing after spreading: top-20 misses setup by 55.16 ps after global
   route (estimate, 19 endpoints, the dispatch's lane-3 queue; top-19:
   -120.0 ps, top-17 at a density of 0.65: -35.04 ps) and hold by 3.71 ps.
@@ -174,7 +174,7 @@ Each item is in `signoff/pending` with its figure.
   Sign-off's `ir` check passes on the routed lane (lane-21: 0.44% VDD,
   limit 0.5%) and is still to come on the routed top.
 - The APB fixes are in top-20, and the memory-test result change is made
-  in its routed database by the top's ECO, whose route had not ended when this pass ended. Neither has a
+  in its routed database by the top's ECO, whose route was stopped before it ended. Neither has a
   final database or a whole sign-off run yet (pending row
   `rtl_mends_layout`). The top's structure and crossings checks pass on
   top-20's global-route and routed netlists, not yet on a final one. The
