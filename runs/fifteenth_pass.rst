@@ -104,8 +104,9 @@ fault in a netlist too. This is a partial run, not a sign-off.
 CI
 --
 
-A dry run of ``.ci/run`` on a clone of 11ed40e with an empty HOME gave CI
-PASS in 35 min 36 s, beside the ECO and the gate-level run above.
+Dry runs of ``.ci/run`` on a clone with an empty HOME: CI PASS on 11ed40e in
+35 min 36 s, beside the ECO and the gate-level run above, and on c54c970 in
+35 min 11 s.
 
 Third try: the change alone
 ---------------------------
@@ -145,15 +146,52 @@ stage would have ended within the pass, and the CI run beside it was down to
 3 GB of free memory. The stage has no stamp and runs again from its
 extraction.
 
+Logic checks on the ECO's netlist
+---------------------------------
+
+The third try's repair session wrote its database (``5_4_eco.odb``: the
+change placed and legalized, its 23 nets not yet routed) before the route
+began. Sign-off's logic checks on it, a partial run and not a sign-off:
+
+.. code-block:: text
+
+   signoff run signoff/lre_top.toml --only equiv,rtl,structure,crossings -D top_database=5_4_eco -j 4
+   PASS  structure    7 of 7 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 107 s
+   PASS  crossings    12 of 12 items passed, 149 s
+   PASS  rtl          6 of 6 items passed, 291 s
+
+So the netlist with the ECO's three cells equals, register by register, the
+synthesis of the RTL as it stands (equiv) and that RTL itself (rtl). The
+same equiv on top-20's routed netlist from before the ECO fails on exactly
+the two registers that the change touches:
+
+.. code-block:: text
+
+   signoff run signoff/lre_top.toml --only equiv,rtl -D top_database=5_route -j 2
+   FAIL  equiv        5 of 6 items passed, 204 s
+           fail registers: 2 of 26396 registers' next states differ from the synthesised netlist: u_mbist_ctrl.result_done, u_mbist_ctrl.result_fail
+   FAIL  rtl          5 of 6 items passed, 491 s
+           fail registers: 2 of 26420 registers' next states differ from the RTL: u_mbist_ctrl.result_done, u_mbist_ctrl.result_fail
+
+Sign-off's gate-level group on the same ECO netlist (``--only gatesim -D
+top_database=5_4_eco -j 6``) passes 24 of 24 in 1,274 s: all twelve bench
+runs on the mended RTL's synthesized netlist and on the ECO's netlist, each
+from three random starts and from all ones, ``mbist_again`` and
+``mbist_fault`` included. Before the ECO, ``mbist_again`` failed on top-20's
+routed netlist (above).
+
 Not run
 -------
 
-- The top's final stage, views and power sources, and any sign-off check on
-  an ECO'd netlist (equiv and rtl against the mended RTL, structure,
-  crossings, frozen, gate-level runs, timing, layout and decks).
+- The top's final stage, views and power sources, and every sign-off check
+  on a routed ECO'd database (frozen, timing, layout and decks, and the
+  logic checks above on a final netlist).
 - A timing repair of the top that reaches a final database. The second
   try's repair (``runs/runs.csv``, top-20-eco2) is the only estimate.
-- ``+test=mbist_again`` on a final top netlist.
+- ``+test=mbist_again`` and ``+test=mbist_fault`` on a final, routed top
+  netlist (they pass on the ECO's placed netlist, whose logic the route does
+  not change).
 
 Next
 ----

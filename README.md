@@ -27,7 +27,11 @@ memories (`runs/fourteenth_pass.rst`). The top's ECO on top-20 makes the
 memory-test result change of f1e68f8 and routes the nets at the staging
 memories' edges again, with no timing repair yet (bf1ad34). Its detailed route had 742 violations after
 its first iteration and was stopped in its second (694 at 50%), so the top
-has no final database yet (`runs/fifteenth_pass.rst`). The top's structure and crossings checks pass
+has no final database yet. On the ECO's placed netlist, equiv against
+the synthesis of the RTL as it stands, rtl, structure, crossings and the
+gate-level runs pass, and equiv and rtl fail on top-20's netlist from
+before the ECO on exactly `result_done` and `result_fail`
+(`runs/fifteenth_pass.rst`). The top's structure and crossings checks pass
 on top-20's global-route and routed netlists. The lane's views carry an
 earliest clock-to-output arc for every output (ae31137). A held-net ECO
 route is in the flow as a trial option, set at neither level. Figures below
@@ -98,7 +102,7 @@ names another, with extracted parasitics and 5% OCV.
 | static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.544% (VDD; VSS 0.422%, lane-16, logic 14.59 mW from the workload's activity and 16.4 mW of macros from the requirements' figures, an estimate); top placed 1.514% on the new grid (estimated power). Sign-off's own drop at peak: lane 0.44% (VDD, limit 0.5%, lane-21 and lane-20; 0.37% VSS in lane-20) | `make ir-map-lane`, lane-16; `make ir-maps`, top-10; sign-off lane-21 |
 | page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +368.3 ps on the routed lane, no exception on the path | bench, `make table-path`, lane-8 |
 | watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency`, lane-8, top-9 |
-| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each). `+test=mbist_fault`, with stuck read bits in 15 macros, reads FAIL and exactly those macros' bits on the RTL at both levels, on lane-21's synthesized and final netlists and on top-20's synthesized and routed netlists (sign-off's gatesim, 4 of 4 starts each; top-20 has no final netlist yet). `+test=mbist_again`, a second test started while page reads are owed, reads DONE only after its own test and FAIL for a macro faulty in that test alone, on the RTL and on the synthesized netlist of the RTL as it stands (4 of 4 starts), and fails on top-20's routed netlist from before the ECO, as it must (`runs/fifteenth_pass.rst`) | bench, lane-8, top-9, lane-21, top-20 (`runs/bench_and_mutants.rst`, `runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`, `runs/mbist_again.rst`) |
+| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each). `+test=mbist_fault`, with stuck read bits in 15 macros, reads FAIL and exactly those macros' bits on the RTL at both levels, on lane-21's synthesized and final netlists and on top-20's synthesized and routed netlists (sign-off's gatesim, 4 of 4 starts each; top-20 has no final netlist yet). `+test=mbist_again`, a second test started while page reads are owed, reads DONE only after its own test and FAIL for a macro faulty in that test alone, on the RTL, on the synthesized netlist of the RTL as it stands and on the top's ECO netlist (placed, before its route; sign-off's gatesim 24 of 24, 4 of 4 starts each), and fails on top-20's routed netlist from before the ECO, as it must. `+test=mbist_fault` passes on that ECO netlist too. Neither has run on a final top netlist (`runs/fifteenth_pass.rst`) | bench, lane-8, top-9, lane-21, top-20 (`runs/bench_and_mutants.rst`, `runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`, `runs/mbist_again.rst`) |
 | applied beats per 1,000 cycles (hotpage) | at least 1,900 | 1,928 | bench |
 | cycles per 8 KB page transfer | at most 256 | 256 | bench |
 | lane utilization at RTL freeze | 54% | 54.03% at placement on the derived outline (56.09% on the first one) | lane-10 (lane-8) |
@@ -106,8 +110,8 @@ names another, with extracted parasitics and 5% OCV.
 | top cells of its own | about 18,000 estimated, 86,078 planned; the specification's limit is 90,000, and the size check allows 1.5 times it | 78,425 counted by the size check at sign-off (synthesized netlist, buffers and ties aside) | top-9 |
 
 "bench" is `signoff run --only lock,design,bench,coverage,mutants` at both
-levels on the RTL and bench of a24d39d, as CI runs it (a dry run of `.ci/run`
-with an empty HOME, CI PASS in 29 min beside the top's route): all twelve runs of
+levels on the RTL and bench of 11ed40e, as CI runs it (a dry run of `.ci/run`
+with an empty HOME, CI PASS in 35 min 36 s beside the top's ECO): all twelve runs of
 each bench pass, coverage is 100% of lines and branches in the lane and
 99.62% of lines and 99.37% of branches at the top, and the mutant check
 passes at both levels (lane 27 of 30 and 18 of 20 in control logic, top 27
