@@ -16,7 +16,7 @@ output drivers that stood 90 to 100 um from their pins placed beside them)
 ended SIGNOFF PASS (28 checks passed) in a whole `signoff run`, with setup
 +15.24 ps and hold +2.34 ps; figures in `runs/signoff.csv`. Its final views
 pass `make lane-liberty` at every corner (worst 6.5, 8.4 and 6.9 ps at SS,
-FF and TT, limit 10 ps; `runs/thirteenth_pass.rst`). The top has no ECO,
+FF and TT, limit 10 ps; `runs/thirteenth_pass.rst`). The top has no
 final database or sign-off on the corrected outline. Top-20, of the mended
 APB RTL with the lane's global-route reserves (40% on M2, 30% on M3), is
 the first top whose detailed route came near convergence: 57,470 violations
