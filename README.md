@@ -82,7 +82,7 @@ each with its report:
   FROZEN TOP RTL). Sign-off compares the final netlist with a synthesis of
   the RTL as it stands (`make top-resynth`). Once a top run is synthesized
   from the mended RTL, the patch and that part of the change script are no
-  longer needed; they apply to top-20 as of commit 4a7147c.
+  longer needed; they apply to top-20 as of commit bf1ad34.
 - Made in 65b1fa1: the lane-bus checks in `rtl/top/lre_dispatch_lane.sv`
   printed 60 assertion errors while the front-end reset was still unknown
   in the four-state run (`runs/fourstate.rst`). They now wait for a known
