@@ -39,9 +39,10 @@ lre_lane_ECO_ARGS := LRE_ECO_SETUP_MARGIN=12 LRE_ECO_HOLD_MARGIN=10 LRE_ECO_CLOC
 # The top's clock gates whose enables miss setup take their clock up to 60 ps
 # later, one BUFx4f (about 18 ps at SS) at a time (eco_clock.tcl).
 lre_top_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6 LRE_ECO_SLEW_MARGIN=5 LRE_ECO_GATE_SKEW=60 LRE_ECO_GATE_BUFFER=BUFx4f_ASAP7_75t_L LRE_ECO_ESTIMATE_PASSES=3 \
-  LRE_ECO_CHANGE=flow/lre_top/eco_change.tcl LRE_ECO_REPAIR_FROM=2
+  LRE_ECO_CHANGE=flow/lre_top/eco_change.tcl LRE_ECO_REPAIR_FROM=2 LRE_ECO_HELD=1
 # The top's ECO also makes the change of eco/lre_top_rtl.patch, and keeps the
-# router back from the staging memories' edges (flow/lre_top/eco_change.tcl).
+# router back from the staging memories' west edges (flow/lre_top/eco_change.tcl).
+# Its route wires the touched nets with every other net held (LRE_ECO_HELD).
 lre_top_ECO_FILES := flow/lre_top/eco_change.tcl eco/lre_top_rtl.patch
 ECO_HELD_FILES := flow/common/eco_held.tcl flow/common/eco_held.py flow/common/eco_held_route.tcl flow/common/eco_held_check.tcl
 lre_lane_ECO_ROUNDS := 3
@@ -354,8 +355,10 @@ $(1)-route: $(1)-groute
 # route session takes the level's ECO_CORES threads.
 # LRE_ECO_HELD=1 in a level's ECO_ARGS routes the touched nets first with
 # every other net held (flow/common/eco_held.tcl), and the whole block only
-# where that leaves violations. It is a trial, set at neither level: see
-# runs/ninth_pass.rst for what it gave on lane-17's first round.
+# where that leaves violations. The top sets it, since its change touches
+# 23 nets and a whole-block route of a routed top took 55 min 40 s for its
+# first iteration (runs/fifteenth_pass.rst); see runs/ninth_pass.rst for
+# what it gave on lane-17's first round.
 $(1)-eco: $(1)-route $(8)
 	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_ECO_ARGS) $$($(4)_ECO_ROUNDS) $$($(4)_LATE_ARGS) $$($(4)_ECO_CORES)" $$(STAGE) $$($(2)_STAMPS)/eco.sha $$($(2)_STAMPS)/route.sha $$($(2)_RESULTS)/5_route.odb \
 	  flow/common/eco.tcl flow/common/eco_clock.tcl $(ECO_HELD_FILES) $$($(4)_ECO_FILES) $(7) -- \

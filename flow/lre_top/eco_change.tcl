@@ -75,9 +75,13 @@ foreach register {result_done result_fail} {
 # Top-20's route ended with 3 M2 spacing violations where a via from the M3
 # track next to a staging memory's west edge reaches within 13 nm of the
 # memory's M2 obstruction (its 2 um halo blocks placement only). A 20 nm M2
-# obstruction along both side edges of every staging memory overlaps the M2
-# of any via on that track and leaves the next track clear, and the nets
-# that the route's last report names are routed again from their guides.
+# obstruction along the west edge of every staging memory, where its pins
+# are, overlaps the M2 of any via on that track and leaves the next track
+# clear, and the nets that the route's last report names are routed again
+# from their guides. In top-20 the only M2 shapes within 60 nm of these
+# edges are those three vias; the east edges get no obstruction, since M2
+# vias stand 59 nm from them there (five nets), clear of the memory but
+# not of a strip.
 set tech [ord::get_db_tech]
 set m2 [$tech findLayer M2]
 set strip [ord::microns_to_dbu 0.020]
@@ -86,11 +90,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
   set box [$inst getBBox]
   odb::dbObstruction_create $block $m2 [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
-  odb::dbObstruction_create $block $m2 [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
-  incr strips 2
+  incr strips
 }
-if {$strips != 8} {
-  error "eco change: $strips edge obstructions for the staging memories, expected 8"
+if {$strips != 4} {
+  error "eco change: $strips edge obstructions for the staging memories, expected 4"
 }
 
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
