@@ -73,27 +73,37 @@ foreach register {result_done result_fail} {
 
 # STAGING MEMORY EDGES
 # Top-20's route ended with 3 M2 spacing violations where a via from the M3
-# track next to a staging memory's west edge reaches within 13 nm of the
-# memory's M2 obstruction (its 2 um halo blocks placement only). A 20 nm M2
-# obstruction along the west edge of every staging memory, where its pins
-# are, overlaps the M2 of any via on that track and leaves the next track
-# clear, and the nets that the route's last report names are routed again
-# from their guides. In top-20 the only M2 shapes within 60 nm of these
-# edges are those three vias; the east edges get no obstruction, since M2
-# vias stand 59 nm from them there (five nets), clear of the memory but
-# not of a strip.
+# track next to a staging memory's west edge (x = 247.941 um, 27 nm from
+# the edge) reaches within 13 nm of the memory's M2 obstruction (its 2 um
+# halo blocks placement only). A 20 nm M2 obstruction along the west edge of
+# every staging memory, where its pins are, overlaps the M2 of any via on
+# that track. The router still took the track (the held route of b133934
+# put read_data[75]'s access to its M4 pin down it, with an M2 jog into the
+# strip, in two passes alike), so the track itself is obstructed on M3 as
+# well, 14 nm wide from 18 nm off the edge, 22 nm clear of the next track,
+# and a pin on the edge is reached on M4. The nets that the route's last
+# report names are routed again from their guides; other nets on the track
+# (three in top-20, all to memory pins) are found by the route's check and
+# routed again. In top-20 the only M2 shapes within 60 nm of these edges
+# are the three violating vias; the east edges get no obstruction, since M2
+# vias stand 59 nm from them there (five nets), clear of the memory but not
+# of a strip.
 set tech [ord::get_db_tech]
 set m2 [$tech findLayer M2]
+set m3 [$tech findLayer M3]
 set strip [ord::microns_to_dbu 0.020]
+set track_near [ord::microns_to_dbu 0.018]
+set track_far [ord::microns_to_dbu 0.032]
 set strips 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
   set box [$inst getBBox]
   odb::dbObstruction_create $block $m2 [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
-  incr strips
+  odb::dbObstruction_create $block $m3 [expr {[$box xMin] - $track_far}] [$box yMin] [expr {[$box xMin] - $track_near}] [$box yMax]
+  incr strips 2
 }
-if {$strips != 4} {
-  error "eco change: $strips edge obstructions for the staging memories, expected 4"
+if {$strips != 8} {
+  error "eco change: $strips edge obstructions for the staging memories, expected 8"
 }
 
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
