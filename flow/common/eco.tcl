@@ -57,13 +57,15 @@ if {$::env(LRE_ECO_STEP) eq "route"} {
   set route_log $::env(LOG_DIR)/5_4_eco_route_drt.log
   # With LRE_ECO_HELD = 1 the touched nets are routed first with every other
   # net held (eco_held.tcl); the whole block is routed only when that leaves
-  # violations or cannot run.
+  # violations or cannot run, and never with LRE_ECO_HELD_ONLY = 1.
   set held_routed 0
   if {[info exists ::env(LRE_ECO_HELD)] && $::env(LRE_ECO_HELD)} {
     source $::env(LRE_ROOT)/flow/common/eco_held.tcl
     if {[catch {set held_routed [eco_held_route $route_args $route_log]} message]} {
       if {$message eq "DRT-1231"} {
         set held_routed -1
+      } elseif {[info exists ::env(LRE_ECO_HELD_ONLY)] && $::env(LRE_ECO_HELD_ONLY)} {
+        error "eco: held route failed ($message), and LRE_ECO_HELD_ONLY keeps the whole block from being routed"
       } else {
         utl::warn FLW 954 "eco: held route failed ($message); the whole block is routed instead"
         set held_routed 0

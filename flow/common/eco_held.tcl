@@ -161,9 +161,111 @@ proc eco_held_named {text} {
   return [dict keys $named]
 }
 
+# The boxes that the check of a held pass covers: each net's guides with
+# MARGIN round them, boxes that overlap merged, one "xmin ymin xmax ymax" a
+# line in database units.
+proc eco_held_boxes {nets path margin} {
+  set boxes {}
+  foreach net $nets {
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      error "eco_held: net [$net getName] has no guides"
+    }
+    set box {}
+    foreach guide $guides {
+      set g [$guide getBox]
+      set r [list [$g xMin] [$g yMin] [$g xMax] [$g yMax]]
+      if {$box eq {}} {
+        set box $r
+      } else {
+        set box [list [expr {min([lindex $box 0], [lindex $r 0])}] [expr {min([lindex $box 1], [lindex $r 1])}] \
+                   [expr {max([lindex $box 2], [lindex $r 2])}] [expr {max([lindex $box 3], [lindex $r 3])}]]
+      }
+    }
+    lappend boxes [list [expr {[lindex $box 0] - $margin}] [expr {[lindex $box 1] - $margin}] \
+                     [expr {[lindex $box 2] + $margin}] [expr {[lindex $box 3] + $margin}]]
+  }
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach b $boxes {
+      set joined 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        set o [lindex $out $i]
+        if {[lindex $b 0] <= [lindex $o 2] && [lindex $o 0] <= [lindex $b 2] &&
+            [lindex $b 1] <= [lindex $o 3] && [lindex $o 1] <= [lindex $b 3]} {
+          lset out $i [list [expr {min([lindex $b 0], [lindex $o 0])}] [expr {min([lindex $b 1], [lindex $o 1])}] \
+                         [expr {max([lindex $b 2], [lindex $o 2])}] [expr {max([lindex $b 3], [lindex $o 3])}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend out $b
+      }
+    }
+    set boxes $out
+  }
+  set stream [open $path w]
+  foreach b $boxes {
+    puts $stream $b
+  }
+  close $stream
+  return [llength $boxes]
+}
+
+# Of a router's report, the violations that name one of NETS. Returns their
+# count, the count of all violations, and their text. A violation without a
+# net or a layer line, or a report line that is neither, fails.
+proc eco_held_new_markers {text nets} {
+  set block [ord::get_db_block]
+  set wanted {}
+  foreach net $nets {
+    dict set wanted [$net getName] 1
+  }
+  set kept {}
+  set all 0
+  set record {}
+  foreach line [concat [split $text "\n"] [list "violation type: END"]] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^\s*violation type:} $line]} {
+      if {$record ne {}} {
+        incr all
+        set hit 0
+        foreach {match name} [regexp -all -inline {net:(\S+)} $record] {
+          foreach form [list $name [string map {\\ {}} $name] [string map {{\/} /} $name]] {
+            set net [$block findNet $form]
+            if {$net ne "NULL" && [dict exists $wanted [$net getName]]} {
+              set hit 1
+            }
+          }
+        }
+        if {![regexp {srcs:} $record] || ![regexp {bbox = } $record]} {
+          error "eco_held: unparsed violation in the check's report: $record"
+        }
+        if {$hit} {
+          append kept $record
+        }
+      }
+      set record "$line\n"
+    } elseif {[regexp {^\s*(srcs:|bbox = )} $line]} {
+      if {$record eq {}} {
+        error "eco_held: report line outside a violation: $line"
+      }
+      append record "$line\n"
+    } else {
+      error "eco_held: unparsed line in the check's report: $line"
+    }
+  }
+  set markers [regexp -all -line {^\s*violation type:} $kept]
+  return [list $markers $all $kept]
+}
+
 # One held pass: routes the nets of the current block that have no wires,
 # with every other net held, in a session of its own, encodes their wiring
-# and checks the whole block. Returns "clean", or "failed" with the reason
+# and checks the block round them. Returns "clean", or "failed" with the reason
 # (the wiring of the pass is then taken away), or "violations" with the
 # signal nets that the check names. Raises DRT-1231 when the router found a
 # pin without an access point.
@@ -243,16 +345,24 @@ proc eco_held_pass {route_args route_log stem} {
     close $stream
     set markers $drvs
   } else {
-    # The merged block is checked whole, since the router does not apply
-    # end-of-line, corner and some spacing rules against the held nets:
-    # lane-17's trial left 649 such violations (304 end-of-line keep-outs,
-    # 225 corner spacings) that its held route had not reported. The check
-    # runs in a session of its own: there a second check in one session read
-    # the first pass's wiring again (649 violations before and after a pass
-    # that the check between had found at 4).
+    # The merged block is checked around the routed nets, since the router
+    # does not apply end-of-line, corner and some spacing rules against the
+    # held nets: lane-17's trial left 649 such violations (304 end-of-line
+    # keep-outs, 225 corner spacings) that its held route had not reported.
+    # The check runs in a session of its own: there a second check in one
+    # session read the first pass's wiring again (649 violations before and
+    # after a pass that the check between had found at 4). It covers each
+    # routed net's guides and 2 um round them, not the whole die: on the top
+    # the router's check of the whole die needed more than 48 GB and was
+    # killed, while a 25 x 15 um box took 20 s and 3.4 GB. Only a violation
+    # that names a net routed in this pass counts, since the router's check
+    # finds violations in wiring that no ECO touched (15 in that box on
+    # routed top-20, whose route had ended with 3 in all).
     write_db $stem.merged.odb
     file delete -force $stem.check.rpt
+    eco_held_boxes $nets $stem.boxes [ord::microns_to_dbu 2.0]
     set ::env(LRE_HELD_CHECK_DB) $stem.merged.odb
+    set ::env(LRE_HELD_CHECK_BOXES) $stem.boxes
     set ::env(LRE_HELD_CHECK_OUT) $stem.check.rpt
     if {[catch {exec openroad -no_splash -threads $::env(NUM_CORES) -exit $::env(LRE_ROOT)/flow/common/eco_held_check.tcl > $stem.check.log 2>@1} message] || ![file exists $stem.check.rpt]} {
       return [list failed "the check of the merged block did not run: $message"]
@@ -260,41 +370,69 @@ proc eco_held_pass {route_args route_log stem} {
     set stream [open $stem.check.rpt]
     set text [read $stream]
     close $stream
-    set markers [regexp -all -line {^\s*violation type:} $text]
+    lassign [eco_held_new_markers $text $nets] markers all text
+    utl::info FLW 959 "eco: the check round the routed nets found $all violations, $markers of them on those nets"
     if {$markers == 0} {
-      utl::info FLW 953 "eco: held route wired $count nets, and the block has no violation"
+      utl::info FLW 953 "eco: held route wired $count nets, and the block has no violation on them"
       return clean
     }
   }
   set named [eco_held_named $text]
   utl::info FLW 956 "eco: held route wired $count nets; the block has $markers violations on [llength $named] signal nets"
-  return [list violations $named]
+  return [list violations $named $text]
 }
 
 # Routes the nets of the current block that have no wires in held passes,
-# at most four. A pass wires what it routed; when its route or the check of
-# the whole block leaves violations, the signal nets that they name, held or
-# new, lose their wires and the next pass routes them, with every other net
-# held as it now stands. Returns 1 when a pass leaves the block clean, and 0
-# otherwise: the caller then routes the whole block from the wiring there is.
+# at most four. A pass wires what it routed; when its route or the check
+# round the routed nets leaves violations, the signal nets that they name,
+# held or new, lose their wires and the next pass routes them, with every
+# other net held as it now stands. Returns 1 when a pass leaves the block
+# clean, and 0 otherwise: the caller then routes the whole block from the
+# wiring there is. With LRE_ECO_HELD_ONLY = 1 the whole block is never
+# routed again (on the top its first iteration alone took 55 min 40 s): a
+# pass that cannot run stops the stage, and the fourth pass's wiring stays,
+# its violations written to the ECO's route report for sign-off to judge.
 proc eco_held_route {route_args route_log} {
   set block [ord::get_db_block]
   set stem $::env(RESULTS_DIR)/5_4_eco_held
-  for {set pass 1} {$pass <= 4} {incr pass} {
+  set only [expr {[info exists ::env(LRE_ECO_HELD_ONLY)] && $::env(LRE_ECO_HELD_ONLY)}]
+  set last 4
+  for {set pass 1} {$pass <= $last} {incr pass} {
     set result [eco_held_pass $route_args $route_log $stem]
     switch -- [lindex $result 0] {
       clean {
+        # No violation on the routed nets: the route report of an earlier
+        # run must not stand.
+        set stream [open $::env(REPORTS_DIR)/5_eco_drc.rpt w]
+        close $stream
         return 1
       }
       failed {
+        if {$only} {
+          error "eco: held pass $pass failed: [lindex $result 1]"
+        }
         utl::warn FLW 951 "eco: held pass $pass failed: [lindex $result 1]"
         return 0
       }
       violations {
         set names [lindex $result 1]
         if {[llength $names] == 0} {
+          if {$only} {
+            error "eco: the violations after held pass $pass name no signal net"
+          }
           utl::warn FLW 957 "eco: the violations after held pass $pass name no signal net"
           return 0
+        }
+        if {$pass == $last} {
+          if {$only} {
+            set report $::env(REPORTS_DIR)/5_eco_drc.rpt
+            set stream [open $report w]
+            puts -nonewline $stream [lindex $result 2]
+            close $stream
+            utl::warn FLW 963 "eco: violations on [llength $names] nets are left after $last held passes, written to $report"
+            return 1
+          }
+          break
         }
         utl::info FLW 958 "eco: held pass $pass leaves violations on [llength $names] nets, routed again in the next pass"
         foreach name $names {
@@ -306,6 +444,14 @@ proc eco_held_route {route_args route_log} {
       }
     }
   }
-  utl::warn FLW 952 "eco: violations are left after four held passes"
+  utl::warn FLW 952 "eco: violations are left after $last held passes"
+  # The last pass's wiring goes, so that the whole route starts from the
+  # same nets unrouted as before this change.
+  foreach name [lindex $result 1] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   return 0
 }

@@ -131,4 +131,4 @@ foreach name $names {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 961 "eco change: $strips M2 obstructions at the staging memories' edges, [llength $names] nets of the route's report routed again ([join $names {, }])"
+utl::info FLW 961 "eco change: $strips M2 and M3 obstructions at the staging memories' edges, [llength $names] nets of the route's report routed again ([join $names {, }])"
