@@ -110,10 +110,11 @@ if {$time_unit ne "1ps"} {
   error "views: time unit '$time_unit' of $liberty, the early arcs assume 1ps"
 }
 
-# Copy each output pin's rising_edge group, and a second one with the cell
+# Copy each output pin's clock-edge group, and a second one with the cell
 # delay tables moved, after it. The timer keeps only the first of two arcs
 # between the same pins, so the second is made conditional on its own clock
-# pin, which is high whenever the arc fires.
+# pin, which is high whenever a rising_edge arc fires and low whenever a
+# falling_edge one does (the top's tdo, launched on the falling tck edge).
 set out {}
 set pin ""
 set group {}
@@ -132,17 +133,18 @@ foreach line $lines {
       continue
     }
     lappend out {*}$group
-    if {[lsearch -regexp $group {timing_type\s*:\s*rising_edge}] >= 0} {
+    if {[lsearch -regexp $group {timing_type\s*:\s*(rising|falling)_edge}] >= 0} {
       lassign [dict get $early_shift $pin] rise fall
       set table ""
       set clock ""
       foreach copied $group {
         regexp {^\s*related_pin\s*:\s*"([^"]+)"} $copied -> clock
-        if {[regexp {^(\s*)timing_type\s*:\s*rising_edge} $copied -> inner]} {
+        if {[regexp {^(\s*)timing_type\s*:\s*(rising|falling)_edge} $copied -> inner sense]} {
           if {$clock eq ""} {
             error "views: the clock arc of $pin names no related pin in $liberty"
           }
-          lappend out $copied "${inner}when : \"$clock\";" "${inner}sdf_cond : \"$clock\";"
+          set level [expr {$sense eq "rising" ? $clock : "!$clock"}]
+          lappend out $copied "${inner}when : \"$level\";" "${inner}sdf_cond : \"$level\";"
           continue
         }
         if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $copied -> table]} {
