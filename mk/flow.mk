@@ -45,6 +45,9 @@ lre_top_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6 LRE_ECO_SLEW_MA
 # Its route wires the touched nets with every other net held (LRE_ECO_HELD),
 # and never falls back to routing the whole top (LRE_ECO_HELD_ONLY).
 lre_top_ECO_FILES := flow/lre_top/eco_change.tcl eco/lre_top_rtl.patch
+# The top's final stage sources its report hook (PRE_FINAL_REPORT_TCL), which
+# also takes the ECO's steering obstructions out of the final database.
+lre_top_FINAL_FILES := flow/lre_top/final_rc.tcl
 ECO_HELD_FILES := flow/common/eco_held.tcl flow/common/eco_held.py flow/common/eco_held_route.tcl flow/common/eco_held_check.tcl
 lre_lane_ECO_ROUNDS := 3
 # The top's first round makes only its change (eco_change.tcl) and the
@@ -374,7 +377,7 @@ $(1)-eco: $(1)-route $(8)
 
 $(1)-final: $(1)-eco $(8)
 	LRE_STAGE_SETTINGS="$$($(2)_SETTINGS) $$($(4)_LATE_ARGS)" $$(STAGE) $$($(2)_STAMPS)/final.sha $$($(2)_STAMPS)/eco.sha $$($(2)_RESULTS)/6_final.gds \
-	  flow/$(4)/config.mk $(7) -- \
+	  flow/$(4)/config.mk $$($(4)_FINAL_FILES) $(7) -- \
 	  $$(call orfs,$(4),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds $(6) $$($(4)_LATE_ARGS))
 
 .PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final
