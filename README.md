@@ -8,7 +8,7 @@ lanes and DRAM over one 256-bit AXI4 port, and a watermark output gives the
 oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 (`lre_top`) with four hardened lanes (`lre_lane`) and 56 SRAMs.
 
-![lre_top routed, run top-9, with its remaining routing violations marked](doc/images/lre_top_final.png)
+![lre_top final, run top-20-eco4 (top-20 with its ECO)](doc/images/lre_top_final.png)
 
 **Status: not signed off.** The lane is signed off on its own: run lane-21
 (`runs/fourteenth_pass.rst`, ECO of 676cb0a in three rounds, with the two
@@ -16,25 +16,29 @@ output drivers that stood 90 to 100 um from their pins placed beside them)
 ended SIGNOFF PASS (28 checks passed) in a whole `signoff run`, with setup
 +15.24 ps and hold +2.34 ps; figures in `runs/signoff.csv`. Its final views
 pass `make lane-liberty` at every corner (worst 6.5, 8.4 and 6.9 ps at SS,
-FF and TT, limit 10 ps; `runs/thirteenth_pass.rst`). The top has no
-final database or sign-off on the corrected outline. Top-20, of the mended
-APB RTL with the lane's global-route reserves (40% on M2, 30% on M3), is
-the first top whose detailed route came near convergence: 57,470 violations
-after its first iteration (top-19: 64,596, top-17: 73,874), then 10,603,
-8,082, 436, 41, 19 and 13, and 3 at the flow's bound of 64 iterations
-(5 h 9 min), all M2 spacing at the west edge of the first pair of staging
-memories (`runs/fourteenth_pass.rst`). The top's ECO on top-20 makes the
-memory-test result change of f1e68f8 and routes the nets at the staging
-memories' edges again, with no timing repair yet (bf1ad34). Its detailed route had 742 violations after
-its first iteration and was stopped in its second (694 at 50%), so the top
-has no final database yet. On the ECO's placed netlist, equiv against
-the synthesis of the RTL as it stands, rtl, structure, crossings and the
-gate-level runs pass, and equiv and rtl fail on top-20's netlist from
-before the ECO on exactly `result_done` and `result_fail`
-(`runs/fifteenth_pass.rst`). The top's structure and crossings checks pass
-on top-20's global-route and routed netlists. The lane's views carry an
-earliest clock-to-output arc for every output (ae31137). A held-net ECO
-route is in the flow as a trial option, set at neither level. Figures below
+FF and TT, limit 10 ps; `runs/thirteenth_pass.rst`). The top has its
+first final database: top-20 (mended APB RTL, the lane's global-route
+reserves, detailed route to 3 violations in 5 h 9 min,
+`runs/fourteenth_pass.rst`) with the top's ECO, which makes the
+memory-test result change of f1e68f8 and routes the change's nets with every
+other net held (a078e98), and a final stage that takes the ECO's steering
+obstructions out of the database (94d76b9). Its whole `signoff run`
+(run top-20-eco4, `runs/sixteenth_pass.rst`) ended SIGNOFF FAIL with 21
+checks passed, among them equiv against the synthesis of the RTL as it
+stands, rtl, structure, crossings, frozen, gatesim (24 of 24, `mbist_again`
+and `mbist_fault` on the final netlist included), power (328.9 mW) and
+sdc, constrained and exceptions. It fails on slack (setup -69.7 ps at SS
+in func mode, hold -24.2 ps at FF in func mode and -85.1 ps in shift mode,
+output setup -21.7 ps) and slew (157 pins at SS), since the top's ECO makes
+no timing repair yet; ir, lvs and macros failed only on pending rows under
+which nothing fails any more (top IR 1.70% VDD, 1.86% VSS, limit 1.9%),
+now removed; routing, drc, clocks and levels are open under their rows.
+Routing there read one corner spacing left by the ECO's route and five
+marks against the ECO's steering obstructions, which the final stage of
+94d76b9 now takes out (`runs/sixteenth_pass.rst` gives the partial run on
+that final database). The lane's views carry an earliest clock-to-output
+arc for every output (ae31137), and the top's now too, tdo's on the falling
+edge included (eb4dd9d). Figures below
 name their run. Every miss found is listed in `signoff/pending` and below.
 
 ## RTL freeze
@@ -68,8 +72,8 @@ each with its report:
   request synchronizer shows the pin after `dram_aresetn`. The bridge's
   `a_no_early_ready` check, which fired when `presetn` fell in mid-access,
   is off from the pin's fall until the synchronized reset holds (not
-  synthesized). The change is in top-20, routed to 3 violations with no
-  ECO yet; no final or signed-off top has it.
+  synthesized). The change is in top-20 and so in the first final top (run
+  top-20-eco4), whose sign-off fails on other items (see Status).
 - Made in f1e68f8, from a failing bench test (`mbist_again`,
   `runs/mbist_again.rst`): a second memory test started by the integration
   notes' procedure while page reads were owed read DONE with the previous
@@ -82,7 +86,9 @@ each with its report:
   FROZEN TOP RTL). Sign-off compares the final netlist with a synthesis of
   the RTL as it stands (`make top-resynth`). Once a top run is synthesized
   from the mended RTL, the patch and that part of the change script are no
-  longer needed; they apply to top-20 as of commit bf1ad34.
+  longer needed; they apply to top-20 as of commit bf1ad34. The first final
+  top (run top-20-eco4) has the change: sign-off's equiv and rtl pass on its
+  netlist, and `mbist_again` passes on it in sign-off's gatesim.
 - Made in 65b1fa1: the lane-bus checks in `rtl/top/lre_dispatch_lane.sv`
   printed 60 assertion errors while the front-end reset was still unknown
   in the four-state run (`runs/fourstate.rst`). They now wait for a known
@@ -92,26 +98,26 @@ each with its report:
 ## Targets
 
 Figures name the run that made them (records in `runs/`). Sign-off figures
-are from the whole `signoff run` of runs lane-21 and top-9 unless a row
-names another, with extracted parasitics and 5% OCV.
+are from the whole `signoff run` of runs lane-21 and top-20-eco4 unless a
+row names another, with extracted parasitics and 5% OCV.
 
 | target (customer's requirements) | bound | measured | run |
 |---|---|---|---|
-| setup and hold, func and shift, SS and FF | met | lane: met, setup +15.24 ps, hold +2.34 ps (lane-21; lane-20: +12.96 / +4.0 ps; lane-18: +15.7 ps at `scan_out[0]`, +2.2 ps at `in_wcredit`); lane-16: -26.9 / -0.27 ps. Top: setup -301.7 ps (func, SS, crossing-bus input), hold -57.0 ps (FF, a scan input), shift setup -3.44 ns (`scan_en` to the pclk chain). Flat: func -302.3 / -57.0 ps (lane-8, top-9) | lane-21, lane-20, lane-18, lane-16, top-9 |
+| setup and hold, func and shift, SS and FF | met | lane: met, setup +15.24 ps, hold +2.34 ps (lane-21; lane-20: +12.96 / +4.0 ps; lane-18: +15.7 ps at `scan_out[0]`, +2.2 ps at `in_wcredit`); lane-16: -26.9 / -0.27 ps. Top (top-20-eco4, no timing repair in its ECO): setup -69.7 ps (func, SS, lane 0's dispatch queue), -12.1 ps (shift, SS), output setup -21.7 ps; hold -24.2 ps (func, FF, staging address), -85.1 ps (shift, FF, APB bridge into the register file); top-9: setup -301.7 ps, hold -57.0 ps. Flat: func -302.3 / -57.0 ps (lane-8, top-9) | lane-21, lane-20, lane-18, lane-16, top-20-eco4, top-9 |
 | SLVT share of instances | at most 28% | 0% of 253,087 (LVT and RVT only) | `make slvt-share`, lane-8, top-9 |
-| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.544% (VDD; VSS 0.422%, lane-16, logic 14.59 mW from the workload's activity and 16.4 mW of macros from the requirements' figures, an estimate); top placed 1.514% on the new grid (estimated power). Sign-off's own drop at peak: lane 0.44% (VDD, limit 0.5%, lane-21 and lane-20; 0.37% VSS in lane-20) | `make ir-map-lane`, lane-16; `make ir-maps`, top-10; sign-off lane-21 |
+| static IR per rail at 1.25 x peak | at most 3% (0.625% lane, 2.375% top) | lane routed 0.544% (VDD; VSS 0.422%, lane-16, logic 14.59 mW from the workload's activity and 16.4 mW of macros from the requirements' figures, an estimate); top placed 1.514% on the new grid (estimated power). Sign-off's own drop at peak: lane 0.44% (VDD, limit 0.5%, lane-21 and lane-20; 0.37% VSS in lane-20); top 1.70% VDD and 1.86% VSS (limit 1.9%, top-20-eco4, with the bumps as feed points) | `make ir-map-lane`, lane-16; `make ir-maps`, top-10; sign-off lane-21, top-20-eco4 |
 | page-table check in one cycle | one cycle, no exception | RTL assertion in every bench run; +368.3 ps on the routed lane, no exception on the path | bench, `make table-path`, lane-8 |
 | watermark after an apply | at most 8 cycles | 6 cycles (lane 2, spine 4), RTL assertions in every bench run | bench, `make watermark-latency`, lane-8, top-9 |
-| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels (22 of 22 each). `+test=mbist_fault`, with stuck read bits in 15 macros, reads FAIL and exactly those macros' bits on the RTL at both levels, on lane-21's synthesized and final netlists and on top-20's synthesized and routed netlists (sign-off's gatesim, 4 of 4 starts each; top-20 has no final netlist yet). `+test=mbist_again`, a second test started while page reads are owed, reads DONE only after its own test and FAIL for a macro faulty in that test alone, on the RTL, on the synthesized netlist of the RTL as it stands and on the top's ECO netlist (placed, before its route; sign-off's gatesim 24 of 24, 4 of 4 starts each), and fails on top-20's routed netlist from before the ECO, as it must. `+test=mbist_fault` passes on that ECO netlist too. Neither has run on a final top netlist (`runs/fifteenth_pass.rst`) | bench, lane-8, top-9, lane-21, top-20 (`runs/bench_and_mutants.rst`, `runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`, `runs/mbist_again.rst`) |
+| MBIST on 56 SRAMs and a TAP | passes on final netlist | `+test=mbist` passes on the RTL and in every gate-level run, synthesized and final, of both levels. `+test=mbist_fault`, with stuck read bits in 15 macros, reads FAIL and exactly those macros' bits, and `+test=mbist_again`, a second test started while page reads are owed, reads DONE only after its own test and FAIL for a macro faulty in that test alone; both pass on the RTL, on lane-21's netlists (mbist_fault) and on the top's synthesized and final netlists (sign-off's gatesim of top-20-eco4, 24 of 24, 4 of 4 starts each). `mbist_again` fails on top-20's routed netlist from before the ECO, as it must (`runs/fifteenth_pass.rst`) | bench, lane-21, top-20-eco4 (`runs/bench_and_mutants.rst`, `runs/mbist_again.rst`, `runs/sixteenth_pass.rst`) |
 | applied beats per 1,000 cycles (hotpage) | at least 1,900 | 1,928 | bench |
 | cycles per 8 KB page transfer | at most 256 | 256 | bench |
 | lane utilization at RTL freeze | 54% | 54.03% at placement on the derived outline (56.09% on the first one) | lane-10 (lane-8) |
 | placed instances | about 122,000 estimated (lane about 26,000, top about 18,000 of its own); 190,990 planned from the frozen RTL's synthesis (4 x 26,228 + 86,078) | 4 x 35,361 + 111,643 = 253,087 routed, fill and taps left out | lane-8, top-9 |
-| top cells of its own | about 18,000 estimated, 86,078 planned; the specification's limit is 90,000, and the size check allows 1.5 times it | 78,425 counted by the size check at sign-off (synthesized netlist, buffers and ties aside) | top-9 |
+| top cells of its own | about 18,000 estimated, 86,078 planned; the specification's limit is 90,000, and the size check allows 1.5 times it | 79,780 counted by the size check at sign-off (synthesized netlist of the RTL as it stands, buffers and ties aside; 78,425 in top-9) | top-20-eco4 |
 
 "bench" is `signoff run --only lock,design,bench,coverage,mutants` at both
 levels on the RTL and bench of 11ed40e, as CI runs it (a dry run of `.ci/run`
-with an empty HOME, CI PASS in 35 min 36 s beside the top's ECO): all twelve runs of
+with an empty HOME, CI PASS in 34 min 57 s on eb4dd9d beside the top's sign-off): all twelve runs of
 each bench pass, coverage is 100% of lines and branches in the lane and
 99.62% of lines and 99.37% of branches at the top, and the mutant check
 passes at both levels (lane 27 of 30 and 18 of 20 in control logic, top 27
@@ -142,22 +148,22 @@ Each item is in `signoff/pending` with its figure.
   in 47 GB. A whole `make signoff` from a clean checkout has not been
   timed, and the top's route and ECO do not fit in seven hours after the
   lane's as things stand.
-- Top routing: no top route has converged yet, so the top has no final
-  database or sign-off on the corrected outline. Top-17's route began
-  with 73,874 violations where the spine was packed at a density of 0.65
-  (192 squares of 10 um over 1,200 signal pins); top-19 spreads it (density
-  0.58, one site of padding a side), and its route began with 64,596
-  violations (`runs/twelfth_pass.rst`), so the spine's pin density is not
-  the whole cause. Both saw no global-route overflow at a flat 25% reserve
-  while most violations were M2 end-of-line keep-outs and M3 spacing, as
-  in the lane before its reserves were raised; top-20 takes the lane's
-  reserves (40% on M2, 30% on M3), and its detailed route fell from 57,470
-  violations to 3 at the bound of 64 iterations. The three are M2 spacing
-  where wires end 13 nm short of the west edge of staging memories 0 and 1,
-  whose 2 um halos block placement only (`runs/fourteenth_pass.rst`). The
-  top's ECO puts a 20 nm M2 obstruction along the side edges of each staging
-  memory and routes those two nets again; that route was stopped in its second
-  iteration (694 violations at 50%).
+- Top routing: top-20's detailed route fell from 57,470 violations to 3 at
+  the flow's bound of 64 iterations (5 h 9 min, `runs/fourteenth_pass.rst`),
+  after top-17 (73,874 in its first iteration, spine at a density of 0.65)
+  and top-19 (64,596, spine spread to 0.58) had not converged; top-20 takes
+  the lane's global-route reserves (40% on M2, 30% on M3). Its three were M2
+  spacing where vias on the M3 track next to the west edge of staging
+  memories 0 and 1 reach within 13 nm of them. The top's ECO obstructs that
+  track and the M2 along those edges while it routes, routes the two nets
+  again, and the final stage takes the obstructions out; the three are gone.
+  The ECO's route wires its nets with every other net held, since a
+  whole-block route of the routed top took 55 min 40 s for its first
+  iteration; the router's check round them leaves one corner spacing on M3
+  (`runs/sixteenth_pass.rst`). The router's own check finds violations in
+  wiring that no ECO touched (15 in a 25 x 15 um box of routed top-20,
+  whose route ended with 3 in all), which only sign-off's routing check and
+  deck judge.
 - Top timing after spreading: top-20 misses setup by 55.16 ps after global
   route (estimate, 19 endpoints, the dispatch's lane-3 queue; top-19:
   -120.0 ps, top-17 at a density of 0.65: -35.04 ps) and hold by 3.71 ps.
@@ -171,24 +177,27 @@ Each item is in `signoff/pending` with its figure.
 - Top ECO: its repair may take SLVT cells and moves a late-enabled clock
   gate's clock up to 60 ps later where its registers leave room. On top-20
   it moved 33 clock gates' clocks by up to 59.8 ps (the dispatch's lane-3
-  queue banks); that repair's route was stopped (see Top ECO timing).
-- Static IR: the top's grid was rebuilt from the workload's current, and the
-  project's map of the placed top-10 reads 1.514% against 2.375% at 1.25
-  times its power, which is an estimate below sign-off's measured power.
+  queue banks); that repair's whole-block route was stopped, and the
+  held-net route has not yet run on a repair of that size (see Top ECO
+  timing).
+- Static IR: the top's grid was rebuilt from the workload's current.
   Sign-off's `ir` check passes on the routed lane (lane-21: 0.44% VDD,
-  limit 0.5%) and is still to come on the routed top.
-- The APB fixes are in top-20, and the memory-test result change is made
-  in its routed database by the top's ECO, whose route was stopped before it ended. Neither has a
-  final database or a whole sign-off run yet (pending row
-  `rtl_mends_layout`). The top's structure and crossings checks pass on
-  top-20's global-route and routed netlists, not yet on a final one. The
-  faulty-macro runs (`+test=mbist_fault`, `+test=mbist_again`) wait for a
-  final top netlist (pending row `mbist_fault_netlists`).
-- Top ECO timing: the extraction of routed top-20 misses setup by 70.09 ps
-  and hold by 23.73 ps. The ECO's timing repair took these to -1.52 and
-  -6.32 ps estimated (4,125 cells, 8,140 nets), but its route did not end
-  within the session, so the top's one ECO round makes the change alone for
-  now (`LRE_ECO_REPAIR_FROM=2`, `runs/fifteenth_pass.rst`).
+  limit 0.5%) and on the final top (top-20-eco4: 1.70% VDD, 1.86% VSS,
+  limit 1.9%, with the bumps as the only feed points).
+- The APB fixes and the memory-test result change are in the first final
+  top (run top-20-eco4), whose whole sign-off ran; equiv, rtl, structure,
+  crossings and gatesim (with `mbist_fault` and `mbist_again`) pass on its
+  netlist. Its levels check read the lane's sign-off report of lane-21 as
+  changed since, by the two top RTL files of those changes
+  (`rtl/top/lre_mbist_ctrl.sv`, `rtl/top/lre_regs.sv`).
+- Top ECO timing: the first final top misses setup by 69.7 ps and hold by
+  24.2 ps in func mode and 85.1 ps in shift mode at sign-off
+  (top-20-eco4), as the ECO's extraction of routed top-20 read before it
+  (-70.09 / -23.73 ps). The ECO's timing repair took these to -1.52 and
+  -6.32 ps estimated (4,125 cells, 8,140 nets, run top-20-eco2), but its
+  whole-block route did not end within the session, so the top's one ECO
+  round makes the change alone for now (`LRE_ECO_REPAIR_FROM=2`). A
+  second round with the repair, routed with the other nets held, is next.
 - Known gaps of the bench: an RW1C clear raced by a core reset is checked
   for its window only, because the reset clears both RW1C counters before
   any access can read them. A raced `CTRL.FLUSH` write is seen at the ingest
