@@ -226,10 +226,19 @@ was written.
 The lane's whole sign-off ran again on lane-21's unchanged layout, so that
 the top's levels check reads a current lane report:
 
-``signoff run signoff/lre_lane.toml -j 6 --record`` had passed lock, size,
-structure, grid, design, electrical, slack, corners, equiv, rtl, sdc,
-power, bench, coverage and routing, and was still running, when this record
-was written; the top's levels check has not run again.
+.. code-block:: text
+
+   signoff run signoff/lre_lane.toml -j 6 --record
+   SIGNOFF PASS lre_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+in 62 minutes, beside the partial top run and a CI run; its figures in
+``runs/signoff.csv`` are unchanged. The top's levels check then passes
+(``--only levels``, 19 s), and its pending row was removed:
+
+.. code-block:: text
+
+   FAIL  levels       1 of 2 items passed, 19 s
+           fail pending/lre_lane: nothing fails under the pending row lre_top:levels:lre_lane: remove the row
 
 Not run
 -------

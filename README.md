@@ -14,7 +14,9 @@ oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 (`runs/fourteenth_pass.rst`, ECO of 676cb0a in three rounds, with the two
 output drivers that stood 90 to 100 um from their pins placed beside them)
 ended SIGNOFF PASS (28 checks passed) in a whole `signoff run`, with setup
-+15.24 ps and hold +2.34 ps; figures in `runs/signoff.csv`. Its final views
++15.24 ps and hold +2.34 ps; figures in `runs/signoff.csv`. Its whole
+sign-off ran again on the same layout after the top's RTL mends (SIGNOFF
+PASS, 27 checks passed, `runs/sixteenth_pass.rst`). Its final views
 pass `make lane-liberty` at every corner (worst 6.5, 8.4 and 6.9 ps at SS,
 FF and TT, limit 10 ps; `runs/thirteenth_pass.rst`). The top has its
 first final database: top-20 (mended APB RTL, the lane's global-route
@@ -32,7 +34,9 @@ in func mode, hold -24.2 ps at FF in func mode and -85.1 ps in shift mode,
 output setup -21.7 ps) and slew (157 pins at SS), since the top's ECO makes
 no timing repair yet; ir, lvs and macros failed only on pending rows under
 which nothing fails any more (top IR 1.70% VDD, 1.86% VSS, limit 1.9%),
-now removed; routing, drc, clocks and levels are open under their rows.
+now removed; routing, drc and clocks are open under their rows, and
+levels passes since the lane's whole sign-off ran again on lane-21's
+layout (SIGNOFF PASS, `--only levels` on the top).
 Routing there read one corner spacing left by the ECO's route and five
 marks against the ECO's steering obstructions, which the final stage of
 94d76b9 now takes out (`runs/sixteenth_pass.rst` gives the partial run on
@@ -188,8 +192,8 @@ Each item is in `signoff/pending` with its figure.
   top (run top-20-eco4), whose whole sign-off ran; equiv, rtl, structure,
   crossings and gatesim (with `mbist_fault` and `mbist_again`) pass on its
   netlist. Its levels check read the lane's sign-off report of lane-21 as
-  changed since, by the two top RTL files of those changes
-  (`rtl/top/lre_mbist_ctrl.sv`, `rtl/top/lre_regs.sv`).
+  changed since, by the two top RTL files of those changes; it passes since
+  the lane's whole sign-off ran again (SIGNOFF PASS, 27 checks).
 - Top ECO timing: the first final top misses setup by 69.7 ps and hold by
   24.2 ps in func mode and 85.1 ps in shift mode at sign-off
   (top-20-eco4), as the ECO's extraction of routed top-20 read before it
