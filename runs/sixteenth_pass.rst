@@ -220,8 +220,14 @@ signoff/lre_top.toml --only routing,frozen,placement,lvs,structure -j 5
    PASS  frozen       4 of 4 items passed, 388 s
    PASS  lvs          7 of 7 items passed, 1133 s
 
-The routing check of that partial run was still running when this record
-was written.
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 3568 s
+           fail rules/Corner_Spacing/M3: 1 in .../lre_top-partial/routing/violations.txt: _1770_ and _1799_ at 151.407 99.119 um
+
+With the obstructions out, sign-off's routing check reads only the corner
+spacing that the ECO's route left: the four shorts and the end-of-line
+keep-out of the whole run are gone.
 
 The lane's whole sign-off ran again on lane-21's unchanged layout, so that
 the top's levels check reads a current lane report:

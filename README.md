@@ -39,8 +39,8 @@ levels passes since the lane's whole sign-off ran again on lane-21's
 layout (SIGNOFF PASS, `--only levels` on the top).
 Routing there read one corner spacing left by the ECO's route and five
 marks against the ECO's steering obstructions, which the final stage of
-94d76b9 now takes out (`runs/sixteenth_pass.rst` gives the partial run on
-that final database). The lane's views carry an earliest clock-to-output
+94d76b9 now takes out; on that final database a partial run's routing
+check reads the corner spacing alone (`runs/sixteenth_pass.rst`). The lane's views carry an earliest clock-to-output
 arc for every output (ae31137), and the top's now too, tdo's on the falling
 edge included (eb4dd9d). Figures below
 name their run. Every miss found is listed in `signoff/pending` and below.
