@@ -25,9 +25,9 @@ check_bad = mkdir -p $(CHECKS_OUT); \
   grep -E '$(3)' $(CHECKS_OUT)/$(2).log || { tail -20 $(CHECKS_OUT)/$(2).log; echo "$(2): the check did not fail for the expected reason"; exit 1; }; \
   echo "$(2): the check failed on the bad input, as it must"
 
-checks: slvt-share lane-utilization table-path watermark-latency ir-maps lane-liberty
+checks: slvt-share lane-utilization table-path watermark-latency ir-maps lane-liberty metal-gaps
 
-checks-bad: slvt-share-bad lane-utilization-bad table-path-bad watermark-latency-bad ir-maps-bad lane-liberty-bad
+checks-bad: slvt-share-bad lane-utilization-bad table-path-bad watermark-latency-bad ir-maps-bad lane-liberty-bad metal-gaps-bad
 
 # SLVT SHARE
 # The specification's limit is 28% of the instances, fill, taps and decap left
@@ -115,8 +115,44 @@ watermark-latency-bad:
 	sed -f tests/cases/checks_watermark_log.sed $(WORKLOAD_LOG) > $(CHECKS_OUT)/workload_bad.log
 	$(call check_bad,$(call watermark_run,$(CHECKS_OUT)/workload_bad.log),watermark_latency_bad,^watermark_latency: FAIL the bench run)
 
+# METAL GAPS
+# Short-edge spacing on every metal of both final GDS files, the whole die:
+# tip to side, tip to tip and corner to corner, which sign-off's deck does
+# not judge everywhere (scripts/metal_gaps.py). A rule that the flow's stock
+# gcd on the same platform breaks too is shown and not judged; that block is
+# built here by the flow, outside the repository.
+STOCK_BUILD := $(CURDIR)/build/stock/gcd
+STOCK_GDS := $(STOCK_BUILD)/results/asap7/gcd/base/6_final.gds
+METAL_GAPS_THREADS := 4
+metal_gaps_run = python3 scripts/metal_gaps.py --name $(1) --stock $(STOCK_GDS) --threads $(METAL_GAPS_THREADS) \
+  --report $(CHECKS_OUT)/$(1).rpt $(2)
+
+$(STOCK_GDS):
+	mkdir -p $(STOCK_BUILD)
+	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
+	  DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(STOCK_BUILD) NUM_CORES=4 \
+	  > $(STOCK_BUILD)/flow.log 2>&1 || { tail -20 $(STOCK_BUILD)/flow.log; exit 1; }
+
+metal-gaps: $(STOCK_GDS)
+	$(call check_log,$(call metal_gaps_run,metal_gaps,$(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds),metal_gaps)
+
+# A layout with one gap under each kind of limit must fail with exactly
+# those markers, the same shapes at their limits must pass, and a missing
+# layout must fail.
+metal-gaps-bad: $(STOCK_GDS)
+	mkdir -p $(CHECKS_OUT)
+	python3 tests/cases/metal_gaps_case.py bad $(CHECKS_OUT)/metal_gaps_bad.gds
+	python3 tests/cases/metal_gaps_case.py good $(CHECKS_OUT)/metal_gaps_good.gds
+	$(call check_bad,$(call metal_gaps_run,metal_gaps_bad,$(CHECKS_OUT)/metal_gaps_bad.gds),metal_gaps_bad,^metal_gaps_bad: FAIL 6 short-edge gaps)
+	python3 tests/cases/metal_gaps_case.py expected > $(CHECKS_OUT)/metal_gaps_expected.txt
+	awk '{print $$2, $$3}' $(CHECKS_OUT)/metal_gaps_bad.rpt | sort | diff - <(sort $(CHECKS_OUT)/metal_gaps_expected.txt)
+	$(call metal_gaps_run,metal_gaps_good,$(CHECKS_OUT)/metal_gaps_good.gds) > $(CHECKS_OUT)/metal_gaps_good.log 2>&1 \
+	  || { cat $(CHECKS_OUT)/metal_gaps_good.log; echo "metal_gaps_good: the check failed shapes at their limits"; exit 1; }
+	grep '^metal_gaps_good: PASS' $(CHECKS_OUT)/metal_gaps_good.log
+	$(call check_bad,$(call metal_gaps_run,metal_gaps_missing,$(CHECKS_OUT)/no_such_layout.gds),metal_gaps_missing,^metal_gaps_missing: FAIL a layout could not be checked)
+
 .PHONY: checks checks-bad slvt-share slvt-share-bad lane-utilization lane-utilization-bad table-path table-path-bad
-.PHONY: watermark-latency watermark-latency-bad
+.PHONY: watermark-latency watermark-latency-bad metal-gaps metal-gaps-bad
 
 # WORKLOAD ACTIVITY
 # The bench writes no files, so a second build of it, under a wrapper that
