@@ -39,11 +39,15 @@ lre_lane_ECO_ARGS := LRE_ECO_SETUP_MARGIN=12 LRE_ECO_HOLD_MARGIN=10 LRE_ECO_CLOC
 # The top's clock gates whose enables miss setup take their clock up to 60 ps
 # later, one BUFx4f (about 18 ps at SS) at a time (eco_clock.tcl).
 lre_top_ECO_ARGS := LRE_ECO_SETUP_MARGIN=5 LRE_ECO_HOLD_MARGIN=6 LRE_ECO_SLEW_MARGIN=5 LRE_ECO_GATE_SKEW=60 LRE_ECO_GATE_BUFFER=BUFx4f_ASAP7_75t_L LRE_ECO_ESTIMATE_PASSES=3 \
-  LRE_ECO_CHANGE=flow/lre_top/eco_change.tcl LRE_ECO_REPAIR_FROM=2 LRE_ECO_HELD=1 LRE_ECO_HELD_ONLY=1
+  LRE_ECO_CHANGE=flow/lre_top/eco_change.tcl LRE_ECO_REPAIR_FROM=2 LRE_ECO_HELD=1 LRE_ECO_HELD_ONLY=1 LRE_ECO_HELD_PASSES=8
 # The top's ECO also makes the change of eco/lre_top_rtl.patch, and keeps the
 # router back from the staging memories' west edges (flow/lre_top/eco_change.tcl).
 # Its route wires the touched nets with every other net held (LRE_ECO_HELD),
-# and never falls back to routing the whole top (LRE_ECO_HELD_ONLY).
+# and never falls back to routing the whole top (LRE_ECO_HELD_ONLY). Each
+# held pass routes again the nets of the corner spacings that the check
+# round the last one found against held neighbours; four passes left one on
+# M3 (runs/sixteenth_pass.rst), so the top allows eight, at about ten minutes
+# a pass.
 lre_top_ECO_FILES := flow/lre_top/eco_change.tcl eco/lre_top_rtl.patch
 # The top's final stage sources its report hook (PRE_FINAL_REPORT_TCL), which
 # also takes the ECO's steering obstructions out of the final database.

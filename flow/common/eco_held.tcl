@@ -383,20 +383,27 @@ proc eco_held_pass {route_args route_log stem} {
 }
 
 # Routes the nets of the current block that have no wires in held passes,
-# at most four. A pass wires what it routed; when its route or the check
+# at most LRE_ECO_HELD_PASSES (four unless set). A pass wires what it
+# routed; when its route or the check
 # round the routed nets leaves violations, the signal nets that they name,
 # held or new, lose their wires and the next pass routes them, with every
 # other net held as it now stands. Returns 1 when a pass leaves the block
 # clean, and 0 otherwise: the caller then routes the whole block from the
 # wiring there is. With LRE_ECO_HELD_ONLY = 1 the whole block is never
 # routed again (on the top its first iteration alone took 55 min 40 s): a
-# pass that cannot run stops the stage, and the fourth pass's wiring stays,
+# pass that cannot run stops the stage, and the last pass's wiring stays,
 # its violations written to the ECO's route report for sign-off to judge.
 proc eco_held_route {route_args route_log} {
   set block [ord::get_db_block]
   set stem $::env(RESULTS_DIR)/5_4_eco_held
   set only [expr {[info exists ::env(LRE_ECO_HELD_ONLY)] && $::env(LRE_ECO_HELD_ONLY)}]
   set last 4
+  if {[info exists ::env(LRE_ECO_HELD_PASSES)]} {
+    set last $::env(LRE_ECO_HELD_PASSES)
+    if {![string is integer -strict $last] || $last < 1} {
+      error "eco: LRE_ECO_HELD_PASSES must be a positive integer, not '$last'"
+    }
+  }
   for {set pass 1} {$pass <= $last} {incr pass} {
     set result [eco_held_pass $route_args $route_log $stem]
     switch -- [lindex $result 0] {
