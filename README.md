@@ -37,10 +37,16 @@ which nothing fails any more (top IR 1.70% VDD, 1.86% VSS, limit 1.9%),
 now removed; routing, drc and clocks are open under their rows, and
 levels passes since the lane's whole sign-off ran again on lane-21's
 layout (SIGNOFF PASS, `--only levels` on the top).
-Routing there read one corner spacing left by the ECO's route and five
-marks against the ECO's steering obstructions, which the final stage of
-94d76b9 now takes out; on that final database a partial run's routing
-check reads the corner spacing alone (`runs/sixteenth_pass.rst`). The lane's views carry an earliest clock-to-output
+On the final database of 94d76b9 a partial run's routing check reads one
+corner spacing left by the ECO's route (`runs/sixteenth_pass.rst`): two M3
+line ends at (151.407, 99.120) um, about 18.2 nm apart corner to corner,
+which breaks the kit's M3.S.6 (20 nm) in the GDS; sign-off's drc check did
+not mark it. `make metal-gaps` (part of `make checks`) now measures such
+short-edge gaps on every metal over the whole die, and the top's ECO routes
+up to eight held passes (6c1a386); neither has run on a top yet. On the
+lane's final GDS of run lane-22 (the lane built again from 6c1a386 on a new
+machine) it finds 63 gaps under their limits in judged rules, listed below
+(`runs/seventeenth_pass.rst`). The lane's views carry an earliest clock-to-output
 arc for every output (ae31137), and the top's now too, tdo's on the falling
 edge included (eb4dd9d). Figures below
 name their run. Every miss found is listed in `signoff/pending` and below.
@@ -134,7 +140,9 @@ the scan shift through all 8 lane chains and all 40 top chains
 (`runs/scan_shift.rst`), the four-state reset simulation on both final
 netlists (`runs/fourstate.rst`), flat timing in both modes at SS and FF,
 and SLVT share, utilization, page-table path, watermark latency and the
-lane's IR map (`runs/own_checks.rst`, `runs/second_pass.rst`). Each is seen
+lane's IR map (`runs/own_checks.rst`, `runs/second_pass.rst`). The
+short-edge gap check (`make metal-gaps`) ran on lane-22's final GDS only
+(`runs/seventeenth_pass.rst`). Each is seen
 to fail on its bad input (`make scan-shift-bad fourstate-bad checks-bad
 flat-timing-bad`).
 
@@ -149,9 +157,22 @@ Each item is in `signoff/pending` with its figure.
   machine was about twice as fast. The top's detailed route took 5 h 9 min
   to the flow's bound of 64 iterations (top-20, 38.0 GB at most on 12
   threads), and it cannot run beside the lane's ECO route (16 to 17 GB)
-  in 47 GB. A whole `make signoff` from a clean checkout has not been
-  timed, and the top's route and ECO do not fit in seven hours after the
-  lane's as things stand.
+  in 47 GB. On the seventeenth pass's machine, from an empty build folder,
+  the lane's final database and views and the top's global route took
+  2 h 51 min (lane route 53 min, lane ECO 1 h 43 min; lane-22). A whole
+  `make signoff` from a clean checkout has not been timed.
+- Short-edge gaps (`make metal-gaps`, `runs/seventeenth_pass.rst`). The
+  first final top has the M3 corner spacing above (about 18.2 nm against
+  20 nm, by the router's marker; the check has not run on a top GDS).
+  Lane-22's final GDS has 19 M1.S.5 gaps (26 to 30 nm against 31 nm, the
+  router's M1 via pads beside library cells' M1) and 44 M4.S.3 gaps (line
+  ends on adjacent tracks 1 to 28 nm apart along them against 40 nm: 42 at
+  the lane grid's off-track M4 via pads, 2 at the lane's east edge at
+  (142.764, 69.732) and (142.764, 69.780) um). The router takes none of
+  them as a violation. Rules that the flow's stock gcd breaks too are not
+  judged: M1.S.2, M1.S.4, M1.S.6 and M3.S.2 (3,334, 2,761, 1,841 and 4,056
+  markers in lane-22), so a gap of those kinds between two signal wires
+  would not fail the check.
 - Top routing: top-20's detailed route fell from 57,470 violations to 3 at
   the flow's bound of 64 iterations (5 h 9 min, `runs/fourteenth_pass.rst`),
   after top-17 (73,874 in its first iteration, spine at a density of 0.65)
@@ -253,3 +274,4 @@ the repository. `build/` holds every generated file.
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, then the project's own checks, with a table of results |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode and IR maps of both levels under `build/handoff` |
 | `make scan-shift`, `make fourstate`, `make flat-timing`, `make checks` | the project's own checks on the final netlists and databases |
+| `make metal-gaps` | (part of `make checks`) short-edge gaps on every metal of both final GDS files, over the whole die: tip to side, tip to tip and corner to corner, from the kit's design rule manual |
