@@ -48,3 +48,4 @@ top-20-eco2,lre_top,4a7147c,ECO round 1 again with guides up to block pins' laye
 top-20-eco3,lre_top,bf1ad34,ECO round 1 with the change alone (3 cells and 2 nets at the staging memories' edges; 9 cells and 23 nets touched; no timing repair); detailed route 742 violations after its first iteration (55 min 40 s); stopped by hand at 50% of its second iteration with 694 violations,-70.09,,-23.73,,742,,,,fifteenth_pass.rst
 top-20-eco4,lre_top,a078e98,"ECO round 1 with the change alone, routed with every other net held (4 passes of 25, 12, 9 and 9 nets; 53 min); final stage; whole sign-off SIGNOFF FAIL, 21 checks passed (slack, electrical fail; routing, drc, clocks, levels open)",-69.7,-3460,-85.1,,1,,,,sixteenth_pass.rst
 lane-22,lre_lane,e77b002,"final (flow of 6c1a386 from an empty build folder; route and ECO in three rounds end with 0 violations; slack is the third round's estimate after repair; whole sign-off not run); make metal-gaps: 63 short-edge gaps in judged rules (19 M1.S.5, 44 M4.S.3)",+16.22,,+3.35,,0,,,,seventeenth_pass.rst
+top-21,lre_top,d706a5a,"final (flow of 6c1a386 from an empty build folder; detailed route as top-20, 3 violations at the bound; ECO with the change alone in seven held passes, the last clean; sign-off not run); make metal-gaps: no M3.S.6, 492 short-edge gaps in judged rules (106 M1.S.5, 382 M4.S.3, 4 M5.S.3, lanes included)",,,,,3,,,,seventeenth_pass.rst

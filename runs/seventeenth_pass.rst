@@ -14,7 +14,10 @@ M3.S.6 marker. This pass adds a check of the project's own that measures
 such gaps over the whole die, and lets the top's ECO route more held passes.
 
 The build folder of the sixteenth pass was gone: the machine was a new one,
-so both levels are being built again from committed files (below).
+so both levels were built again from committed files: ``make -j2
+lane-final lane-final-views top-groute top-resynth`` on 6c1a386 took
+2 h 51 min, and ``make top-final`` after it 3 h 2 min (runs lane-22 and
+top-21, below).
 
 The check: make metal-gaps
 --------------------------
@@ -112,26 +115,68 @@ The router takes neither as a violation (the lane's route and its ECO end
 with 0). Whether lane-21, whose whole sign-off passed, has the same markers
 is not known: its GDS is not on this machine.
 
-The top's ECO route
--------------------
+The top's ECO route (run top-21)
+--------------------------------
 
 Each check of a held pass in top-20-eco4 found corner spacings between a
 routed net and a held neighbour, and the next pass routed both nets of
 each again: 7, 5, 6 and 1 violations on the routed nets after passes 1 to
 4. From 6c1a386 the number of held passes is a setting
-(``LRE_ECO_HELD_PASSES``, four unless set), and the top sets eight. It has
-not yet run on the top: see below.
+(``LRE_ECO_HELD_PASSES``, four unless set), and the top sets eight.
 
-Built again
------------
+Run top-21 is the top's flow of 6c1a386 from an empty build folder on this
+pass's machine. Its detailed route repeats top-20's exactly (57,470 and
+10,603 violations after iterations 0 and 1, then 3 at the bound of 64;
+2 h 25 min on 12 threads). ``make top-final`` then ran the ECO (23 min) and
+the final stage (9 min):
 
-``make -j2 lane-final lane-final-views top-groute top-resynth`` on 6c1a386
-took 2 h 51 min (19:14 to 22:05), then ``make top-final`` began with the
-top's detailed route.
+==== =========== =========================================
+pass nets routed violations on those nets, check round them
+==== =========== =========================================
+1    25          7 (of 183 in the boxes)
+2    12          5 (of 96)
+3    9           6 (of 81)
+4    9           1 (of 50)
+5    2           2 (of 2)
+6    4           1 (of 1)
+7    2           0
+==== =========== =========================================
+
+.. code-block:: text
+
+   [INFO FLW-0953] eco: held route wired 2 nets, and the block has no violation on them
+   [INFO FLW-0964] final: 8 ECO obstructions at the staging memories' edges taken out
+
+Passes 1 to 4 repeat top-20-eco4's; the fifth to seventh clear what the
+fourth left. ``make metal-gaps`` on lane-22's and top-21's final GDS files
+(7 min, 2.5 GB on 4 threads; top-21's GDS holds 27,011,973 metal shapes):
+
+.. code-block:: text
+
+   metal_gaps: lre_top M1.S.2: 22366 markers, smallest gap 18.0 nm (limit 25 nm), not judged (stock block breaks it)
+   metal_gaps: lre_top M1.S.4: 27135 markers, smallest gap 19.0 nm (limit 31 nm), not judged (stock block breaks it)
+   metal_gaps: lre_top M1.S.5: 106 markers, smallest gap 26.0 nm (limit 31 nm), judged
+   metal_gaps: lre_top M1.S.6: 14562 markers, smallest gap 19.3 nm (limit 20 nm), not judged (stock block breaks it)
+   metal_gaps: lre_top M3.S.2: 30445 markers, smallest gap 21.0 nm (limit 25 nm), not judged (stock block breaks it)
+   metal_gaps: lre_top M4.S.3: 382 markers, smallest gap 1.0 nm (limit 40 nm), judged
+   metal_gaps: lre_top M5.S.3: 4 markers, smallest gap 29.0 nm (limit 40 nm), judged
+   metal_gaps: FAIL 555 short-edge gaps below their limits in judged rules
+
+Top-21's GDS has no M3.S.6 marker, nor any other gap on M2 or M3 under a
+judged rule: the corner spacing at (151.407, 99.120) um is gone. Its
+judged markers include the four lanes' (4 x 19 M1.S.5 and 4 x 44
+M4.S.3); the top's own are 30 M1.S.5, 206 M4.S.3 and 4 M5.S.3. Most
+M4.S.3 markers lie, as in the lane, between the grids' off-track M4 via
+pads (``VIA_VIA45_1_2_58_58``) and a signal's ``VIA_VIA34`` pad. The four
+M5.S.3 lie at the die's south and north edges, (264.612, 0.194),
+(210.420, 331.363), (230.244, 0.190) and (230.292, 0.190) um, between a
+port's M5 and the M5 of a ``VIA_VIA56`` or ``VIA_VIA45`` pad. The total of
+555 counts the lane's GDS (63) and the top's (492). The check fails, and
+these are listed as misses in the README.
 
 Not run
 -------
 
-- The top's flow beyond the start of its detailed route, and so
-  ``make metal-gaps`` on a top GDS of this pass.
-- The lane's whole sign-off on lane-22.
+- Sign-off on top-21 (its routing check would show whether the router's
+  own check agrees that the corner spacing is gone), and on lane-22.
+- The top's timing repair (the ECO still makes the change alone).

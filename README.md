@@ -41,12 +41,14 @@ On the final database of 94d76b9 a partial run's routing check reads one
 corner spacing left by the ECO's route (`runs/sixteenth_pass.rst`): two M3
 line ends at (151.407, 99.120) um, about 18.2 nm apart corner to corner,
 which breaks the kit's M3.S.6 (20 nm) in the GDS; sign-off's drc check did
-not mark it. `make metal-gaps` (part of `make checks`) now measures such
-short-edge gaps on every metal over the whole die, and the top's ECO routes
-up to eight held passes (6c1a386); neither has run on a top yet. On the
-lane's final GDS of run lane-22 (the lane built again from 6c1a386 on a new
-machine) it finds 63 gaps under their limits in judged rules, listed below
-(`runs/seventeenth_pass.rst`). The lane's views carry an earliest clock-to-output
+not mark it. From 6c1a386 the top's ECO routes up to eight held passes, and
+`make metal-gaps` (part of `make checks`) measures short-edge gaps on every
+metal over the whole die. On a new machine both levels were built again
+from 6c1a386 (runs lane-22 and top-21, `runs/seventeenth_pass.rst`): top-21
+repeats top-20's route exactly, its ECO ends clean after seven held passes,
+and `make metal-gaps` finds no M3.S.6 gap in its GDS. The check still fails,
+on 555 gaps of other rules listed below; sign-off has not run on lane-22
+or top-21. The lane's views carry an earliest clock-to-output
 arc for every output (ae31137), and the top's now too, tdo's on the falling
 edge included (eb4dd9d). Figures below
 name their run. Every miss found is listed in `signoff/pending` and below.
@@ -141,8 +143,8 @@ the scan shift through all 8 lane chains and all 40 top chains
 netlists (`runs/fourstate.rst`), flat timing in both modes at SS and FF,
 and SLVT share, utilization, page-table path, watermark latency and the
 lane's IR map (`runs/own_checks.rst`, `runs/second_pass.rst`). The
-short-edge gap check (`make metal-gaps`) ran on lane-22's final GDS only
-(`runs/seventeenth_pass.rst`). Each is seen
+short-edge gap check (`make metal-gaps`) ran on the final GDS files of
+lane-22 and top-21 only (`runs/seventeenth_pass.rst`). Each is seen
 to fail on its bad input (`make scan-shift-bad fourstate-bad checks-bad
 flat-timing-bad`).
 
@@ -159,20 +161,25 @@ Each item is in `signoff/pending` with its figure.
   threads), and it cannot run beside the lane's ECO route (16 to 17 GB)
   in 47 GB. On the seventeenth pass's machine, from an empty build folder,
   the lane's final database and views and the top's global route took
-  2 h 51 min (lane route 53 min, lane ECO 1 h 43 min; lane-22). A whole
-  `make signoff` from a clean checkout has not been timed.
-- Short-edge gaps (`make metal-gaps`, `runs/seventeenth_pass.rst`). The
-  first final top has the M3 corner spacing above (about 18.2 nm against
-  20 nm, by the router's marker; the check has not run on a top GDS).
-  Lane-22's final GDS has 19 M1.S.5 gaps (26 to 30 nm against 31 nm, the
-  router's M1 via pads beside library cells' M1) and 44 M4.S.3 gaps (line
-  ends on adjacent tracks 1 to 28 nm apart along them against 40 nm: 42 at
-  the lane grid's off-track M4 via pads, 2 at the lane's east edge at
-  (142.764, 69.732) and (142.764, 69.780) um). The router takes none of
-  them as a violation. Rules that the flow's stock gcd breaks too are not
-  judged: M1.S.2, M1.S.4, M1.S.6 and M3.S.2 (3,334, 2,761, 1,841 and 4,056
-  markers in lane-22), so a gap of those kinds between two signal wires
-  would not fail the check.
+  2 h 51 min (lane route 53 min, lane ECO 1 h 43 min; lane-22), and the
+  top's route, ECO and final stage 3 h 2 min after it (detailed route
+  2 h 25 min on 12 threads; top-21). A whole `make signoff` from a clean
+  checkout has not been timed.
+- Short-edge gaps (`make metal-gaps` on lane-22 and top-21,
+  `runs/seventeenth_pass.rst`): 555 gaps under their limits in judged
+  rules, none on M2 or M3. Lane-22's GDS has 19 M1.S.5 gaps (26 to 30 nm
+  against 31 nm, the router's M1 via pads beside library cells' M1) and
+  44 M4.S.3 gaps (line ends on adjacent tracks 1 to 28 nm apart along them
+  against 40 nm: 42 at the lane grid's off-track M4 via pads, 2 at the
+  lane's east edge at (142.764, 69.732) and (142.764, 69.780) um); top-21's
+  adds, besides its four lanes', 30 M1.S.5, 206 M4.S.3 (mostly at the
+  grid's M4 via pads) and 4 M5.S.3 (29 to 37 nm, ports' M5 beside via pads
+  at the die's south and north edges). The router takes none of them as a
+  violation. Rules that the flow's stock gcd breaks too are not judged:
+  M1.S.2, M1.S.4, M1.S.6 and M3.S.2 (22,366, 27,135, 14,562 and 30,445
+  markers in top-21), so a gap of those kinds between two signal wires
+  would not fail the check. The first final top's M3 corner spacing
+  (about 18.2 nm by the router's marker) is not in top-21.
 - Top routing: top-20's detailed route fell from 57,470 violations to 3 at
   the flow's bound of 64 iterations (5 h 9 min, `runs/fourteenth_pass.rst`),
   after top-17 (73,874 in its first iteration, spine at a density of 0.65)
