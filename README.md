@@ -10,48 +10,38 @@ oldest LSN that is in flight. The block is built in ASAP7 for 1.0 GHz as a top
 
 ![lre_top final, run top-20-eco4 (top-20 with its ECO)](doc/images/lre_top_final.png)
 
-**Status: not signed off.** The lane is signed off on its own: run lane-21
-(`runs/fourteenth_pass.rst`, ECO of 676cb0a in three rounds, with the two
-output drivers that stood 90 to 100 um from their pins placed beside them)
-ended SIGNOFF PASS (28 checks passed) in a whole `signoff run`, with setup
-+15.24 ps and hold +2.34 ps; figures in `runs/signoff.csv`. Its whole
-sign-off ran again on the same layout after the top's RTL mends (SIGNOFF
-PASS, 27 checks passed, `runs/sixteenth_pass.rst`). Its final views
-pass `make lane-liberty` at every corner (worst 6.5, 8.4 and 6.9 ps at SS,
-FF and TT, limit 10 ps; `runs/thirteenth_pass.rst`). The top has its
-first final database: top-20 (mended APB RTL, the lane's global-route
-reserves, detailed route to 3 violations in 5 h 9 min,
-`runs/fourteenth_pass.rst`) with the top's ECO, which makes the
-memory-test result change of f1e68f8 and routes the change's nets with every
-other net held (a078e98), and a final stage that takes the ECO's steering
-obstructions out of the database (94d76b9). Its whole `signoff run`
-(run top-20-eco4, `runs/sixteenth_pass.rst`) ended SIGNOFF FAIL with 21
-checks passed, among them equiv against the synthesis of the RTL as it
-stands, rtl, structure, crossings, frozen, gatesim (24 of 24, `mbist_again`
-and `mbist_fault` on the final netlist included), power (328.9 mW) and
-sdc, constrained and exceptions. It fails on slack (setup -69.7 ps at SS
-in func mode, hold -24.2 ps at FF in func mode and -85.1 ps in shift mode,
-output setup -21.7 ps) and slew (157 pins at SS), since the top's ECO makes
-no timing repair yet; ir, lvs and macros failed only on pending rows under
-which nothing fails any more (top IR 1.70% VDD, 1.86% VSS, limit 1.9%),
-now removed; routing, drc and clocks are open under their rows, and
-levels passes since the lane's whole sign-off ran again on lane-21's
-layout (SIGNOFF PASS, `--only levels` on the top).
-On the final database of 94d76b9 a partial run's routing check reads one
-corner spacing left by the ECO's route (`runs/sixteenth_pass.rst`): two M3
-line ends at (151.407, 99.120) um, about 18.2 nm apart corner to corner,
-which breaks the kit's M3.S.6 (20 nm) in the GDS; sign-off's drc check did
-not mark it. From 6c1a386 the top's ECO routes up to eight held passes, and
-`make metal-gaps` (part of `make checks`) measures short-edge gaps on every
-metal over the whole die. On a new machine both levels were built again
-from 6c1a386 (runs lane-22 and top-21, `runs/seventeenth_pass.rst`): top-21
-repeats top-20's route exactly, its ECO ends clean after seven held passes,
-and `make metal-gaps` finds no M3.S.6 gap in its GDS. The check still fails,
-on 555 gaps of other rules listed below; sign-off has not run on lane-22
-or top-21. The lane's views carry an earliest clock-to-output
-arc for every output (ae31137), and the top's now too, tdo's on the falling
-edge included (eb4dd9d). Figures below
-name their run. Every miss found is listed in `signoff/pending` and below.
+**Status: not signed off.** Sign-off has not run on lane-22 or top-21,
+the layouts that the flow of 6c1a386 builds (`runs/seventeenth_pass.rst`),
+and `make metal-gaps`, one of `make signoff`'s own checks, fails on the
+final GDS of both: 63 short-edge gaps in judged rules in lane-22's (19
+M1.S.5, 44 M4.S.3) and 492 in top-21's, its four lanes' included (What is
+open, Short-edge gaps). Lane-22's ECO estimate is setup +16.22 ps and
+hold +3.35 ps. The last lane signed off is lane-21, an earlier layout of
+the lane (ECO of 676cb0a, `runs/fourteenth_pass.rst`): SIGNOFF PASS (27
+checks passed, `runs/sixteenth_pass.rst`) with setup +15.24 ps and hold
++2.34 ps (`runs/signoff.csv`); its final views pass `make lane-liberty`
+at every corner (worst 6.5, 8.4 and 6.9 ps at SS, FF and TT, limit
+10 ps; `runs/thirteenth_pass.rst`). `make metal-gaps` has not run on
+lane-21's GDS. The top's ECO makes the memory-test result change of
+f1e68f8 and routes its nets in up to eight held passes; in top-21 the last
+leaves no violation, and `make metal-gaps` reads no M3.S.6 gap in its GDS
+(What is open, Top routing). The top's last whole `signoff run` (run
+top-20-eco4, whose detailed route top-21 repeats, with four held passes;
+`runs/sixteenth_pass.rst`) ended SIGNOFF FAIL with 21 checks passed,
+among them equiv against the synthesis of the RTL as it stands, rtl,
+structure, crossings, frozen, gatesim (24 of 24, `mbist_again` and
+`mbist_fault` on the final netlist included), power (328.9 mW) and sdc,
+constrained and exceptions. It fails on slack (setup -69.7 ps at SS in
+func mode, hold -24.2 ps at FF in func mode and -85.1 ps in shift mode,
+output setup -21.7 ps) and slew (157 pins at SS), since the top's ECO
+makes no timing repair yet, and on routing, drc and clocks. Its ir (1.70%
+VDD, 1.86% VSS, limit 1.9%), lvs and macros checks met their limits and
+failed only on pending rows with nothing under them, which the list no
+longer has; its levels check passes in a partial run (`--only levels`)
+against the lane's sign-off of lane-21. Both levels' views carry an
+earliest clock-to-output arc for every output, tdo's on the falling edge
+included. Figures below name their run. What is open lists what is not
+met.
 
 ## RTL freeze
 
@@ -150,7 +140,10 @@ flat-timing-bad`).
 
 ## What is open
 
-Each item is in `signoff/pending` with its figure.
+Each miss of a check has a row in `signoff/pending` with its figure, and
+each item below names its rows. Two items have no row, since no check
+fails on them: Time (no limit of the requirements bounds it) and Known
+gaps of the bench (weaknesses that no check reports).
 
 - Time: on the machines of the thirteenth and fourteenth passes, with
   bench and CI runs beside, the lane takes 2 h 0 min of detailed route and
@@ -165,71 +158,87 @@ Each item is in `signoff/pending` with its figure.
   top's route, ECO and final stage 3 h 2 min after it (detailed route
   2 h 25 min on 12 threads; top-21). A whole `make signoff` from a clean
   checkout has not been timed.
-- Short-edge gaps (`make metal-gaps` on lane-22 and top-21,
-  `runs/seventeenth_pass.rst`): 555 gaps under their limits in judged
-  rules, none on M2 or M3. Lane-22's GDS has 19 M1.S.5 gaps (26 to 30 nm
-  against 31 nm, the router's M1 via pads beside library cells' M1) and
-  44 M4.S.3 gaps (line ends on adjacent tracks 1 to 28 nm apart along them
-  against 40 nm: 42 at the lane grid's off-track M4 via pads, 2 at the
-  lane's east edge at (142.764, 69.732) and (142.764, 69.780) um); top-21's
-  adds, besides its four lanes', 30 M1.S.5, 206 M4.S.3 (mostly at the
-  grid's M4 via pads) and 4 M5.S.3 (29 to 37 nm, ports' M5 beside via pads
-  at the die's south and north edges). The router takes none of them as a
-  violation. Rules that the flow's stock gcd breaks too are not judged:
-  M1.S.2, M1.S.4, M1.S.6 and M3.S.2 (22,366, 27,135, 14,562 and 30,445
-  markers in top-21), so a gap of those kinds between two signal wires
-  would not fail the check. The first final top's M3 corner spacing
-  (about 18.2 nm by the router's marker) is not in top-21.
-- Top routing: top-20's detailed route fell from 57,470 violations to 3 at
-  the flow's bound of 64 iterations (5 h 9 min, `runs/fourteenth_pass.rst`),
-  after top-17 (73,874 in its first iteration, spine at a density of 0.65)
-  and top-19 (64,596, spine spread to 0.58) had not converged; top-20 takes
-  the lane's global-route reserves (40% on M2, 30% on M3). Its three were M2
-  spacing where vias on the M3 track next to the west edge of staging
-  memories 0 and 1 reach within 13 nm of them. The top's ECO obstructs that
-  track and the M2 along those edges while it routes, routes the two nets
-  again, and the final stage takes the obstructions out; the three are gone.
-  The ECO's route wires its nets with every other net held, since a
+- Short-edge gaps (row `metal_gaps`; `make metal-gaps` on lane-22 and
+  top-21, `runs/seventeenth_pass.rst`): 555 gaps under their limits in
+  judged rules, none on M2 or M3. Lane-22's GDS has 19 M1.S.5 gaps (26 to
+  30 nm against 31 nm, the router's M1 via pads beside library cells' M1)
+  and 44 M4.S.3 gaps (line ends on adjacent tracks 1 to 28 nm apart along
+  them against 40 nm: 42 at the lane grid's off-track M4 via pads, 2 at
+  the lane's east edge at (142.764, 69.732) and (142.764, 69.780) um);
+  top-21's adds, besides its four lanes', 30 M1.S.5, 206 M4.S.3 (mostly
+  at the grid's M4 via pads) and 4 M5.S.3 (29 to 37 nm, ports' M5 beside
+  via pads at the die's south and north edges). The router takes none of
+  them as a violation. Rules that the flow's stock gcd breaks too are not
+  judged: M1.S.2, M1.S.4, M1.S.6 and M3.S.2 (22,366, 27,135, 14,562 and
+  30,445 markers in top-21), so a gap of those kinds between two signal
+  wires would not fail the check.
+- Top routing (row `lre_top:routing`): the top's detailed route (top-20,
+  repeated exactly by top-21) ends with 3 violations at the flow's bound
+  of 64 iterations (`runs/fourteenth_pass.rst`); it takes the lane's
+  global-route reserves (40% on M2, 30% on M3). The three are M2 spacing
+  where vias on the M3 track next to the west edge of staging memories 0
+  and 1 reach within 13 nm of them. The top's ECO obstructs that track and
+  the M2 along those edges while it routes, routes the two nets again,
+  and the final stage takes the obstructions out; the three are gone. The
+  ECO's route wires its nets with every other net held, since a
   whole-block route of the routed top took 55 min 40 s for its first
-  iteration; the router's check round them leaves one corner spacing on M3
-  (`runs/sixteenth_pass.rst`). The router's own check finds violations in
-  wiring that no ECO touched (15 in a 25 x 15 um box of routed top-20,
-  whose route ended with 3 in all), which only sign-off's routing check and
-  deck judge.
-- Top timing after spreading: top-20 misses setup by 55.16 ps after global
-  route (estimate, 19 endpoints, the dispatch's lane-3 queue; top-19:
-  -120.0 ps, top-17 at a density of 0.65: -35.04 ps) and hold by 3.71 ps.
-  Its tree took 1,383 hold buffers, top-19's 3,263.
-- Clock trees. Each clock-gate domain is delayed to a common latency at its
-  entry pin, the lane's clock pin has a buffer of its own, and the lane's
-  ECO splits clock leaves with slow or late edges (lane-15 passes clock
-  slew and port skew). The top's tree is delayed until the lanes' pins can
-  be driven 331 ps early, so its registers see the clock at about 600 ps at
-  SS; its tree's repair took 4,344 hold buffers (32,642 in top-10).
-- Top ECO: its repair may take SLVT cells and moves a late-enabled clock
-  gate's clock up to 60 ps later where its registers leave room. On top-20
-  it moved 33 clock gates' clocks by up to 59.8 ps (the dispatch's lane-3
-  queue banks); that repair's whole-block route was stopped, and the
-  held-net route has not yet run on a repair of that size (see Top ECO
-  timing).
-- Static IR: the top's grid was rebuilt from the workload's current.
-  Sign-off's `ir` check passes on the routed lane (lane-21: 0.44% VDD,
-  limit 0.5%) and on the final top (top-20-eco4: 1.70% VDD, 1.86% VSS,
-  limit 1.9%, with the bumps as the only feed points).
-- The APB fixes and the memory-test result change are in the first final
-  top (run top-20-eco4), whose whole sign-off ran; equiv, rtl, structure,
-  crossings and gatesim (with `mbist_fault` and `mbist_again`) pass on its
-  netlist. Its levels check read the lane's sign-off report of lane-21 as
-  changed since, by the two top RTL files of those changes; it passes since
-  the lane's whole sign-off ran again (SIGNOFF PASS, 27 checks).
-- Top ECO timing: the first final top misses setup by 69.7 ps and hold by
-  24.2 ps in func mode and 85.1 ps in shift mode at sign-off
-  (top-20-eco4), as the ECO's extraction of routed top-20 read before it
-  (-70.09 / -23.73 ps). The ECO's timing repair took these to -1.52 and
-  -6.32 ps estimated (4,125 cells, 8,140 nets, run top-20-eco2), but its
-  whole-block route did not end within the session, so the top's one ECO
-  round makes the change alone for now (`LRE_ECO_REPAIR_FROM=2`). A
-  second round with the repair, routed with the other nets held, is next.
+  iteration, in up to eight held passes; in top-21 the seventh leaves the
+  router's check round the routed nets clean (`runs/seventeenth_pass.rst`).
+  Sign-off's routing check last ran on top-20-eco4, whose four held passes
+  left one M3 corner spacing at (151.407, 99.119) um, about 18.2 nm
+  against M3.S.6's 20 nm; it has not run on top-21. The router's own check
+  finds violations in wiring that no ECO touched (15 in a 25 x 15 um box
+  of routed top-20, whose route ended with 3 in all), which only
+  sign-off's routing check and deck judge.
+- Top layout rules (row `lre_top:drc:rule/*`): the GDS of top-20-eco4
+  breaks V7.AUX.1 (V7 inside M7 and M8), 14 markers along y = 171.09 um
+  from x = 2.43 um at the die's west edge, in the 300 of 1,496 windows
+  that sign-off's drc run drew (`runs/sixteenth_pass.rst`).
+- Top timing after spreading (rows `lre_top:slack:*`, `top_setup_placed`):
+  top-20 misses setup by 55.16 ps after global route (estimate, 19
+  endpoints, the dispatch's lane-3 queue; top-19: -120.0 ps, top-17 at a
+  density of 0.65: -35.04 ps) and hold by 3.71 ps. Its tree took 1,383
+  hold buffers, top-19's 3,263. At placement top-10 misses setup by
+  27.7 ps at SS, from `dram_arready` into the page port's read address
+  registers.
+- Clock trees (rows `lre_top:clocks:port_skew*`, `lre_top:clocks:slew*`).
+  Each clock-gate domain is delayed to a common latency at its entry pin,
+  the lane's clock pin has a buffer of its own, and the lane's ECO splits
+  clock leaves with slow or late edges (lane-21 passes clock slew and port
+  skew). The top's tree is delayed until the lanes' pins can be driven
+  331 ps early, so its registers see the clock at about 600 ps at SS; its
+  tree's repair took 4,344 hold buffers (32,642 in top-10). At sign-off
+  (top-20-eco4) 512 of 2,854 top port registers are more than 50 ps from
+  the mean clock arrival (worst 63.1 ps) and 69 of 26,396 clock pins are
+  over 60 ps of slew at TT (worst 115.1 ps).
+- Top ECO (rows `lre_top:slack:*`, `lre_top:electrical:slew*`): its repair
+  may take SLVT cells and moves a late-enabled clock gate's clock up to
+  60 ps later where its registers leave room. On top-20 it moved 33 clock
+  gates' clocks by up to 59.8 ps (the dispatch's lane-3 queue banks); that
+  repair's whole-block route was stopped, and the held-net route has not
+  yet run on a repair of that size (see Top ECO timing). No ECO round
+  repairs slew yet: 157 pins are over the 0.32 ns limit at SS in
+  top-20-eco4.
+- Static IR (row `ir_maps_top`): the top's grid was rebuilt from the
+  workload's current. Sign-off's `ir` check passes on the routed lane
+  (lane-21: 0.44% VDD, limit 0.5%) and its figures meet the limit on the
+  final top (top-20-eco4: 1.70% VDD, 1.86% VSS, limit 1.9%, with the bumps
+  as the only feed points). The project's own IR map of the routed top
+  last ran on top-9 (6.825% VSS against 2.375%); the placed top-10 reads
+  1.514% (VDD) on the rebuilt grid.
+- Flat timing (row `flat_timing`): the flat timing of top-9 with four
+  lane-8 lanes fails in all four runs (func setup -302.3 ps at SS, hold
+  -57.0 ps at FF); it has not run on the final top.
+- Top ECO timing (rows `lre_top:slack:setup*`, `lre_top:slack:hold*`,
+  `lre_top:slack:output_setup*`): the first final top misses setup by
+  69.7 ps and hold by 24.2 ps in func mode and 85.1 ps in shift mode, and
+  output setup by 21.7 ps, at sign-off (top-20-eco4), as the ECO's
+  extraction of routed top-20 read before it (-70.09 / -23.73 ps). The
+  ECO's timing repair took these to -1.52 and -6.32 ps estimated (4,125
+  cells, 8,140 nets, run top-20-eco2), but its whole-block route was
+  stopped before it ended, so the top's one ECO round makes the change
+  alone (`LRE_ECO_REPAIR_FROM=2`). A second round with the repair, routed
+  with the other nets held, is next.
 - Known gaps of the bench: an RW1C clear raced by a core reset is checked
   for its window only, because the reset clears both RW1C counters before
   any access can read them. A raced `CTRL.FLUSH` write is seen at the ingest
@@ -238,11 +247,12 @@ Each item is in `signoff/pending` with its figure.
   `apb_pslverr` included, the reset closes ingest first
   (`runs/apb_aresetn_race.rst`). Whether a write abandoned by `presetn`
   takes effect is left open by the interface and not checked.
-- The top is far above the requirements' estimate of about 18,000 cells of
-  its own. The front end's lane queues, parser and chunk cut need their cells
-  for the throughput bound, so the top is now planned at its synthesized
-  86,078 cells and the block at 190,990, against about 122,000 estimated
-  (*Aegir-LRE specification*, Size).
+- Size (row `instances_total`): the top is far above the requirements'
+  estimate of about 18,000 cells of its own. The front end's lane queues,
+  parser and chunk cut need their cells for the throughput bound, so the
+  top is planned at its synthesized 86,078 cells and the block at
+  190,990, against about 122,000 estimated (*Aegir-LRE specification*,
+  Size).
 
 ## Layout of the repository
 
